@@ -1,0 +1,550 @@
+Baddeck-WPE specification
+=========================
+
+Baddeck-WPE estimates weighted-prediction parameters and detects fades and flashes for the lookahead
+chip of a broadcast encoder. It is one hard macro in the ASAP7 kit, closed at 1.47 GHz on its compute
+clock, and the chip carries two instances. Each instance serves 15 channels of 2160p60, analysed at half
+resolution (1920x1080) against four references. Ports, protocols, the record layout and the registers
+are specified in the Baddeck-WPE interface document.
+
+1 Function
+----------
+
+The motion-estimation partition streams paired 4x4 blocks of 8-bit samples, current and
+motion-compensated reference, on a 256-bit valid/ready stream with region, plane and reference
+sideband. A region is 32x32 luma samples plus two 16x16 chroma blocks, and one region taken against one
+reference is a region-reference (RR). For each RR the block
+
+- accumulates sums, squares and cross products per plane, and 32-bin luma histograms of both pictures,
+- solves the least-squares gain and offset of each plane in exact integer arithmetic, with the weight
+  rounded to denominator 64 and the offset to 8-bit units,
+- flags a fade or a flash by matching the current histogram against the reference histogram remapped
+  through the fit, against two programmed thresholds,
+- weights the buffered reference samples three ways (identity, offset-only and full fit) and sums the
+  halved 4x4 Hadamard SATD of each candidate per plane,
+- returns one 192-bit record to the same partition.
+
+An AHB-Lite slave on the fabric clock holds the thresholds, a status register and two record counters.
+
+The main figures of the block are listed below. Cell counts are estimates until the trial synthesis of
+section 12.
+
+=================== ======================================================
+Figure              Value
+=================== ======================================================
+Compute clock       1.47 GHz (680 ps) at SS, 0.63 V, 100 C
+Fabric clock        500 MHz, asynchronous to the compute clock
+Throughput          one RR every 384/G cycles, 192 at G = 2
+Lane groups (G)     2 in the build, 1 to 3 in the RTL
+SRAM macros         6G ``fakeram_256x64``, 12 at G = 2
+Cells               about 71,000 at G = 2 (estimate)
+Outline             about 237 x 108 um, 2.2:1, 63% utilisation
+Layers              signals on M1 to M7, power grid on M8 and M9
+Static IR drop      at most 3% per rail
+SLVT cells          at most 32% of cells
+=================== ======================================================
+
+2 Throughput
+------------
+
+A picture at half resolution is 60 regions wide and 34 high, since the partial last row (1080/32 =
+33.75) counts whole, which gives 2040 regions. One instance therefore receives 2040 x 60 x 15 x 4 =
+7,344,000 RRs per second, and at 1.47 GHz it has at most 200.2 cycles for each.
+
+An RR is 1536 sample pairs (1024 luma and 2 x 256 chroma), carried as 96 beats of 16 pairs. A lane
+group presents one row of four pairs per cycle, so a beat occupies it for four cycles and a whole RR for
+384 cycles. With G lane groups an RR takes 384/G cycles, and the stream must deliver G beats every four
+cycles. The table below gives the figures for each G.
+
+=== ============= ===================== ============== ===========
+G   Cycles per RR Margin against 200.2  Beats a cycle  SRAM macros
+=== ============= ===================== ============== ===========
+1   384           none (misses)         0.25           6
+2   192           4.1%                  0.5            12
+3   128           36%                   0.75           18
+=== ============= ===================== ============== ===========
+
+``LANE_GROUPS`` (G) is 2. The workload run of the testbench prints the sustained figure as
+``FIGURE cycles_per_region_reference N``, the cycles between the first and the last record divided by
+the number of records less one, without back-pressure. The specification's limit for it is 200.
+
+3 Units and data flow
+---------------------
+
+The block is built from the units below, one module each. The cell figures are estimates taken before
+any synthesis and hold until the trial synthesis.
+
+====================== ========================== ============================================== ============
+Unit                   Module                     Function                                       Cells (est.)
+====================== ========================== ============================================== ============
+Stream port            ``wpe_stream_port``        Two-entry beat FIFO, ``px_ready``, framing,    2,000
+                                                  dealing of beats to the lane groups
+Step control           ``wpe_step``               Step enable, replicated per floorplan region   500
+Buffer manager         ``wpe_buffer_manager``     Slot rotation, SRAM address and control        3,000
+                                                  registers, read-data registers
+Lane group (x G)       ``wpe_lane_group``         Beat register, four statistics lanes, two      23,000 each
+                                                  histograms, six SRAMs, three candidate rows
+Statistics lane (x 4)  ``wpe_stat_lane``          Sum, square and cross product of one sample    in group
+                                                  pair per cycle
+Histogram (x 2)        ``wpe_histogram``          32-bin luma counters, current or reference     in group
+Candidate row (x 3)    ``wpe_candidate_row``      Weighting, difference, 4x4 Hadamard, halved    in group
+                                                  SATD, sums per plane
+Fit and classify       ``wpe_fit``                Merge of group sums, exact least-squares       14,000
+                                                  solve, rounding, histogram remap, fade and
+                                                  flash, descriptor table
+Record                 ``wpe_record``             SATD fields, record register, ``rec_valid``    1,500
+Register file          ``wpe_ahb_regs``           AHB-Lite slave on ``hclk``, thresholds,        2,500
+                                                  status, counters, crossings
+Arithmetic parts       ``wpe_booth_encoder``,     Booth digits, radix-4 Booth multiplier,        in lanes
+                       ``wpe_booth_multiplier``,  carry-save tree, 4-point Hadamard stage        and rows
+                       ``wpe_csa_tree``,
+                       ``wpe_hadamard4``
+Wrappers               ``wpe_sram_256x64``,       SRAM with step clock gate, integrated clock
+                       ``wpe_clock_gate``,        gate with test enable, two-flop synchroniser,
+                       ``wpe_sync``,              reset synchroniser
+                       ``wpe_reset_sync``
+====================== ========================== ============================================== ============
+
+The units add up to 69,500 cells at G = 2, and the wrappers, clock gates and buffering bring the
+estimate to about 71,000.
+
+Beats enter a two-entry FIFO at the port. The beat at position k of an RR (k = 0 to 95) is dealt to lane
+group k mod G, which holds it in a 256-bit register and presents one row of four pairs (64 bits) per
+cycle, rows 0 to 3 of the 4x4 block in turn. Each row feeds the group's four statistics lanes, its two
+histograms and the write port of its SRAMs. A group's share of an RR is 384/G rows.
+
+The statistics lanes accumulate per plane the sums Sx and Sy, the square sum Sxx and the cross-product
+sum Sxy, where x is the reference sample and y the current one. Squares and cross products use radix-4
+Booth multipliers with carry-save trees, as treated in the doctoral thesis on parallel Taylor-series
+integrators, section 5.4. The histograms count ``sample >> 3`` of luma only, one for the current and one
+for the reference picture.
+
+At the end of each plane the groups' sums are merged and captured in the fit unit's input registers,
+and at the end of luma the merged histograms are captured too. The lanes go on with the next plane at
+once, and the histograms count again when the next RR begins, 128/G cycles after luma ends.
+
+The fit starts the luma solve and the classification on the luma capture, and each chroma solve on the
+capture of its plane. The fit, classification included, completes within 256/G cycles of the RR's last
+beat (128 at G = 2). The next RR's luma sums arrive 256/G cycles after its first beat, so the fit is
+idle when they come, even when the next RR follows without a gap. At G = 2 the unit's budgets are 120
+cycles from the luma capture to the end of classification and 100 cycles from the Cr capture to the end
+of the fit. At G = 3 the limit is 85 cycles, so the chroma budget must be shortened before that size is
+built.
+
+Three RRs are live at once, one in ingest, one in the fit and one in its candidate pass. Their values
+are kept in a descriptor table of three entries indexed by slot (section 6). An entry holds the tag, the
+reference index, the error, fade, flash and three flat flags, and W, O and O0 of each plane, 92 bits in
+all. Ingest writes the tag, the reference index and the error flag, and the fit writes the rest.
+
+Each group loads a register copy of a plane's weights from the table with the first row of that
+plane in a candidate pass, and the full-fit rows keep W pre-encoded as radix-4 Booth digits. This weight
+broadcast is a register-to-register transfer in one cycle, with no multicycle path.
+
+In its candidate pass each group re-reads its rows of the fitted RR from its SRAMs in write order. Each
+word read feeds all three candidate rows. Row 0 applies identity, row 1 offset-only and row 2 the full
+fit. Each row transforms the differences of one block over four cycles and sums the halved SATD per
+plane. When all groups have finished, the record unit adds the groups' sums, forms the nine SATD fields,
+reads the slot's descriptor entry and loads the record register. Records leave in RR order, one every
+384/G cycles in sustained traffic. Without stalls a record is loaded at most 640/G cycles after its RR's
+last beat (the fit, then the pass), plus the depth of the candidate pipeline.
+
+4 Arithmetic
+------------
+
+The model and the RTL follow these rules bit for bit. Samples are unsigned 8-bit values, x is the
+reference sample and y the current one. For each plane the sums Sx, Sy, Sxx and Sxy run over the plane's
+N samples, with N = 1024 for luma and 256 for each chroma plane. The rules use three functions:
+
+- rnd(a/b) = sign(a) * floor((2*abs(a) + b) / (2*b)) for b > 0, which rounds half away from zero,
+- clip8 clips to -128..127 and clip255 clips to 0..255,
+- ``>>`` is an arithmetic shift right, which rounds towards minus infinity for negative values.
+
+4.1 Fit
+~~~~~~~
+
+For each plane:
+
+- D = N*Sxx - Sx^2.
+- If D > 0, W = clip8(rnd(64*(N*Sxy - Sx*Sy) / D)), O = clip8(rnd((Sxx*Sy - Sx*Sxy) / D)) and the
+  plane's flat flag is 0.
+- If D = 0, W = 64, O = O0 and the flat flag is 1.
+- O0 = clip8(rnd((Sy - Sx) / N)).
+
+4.2 Candidates and SATD
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A prediction is pred(x, w, o) = clip255(((x*w + 32) >> 6) + o), where x*w may be negative. Row 0
+(identity) uses (64, 0), row 1 (offset-only) uses (64, O0) and row 2 (full fit) uses (W, O), each of the
+plane being predicted.
+
+For a 4x4 block, d[r][c] = y - pred(x, w, o) of pair 4r + c, and T = H d H with the 4-point Hadamard matrix
+H = [[1,1,1,1], [1,-1,1,-1], [1,1,-1,-1], [1,-1,-1,1]]. The order of the rows of H changes no sum. The
+block's SATD is (sum of abs(T) + 1) >> 1.
+
+Each candidate row sums the block SATDs of a plane into S, over 64 blocks for luma and 16 for each
+chroma plane. The record carries the mean per block, min(2047, (S + 32) >> 6) for luma and
+min(2047, (S + 8) >> 4) for each chroma plane. The SATD saturation flag is set if any of the nine fields
+was limited to 2047.
+
+4.3 Histograms and classification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current histogram Hcur and the reference histogram Href count the luma samples y and x in bin
+``sample >> 3``, 32 bins each. Reference bin b is remapped through the luma fit at its centre value
+8b + 4 into bin m(b) = clip255((((8b + 4)*W + 32) >> 6) + O) >> 3, and the remapped histogram is
+Hr[m(b)] = sum of Href[b] over every b with that m(b). When luma is flat, W = 64 and O = O0, the luma
+values of the record, are used.
+
+- M_fit = sum over b of abs(Hcur[b] - Hr[b]), and M_id = sum over b of abs(Hcur[b] - Href[b]).
+- fade = (M_id > T_fade) and (M_fit <= T_fade).
+- flash = (M_id > T_flash) and (M_fit > T_fade).
+
+T_fade and T_flash are the two programmed thresholds. Fade and flash cannot both be set, because they
+require opposite relations between M_fit and T_fade.
+
+4.4 Value ranges
+~~~~~~~~~~~~~~~~
+
+The ranges below hold for luma, and the chroma values are smaller. They are given for sizing the RTL,
+since the model computes with unbounded integers.
+
+=========================== =============================== =================
+Value                       Range                           Width
+=========================== =============================== =================
+Sx, Sy                      0 to 261,120                    18 bits unsigned
+Sxx, Sxy                    0 to 66,585,600                 26 bits unsigned
+D                           0 to 17,045,913,600             34 bits unsigned
+64*(N*Sxy - Sx*Sy)          magnitude below 2^40            41 bits signed
+Sxx*Sy - Sx*Sxy             magnitude below 2^44            45 bits signed
+Block SATD                  0 to 8,160                      13 bits unsigned
+S, luma                     0 to 522,240                    19 bits unsigned
+S, each chroma plane        0 to 130,560                    17 bits unsigned
+Histogram bin               0 to 1024                       11 bits unsigned
+M_fit, M_id                 0 to 2048                       12 bits unsigned
+=========================== =============================== =================
+
+5 Framing and resynchronisation
+-------------------------------
+
+The block frames the stream by a position counter, 0 to 95, and checks the sideband of each beat
+against it. The rule for short, long and wrong-plane RRs is given in the Baddeck-WPE interface, section
+5, and the model follows the same rule.
+
+The port marks a beat whose tag or reference index differs from the previous accepted beat as the beat
+enters the FIFO. When ingest meets a marked beat at a position k > 0, it stops taking beats from the
+FIFO and feeds zero beats (all 256 bits 0) to the lane groups at the normal rate until position 95,
+which takes (96 - k)*4/G cycles. The marked beat waits at the head of the FIFO meanwhile, ``px_ready``
+falls once the FIFO is full, and the beat then starts the next RR at position 0. Zero beats are
+processed like any other beat by the lanes, the histograms, the SRAMs and the candidate rows.
+
+A stream that stops inside an RR stalls the whole datapath (section 7), the candidate pass and the record
+of earlier RRs included, until the next beat arrives. Between RRs ingest idles without stalling, so the
+last record always leaves.
+
+6 Memories and slot rotation
+----------------------------
+
+Each lane group has six ``fakeram_256x64`` single-port macros (256 words of 64 bits) behind
+``wpe_sram_256x64``, twelve in all at G = 2. A word is one row of four pairs, with the current sample of
+pair c in bits 16c+7..16c and the reference sample in bits 16c+15..16c+8. Slot s (0 to 2) uses the
+group's macros 2s and 2s+1, and row r of the group's share of an RR goes to macro 2s + (r mod 2) at
+address r >> 1. A share is 384/G rows, at most 192 words per macro at G = 1, so it fits at any G.
+
+Ingest writes one slot while the candidate pass reads an earlier one, so a group makes at most one write
+and one read per cycle, always to different macros. Slots are taken in rotation. A slot is freed when its
+candidate pass ends, and ingest of a new RR waits for a free slot, with ``px_ready`` falling once the
+FIFO is full.
+
+The table below follows RR n through its slot without stalls, with T = 384/G cycles counted from the
+start of its ingest.
+
+================================== ================ ================
+Phase                              Starts           Ends
+================================== ================ ================
+Ingest into slot n mod 3           0                T
+Fit and classification             during ingest    at most 5T/3
+Candidate pass from the slot       at most 5T/3     at most 8T/3
+Ingest of RR n+3 into the slot     3T
+================================== ================ ================
+
+Passes run back to back in sustained traffic, so pass n ends by 8T/3 and the slot is taken again by RR
+n+3 at 3T. The margin of T/3 (64 cycles at G = 2) covers the last reads, the candidate pipeline and the
+record's read of the descriptor entry, which RR n+3 clears when it starts.
+
+Read data is used one cycle after the read. Each macro's clock passes through a step clock gate inside
+``wpe_sram_256x64``, so during a stall the macro sees no edge, its input latch holds and its output
+keeps its word. Holding only the address register would not be enough, because the macro latches its
+next address at every edge. The kit's simulation model of the macro ORs writes into the array and drives
+X while disabled, so simulations use a model written for the project (plain write, read before write,
+output held without ``ce_in``). The macro's timing rests on the kit's typical-only abstract, so the
+figures that depend on it are estimates.
+
+7 Stall and step
+----------------
+
+The datapath has no skid buffers. One step enable, ``step``, is computed each cycle from registered
+values only, and it gates the datapath registers, counters and SRAM clocks in the same cycle.
+
+- ``beat_wait`` is set when a lane group must load the next beat of an unfinished RR and the FIFO is
+  empty.
+- ``record_wait`` is set when the record register holds an unsent record and the registered
+  ``rec_ready`` is low.
+- ``step`` = not ``beat_wait`` and not ``record_wait``.
+
+Step drives the enables of clock gates, one gate per register bank of 16 to 64 flops, not flop-enable
+multiplexers. Each gate is enabled by step or ``core_rst``, so a reset clears the datapath even when it
+arrives during a stall. The flops that form the two wait terms are clocked without a gate, and the
+sequencer's term takes step or ``core_rst`` as its enable.
+
+The FIFO and ``px_ready``, the registered ``rec_ready`` and the record output stage are outside the step
+domain. The record's pending flag clears when the record is sent, whatever ``step`` is, so a record is
+never presented twice.
+
+The state terms and the registered ``rec_ready`` are replicated, two copies per lane group and one in
+each other unit of the step domain, so that no copy drives more than a fifth of the load. The step logic
+is mapped to LVT or SLVT cells, because the farthest gate leaves about no slack in RVT. This net and the
+weight broadcast are the expected critical paths (section 10).
+
+Cycle counts inside the datapath in this document are counts of cycles in which ``step`` is high.
+
+8 Clocks, resets and modes
+--------------------------
+
+The names in the table below are fixed, and the specification's limits use them.
+
+=========== ========================================== ================================================
+Name        Kind                                       Value
+=========== ========================================== ================================================
+``clk``     Compute clock                              680 ps (1.47 GHz) in ``func``, 5 ns in ``shift``
+``hclk``    Fabric clock, asynchronous to ``clk``      2 ns (500 MHz) in ``func``, 5 ns in ``shift``
+``rst_n``   Compute reset, active low                  Asynchronous, synchronised on both edges
+``hresetn`` Fabric reset, active low                   Synchronous to ``hclk``, used directly
+``func``    Mode                                       Functional, ``scan_en`` = 0
+``shift``   Mode                                       Scan shift, ``scan_en`` = 1
+=========== ========================================== ================================================
+
+8.1 Resets
+~~~~~~~~~~
+
+Resets act synchronously, because the kit's scan flop has no reset pin, and no flop is reset
+asynchronously.
+
+``rst_n`` passes through ``wpe_reset_sync``, two flops on ``clk`` that synchronise both edges, whose
+output ``ports_open`` is high out of reset. ``ports_open`` closes ``px_ready`` and ``rec_valid``. One more
+flop turns it into ``core_rst`` (active high), the synchronous reset of the other ``clk`` registers.
+The ports therefore close at a ``clk`` edge from flop outputs, and the logic behind them resets one
+cycle later. The neighbour does not see a port fall inside its setup window, and no port takes a transfer
+while the logic behind it is in reset. The release runs in the same order. ``core_rst`` falls a cycle
+after ``ports_open`` rises, and ``px_ready`` rises a cycle after that, once the FIFO has left reset.
+
+A second ``wpe_reset_sync`` on ``hclk`` brings ``rst_n`` into the fabric domain. Its output clears and
+holds the ``hclk`` copies of the record counters and restarts the threshold handshake.
+
+``hresetn`` is released synchronously to ``hclk`` by the fabric, as AHB-Lite systems do, and serves the
+``hclk`` domain directly as its synchronous reset, timed with the AHB input budget. A transfer in the
+first cycle after its release is therefore taken.
+
+``rst_n`` must stay low for at least five ``clk`` periods plus two ``hclk`` periods (7.4 ns in
+``func``), with both clocks running, so that both synchronisers see it and the counter copies stay
+cleared through the clear of the counters. The behaviour at the ports, edge by edge, is given in the
+Baddeck-WPE interface, section 8.
+
+A reset of one domain alone leaves the other running.
+
+- While ``rst_n`` is low, ``px_ready`` and ``rec_valid`` are low, and the FIFO, the datapath, the
+  descriptor table, the record stage and the compute-side thresholds are cleared. The ``hclk`` copies of
+  the record counters read 0. The register file keeps its thresholds and sends them again when the
+  compute reset ends, so the first RR after it is classified with them. AHB accesses go on as usual.
+- While ``hresetn`` is low, the thresholds return to their defaults, the error flag of the status
+  register clears and the bus state is dropped. The defaults are sent to the compute side after any
+  transfer in flight. The compute side, both streams and the record counts go on unchanged.
+
+8.2 Crossings
+~~~~~~~~~~~~~
+
+The thresholds cross from ``hclk`` to ``clk`` by a four-phase handshake on held data. A write to T_FADE
+or T_FLASH marks the values dirty. When the handshake is idle, with the request and the synchronised
+acknowledge both low, the register file loads both values into the held copy and raises the request.
+The compute side captures the held copy when it sees the request through its synchroniser, and raises
+the acknowledge. The request falls when the acknowledge is seen, and the acknowledge falls when the
+request is seen low. The held copy changes only while both are low.
+
+Two reset cases shape the handshake. ``hresetn`` clears neither the held copy nor the request, because
+dropping a request that the compute side may be taking and then reloading the held copy could hand it a
+mix of old and new bits. A transfer in flight therefore completes, and the defaults follow it. After
+``rst_n`` the compute-side thresholds are at their defaults, and the acknowledge leaves reset high, so
+that a request still high from before the reset is not taken. The register file sees the compute reset
+through its synchroniser, forces the request low and marks its values dirty, so it sends them again once
+the reset ends. The result does not depend on how many writes came before a reset.
+
+The fit samples the compute-side thresholds once per RR, at the edge at which the RR's classification
+starts.
+
+The record counters cross from ``clk`` to ``hclk`` Gray-coded. Each is a 16-bit Gray counter on the
+compute side, each bit passes a two-flop synchroniser, and the decoded value is loaded into a copy
+register on ``hclk``. The copy is cleared and held while the compute reset is seen in ``hclk``, and
+``hresetn`` leaves it alone, so a fabric reset neither loses the counts nor reports a change when they
+reload.
+
+A copy cannot capture a mix of old and cleared bits. On the compute side the counters are cleared two
+``clk`` edges after the reset synchroniser has passed the fall of ``rst_n`` (``core_rst``, then the
+clear), so no earlier than the fourth ``clk`` edge after the fall. The Gray bits then take two ``hclk``
+edges through their synchronisers and a third into the copy register, while the fall of ``rst_n`` takes
+the same two edges through the ``hclk`` reset synchroniser into the copy's clear. Each copy update
+therefore pairs a count sample with an ``rst_n`` sample taken at the same ``hclk`` edge. Any edge that
+samples a count bit while it is being cleared lies at least three ``clk`` periods after the fall, and
+before the rise by the minimum low time of section 8.1, so it also samples ``rst_n`` low and clears the
+copy instead of loading it. An edge that meets the fall itself
+still samples the old, consistent count. The clear thus reaches the copies no later than any count that
+the compute reset disturbs.
+
+8.3 Modes and scan
+~~~~~~~~~~~~~~~~~~
+
+In ``shift`` both clocks run at 5 ns (200 MHz) with ``scan_en`` high. The clock gates (``wpe_clock_gate``,
+the kit's integrated clock gate) take ``scan_en`` as their test enable, so they pass the clock during
+shift. Scan uses eight chains. Chains 0 to 6 hold ``clk`` flops and chain 7 holds ``hclk`` flops, and no
+chain ends on a synchroniser's first stage. Flops are swapped to scan flops after the floorplan and
+stitched by location after global placement, so the RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unused.
+
+9 Floorplan and power
+---------------------
+
+9.1 Outline
+~~~~~~~~~~~
+
+The cells take about 7,600 um2 (about 71,000 cells, an estimate) and the twelve macros 8,427 um2
+(16.72 x 42 um each). At 63% utilisation, counting cells and macros over the core, the core is
+16,030 / 0.63 = 25,440 um2, which at 2.2:1 gives about 237 x 108 um (400 rows of 0.27 um). The figures
+are refined after the trial synthesis.
+
+9.2 Placement
+~~~~~~~~~~~~~
+
+The placement follows the data flow from the north-edge ports down to the SRAM row.
+
+- The twelve SRAMs stand in one row along the south edge, group 0's six under the west half and group
+  1's under the east half, each with its pins on one side on M4. Neighbours are mirrored so that two
+  macros share one pin channel, and the channels are kept free of cells. The row takes 200.6 um of the
+  237 um width, which leaves about 36 um for six channels and the two ends, about 5 um a channel. The
+  macros block M1 to M4 only, so their nets leave the channels on M5 to M7, also over the macros.
+- The macros fill 42 um of the 108 um height. The standard cells fill about 49% of the 237 x 66 um band
+  above them.
+- Port registers stand under their pins on the north edge. The record register and its assembly sit in
+  the north-east under the record pins, the fit unit in the centre, and the register file and the
+  synchronisers at the west edge.
+- Each group's statistics lanes and histograms occupy the middle band of its half, and its candidate
+  rows sit between those and its SRAMs. The step copies sit at the centre of the region that each drives.
+
+At G = 3 the eighteen macros would need 301 um of row, more than the width of the outline, so the
+floorplan is drawn for G = 2.
+
+9.3 Pin edges
+~~~~~~~~~~~~~
+
+The 468 stream and record pins are on the north edge, in the order that the motion-estimation
+partition's floorplan fixes (Baddeck-WPE interface, section 9). Over 237 um that is one pin every
+0.51 um on average, about one in ten M5 tracks (0.048 um pitch). ``px_data`` takes the west 55% of the
+edge and ``rec_data`` the east 41%. The 107 AHB, clock, reset and scan pins are on the west edge, about
+one every 1.0 um.
+
+9.4 Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7 only. The grid's mesh is on M8 and M9, joined to the M1 and M2 rails by via
+stacks without straps on the signal layers, and to the SRAMs' M4 supply pins over each macro.
+
+Static IR drop must stay within 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V. The
+analysis assumes 1.2 mW for each SRAM, 14.4 mW for the twelve (about 1.7 mA each and 20.6 mA together),
+and takes the power of the cells from the activity of the workload run at TT. The 3% is the whole of the
+block's share at this level and is measured from the block's supply pins. The chip top must budget
+the drop of its grid to those pins on top of it, since the drops of the two levels add.
+
+9.5 Threshold voltage
+~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells stay at or below 32% of the cells, and LVT is unrestricted.
+
+10 Timing budgets
+-----------------
+
+10.1 Clocks
+~~~~~~~~~~~
+
+The clocks of each mode are listed below. ``clk`` and ``hclk`` are asynchronous in both modes.
+
+========== ============ ============= ===================== ====================
+Clock      ``func``     ``shift``     Setup uncertainty     Hold uncertainty
+========== ============ ============= ===================== ====================
+``clk``    680 ps       5 ns          20 ps                 8 ps
+``hclk``   2 ns         5 ns          20 ps                 8 ps
+========== ============ ============= ===================== ====================
+
+10.2 Ports
+~~~~~~~~~~
+
+The port budgets are listed below. They count from the mean clock arrival at the block's registers,
+the minimum delays are 0, and the last column gives what is left inside the block in ``func`` after the
+setup uncertainty.
+
+============================================== ========== ================ ==================
+Ports                                          Clock      Budget           Left in the block
+============================================== ========== ================ ==================
+``px_data``, ``px_region``, ``px_plane``,      ``clk``    300 ps input     360 ps
+``px_ref``, ``px_valid``
+``px_ready``                                   ``clk``    300 ps output    360 ps
+``rec_ready``                                  ``clk``    270 ps input     390 ps
+``rec_data``, ``rec_valid``                    ``clk``    270 ps output    390 ps
+AHB inputs and ``hresetn``                     ``hclk``   1.0 ns input     980 ps
+AHB outputs                                    ``hclk``   1.0 ns output    980 ps
+``scan_in[6:0]``, ``scan_out[6:0]``            ``clk``    300 ps           360 ps
+``scan_in[7]``, ``scan_out[7]``                ``hclk``   1.0 ns           980 ps
+============================================== ========== ================ ==================
+
+``rst_n`` is asynchronous and has no budget. ``scan_en`` is static in each mode.
+
+10.3 Corners
+~~~~~~~~~~~~
+
+Setup is met at the kit's SS corner (0.63 V, 100 C), hold at FF and power is taken at TT, with
+extracted parasitics and 5% on-chip variation on cells and nets, early and late. The SRAM has a typical
+view only, so its arcs carry a 10% derate at all corners. Its read takes 218 ps in that view, 240 ps
+with the derate, which leaves about 400 ps to the read-data register. These figures are estimates.
+
+10.4 Exceptions
+~~~~~~~~~~~~~~~
+
+All paths between the two clocks (the Gray count bits, the request, the acknowledge and the held
+thresholds) and from ``rst_n`` to its synchronisers are bounded by a maximum delay of one
+``clk`` period, 680 ps, and has no hold check. The bound keeps the bits of a Gray count within one count
+of each other and the held thresholds settled before the compute side samples them. There is no
+multicycle path. The step enable and the weight broadcast are single-cycle paths.
+
+10.5 Critical paths
+~~~~~~~~~~~~~~~~~~~
+
+The step enable, from the state-term copies to the farthest clock-gate enable, and the weight broadcast,
+from a descriptor entry to the groups' weight copies, are expected to be the critical paths. Both are
+reported at SS with their worst slack and endpoint count.
+
+11 Sign-off levels
+------------------
+
+There is one level, ``wpe``, flat. At about 71,000 cells it fits one sign-off run, and a partition
+boundary would lie across both critical paths. It is signed off at the corners of section 10.3.
+
+12 Trial synthesis
+------------------
+
+The trial synthesis takes the RTL through synthesis at each G, and its cell counts replace the estimates
+of sections 3 and 9. One flat sign-off run holds up to about 110,000 synthesized cells, which bounds the
+size that can be built as one level. The table below is filled from that run.
+
+=== ==============================================
+G   Synthesized cells
+=== ==============================================
+1   to be filled from the trial synthesis run
+2   to be filled from the trial synthesis run
+3   to be filled from the trial synthesis run
+=== ==============================================
