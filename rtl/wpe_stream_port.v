@@ -1,0 +1,332 @@
+// =============================================================================
+// wpe_stream_port.v
+// Pixel port, beat queue and ingest sequencer
+// =============================================================================
+
+module wpe_stream_port #(
+    parameter GROUPS             = 2,
+    parameter LUMA_CLOSE_DELAY   = 16,
+    parameter CHROMA_CLOSE_DELAY = 16
+) (
+    input                   clk,
+    input                   core_rst,
+    input                   ports_open,
+    input                   scan_en,
+
+    input  [255:0]          px_data,
+    input  [11:0]           px_region,
+    input  [1:0]            px_plane,
+    input  [1:0]            px_ref,
+    input                   px_valid,
+    output                  px_ready,
+
+    input                   rec_ready,
+    input                   pending_next,
+    output                  need_next,
+    output                  empty_next,
+
+    input                   slot_free,
+    input  [1:0]            ingest_slot,
+
+    output [255:0]          beat_data,
+    output [GROUPS-1:0]     beat_load,
+    output                  beat_zero,
+    output [1:0]            beat_plane,
+    output [1:0]            beat_slot,
+    output [6:0]            beat_index,
+    output                  beat_first,
+    output                  beat_last,
+    output                  beat_rr_first,
+
+    output reg              rr_start,
+    output reg [1:0]        rr_slot,
+    output reg [11:0]       rr_tag,
+    output reg [1:0]        rr_ref,
+    output reg              err_set,
+    output reg [1:0]        err_slot,
+
+    output reg              close_valid,
+    output reg [1:0]        close_plane,
+    output reg [1:0]        close_slot
+);
+
+    localparam integer STRIDE_COUNT = 4 / GROUPS;
+    localparam integer LAST_NUMBER  = GROUPS - 1;
+    localparam integer LUMA_COUNT   = LUMA_CLOSE_DELAY;
+    localparam integer CHROMA_COUNT = CHROMA_CLOSE_DELAY;
+
+    localparam [1:0] STRIDE      = STRIDE_COUNT[1:0];
+    localparam [6:0] GROUP_SPAN  = GROUPS;
+    localparam [1:0] LAST_GROUP  = LAST_NUMBER[1:0];
+    localparam [6:0] LAST_LOAD   = 7'd96;
+    localparam [5:0] LUMA_WAIT   = LUMA_COUNT[5:0];
+    localparam [5:0] CHROMA_WAIT = CHROMA_COUNT[5:0];
+
+    function [1:0] load_phase_of;
+        input [1:0] group_number;
+        begin
+            load_phase_of = (STRIDE == 2'd0) ? 2'd0 : group_number * STRIDE;
+        end
+    endfunction
+
+    function [1:0] plane_of;
+        input [6:0] position;
+        begin
+            if (position < 7'd64)
+                plane_of = 2'd0;
+            else if (position < 7'd80)
+                plane_of = 2'd1;
+            else
+                plane_of = 2'd2;
+        end
+    endfunction
+
+    function [6:0] plane_start;
+        input [1:0] plane;
+        begin
+            case (plane)
+                2'd0:    plane_start = 7'd0;
+                2'd1:    plane_start = 7'd64;
+                default: plane_start = 7'd80;
+            endcase
+        end
+    endfunction
+
+    function [6:0] plane_end;
+        input [1:0] plane;
+        begin
+            case (plane)
+                2'd0:    plane_end = 7'd63;
+                2'd1:    plane_end = 7'd79;
+                default: plane_end = 7'd95;
+            endcase
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Step copy and sequencer clock
+    // -------------------------------------------------------------------------
+
+    wire step;
+    wire step_enable;
+    wire sequencer_clk;
+
+    wpe_step u_step (
+        .clk          (clk),
+        .core_rst     (core_rst),
+        .rec_ready    (rec_ready),
+        .pending_next (pending_next),
+        .need_next    (need_next),
+        .empty_next   (empty_next),
+        .step         (step),
+        .enable       (step_enable)
+    );
+
+    wpe_clock_gate u_sequencer_gate (
+        .clk         (clk),
+        .enable      (step_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sequencer_clk)
+    );
+
+    // -------------------------------------------------------------------------
+    // Beat queue
+    // -------------------------------------------------------------------------
+
+    // Entry: new region-reference flag, ref, plane, region, data
+    localparam ENTRY_W = 1 + 2 + 2 + 12 + 256;
+
+    reg                head_valid;
+    reg                tail_valid;
+    reg [ENTRY_W-1:0]  head;
+    reg [ENTRY_W-1:0]  tail;
+    reg [13:0]         last_id;
+    reg                px_ready_q;
+
+    wire pop;
+    wire push = px_valid && px_ready;
+
+    wire               new_id   = {px_region, px_ref} != last_id;
+    wire [ENTRY_W-1:0] incoming = {new_id, px_ref, px_plane, px_region, px_data};
+
+    wire head_valid_next = push || tail_valid || (head_valid && !pop);
+    wire tail_valid_next = (tail_valid || (head_valid && push)) && !pop;
+    wire head_load       = (push && (!head_valid || (pop && !tail_valid))) || (pop && tail_valid);
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            head_valid <= 1'b0;
+            tail_valid <= 1'b0;
+            px_ready_q <= 1'b0;
+        end else begin
+            head_valid <= head_valid_next;
+            tail_valid <= tail_valid_next;
+            px_ready_q <= !tail_valid_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (head_load)
+            head <= (pop && tail_valid) ? tail : incoming;
+    end
+
+    always @(posedge clk) begin
+        if (push && head_valid)
+            tail <= incoming;
+    end
+
+    always @(posedge clk) begin
+        if (push)
+            last_id <= {px_region, px_ref};
+    end
+
+    assign px_ready   = px_ready_q && ports_open;
+    assign empty_next = !head_valid_next;
+
+    wire         head_new_id = head[ENTRY_W-1];
+    wire [1:0]   head_ref    = head[ENTRY_W-2 -: 2];
+    wire [1:0]   head_plane  = head[ENTRY_W-4 -: 2];
+    wire [11:0]  head_region = head[ENTRY_W-6 -: 12];
+
+    assign beat_data = head[255:0];
+
+    // -------------------------------------------------------------------------
+    // Ingest sequencer
+    // -------------------------------------------------------------------------
+
+    reg        active;
+    reg [1:0]  phase;
+    reg [6:0]  position;
+    reg [1:0]  group;
+    reg        zero_fill;
+
+    wire load_phase = active && (phase == load_phase_of(group));
+    wire start      = !active && head_valid && slot_free;
+    wire load       = start || load_phase;
+    wire cut        = load_phase && !zero_fill && head_new_id;
+    wire take_head  = start || (load_phase && !zero_fill && !head_new_id);
+    wire finish     = active && (phase == 2'd3) && (position == LAST_LOAD);
+    wire last_group = group == LAST_GROUP;
+
+    // A load cycle without a waiting beat stalls through need_next, so a
+    // step never reaches here with an empty queue.
+    assign pop = step && take_head;
+
+    // Next state
+    wire       active_next    = start || (active && !finish);
+    wire [1:0] phase_next     = start ? 2'd1 : (active ? phase + 2'd1 : phase);
+    wire [1:0] group_next     = !load ? group : (last_group ? 2'd0 : group + 2'd1);
+    wire       zero_fill_next = !finish && (zero_fill || cut);
+
+    assign need_next = active_next && (phase_next == load_phase_of(group_next)) && !zero_fill_next;
+
+    always @(posedge sequencer_clk) begin
+        if (core_rst) begin
+            active    <= 1'b0;
+            phase     <= 2'd0;
+            group     <= 2'd0;
+            zero_fill <= 1'b0;
+        end else begin
+            active    <= active_next;
+            phase     <= phase_next;
+            group     <= group_next;
+            zero_fill <= zero_fill_next;
+        end
+    end
+
+    always @(posedge sequencer_clk) begin
+        if (core_rst || finish)
+            position <= 7'd0;
+        else if (load)
+            position <= position + 7'd1;
+    end
+
+    // -------------------------------------------------------------------------
+    // Beat bus
+    // -------------------------------------------------------------------------
+
+    wire [1:0] plane       = plane_of(position);
+    wire       plane_final = position == plane_end(plane);
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : load_decode
+            assign beat_load[g] = load && (group == g[1:0]);
+        end
+    endgenerate
+
+    assign beat_zero     = !take_head;
+    assign beat_plane    = plane;
+    assign beat_slot     = active ? rr_slot : ingest_slot;
+    assign beat_index    = position / GROUP_SPAN;
+    assign beat_first    = position < plane_start(plane) + GROUP_SPAN;
+    assign beat_last     = position + GROUP_SPAN > plane_end(plane);
+    assign beat_rr_first = position < GROUP_SPAN;
+
+    // -------------------------------------------------------------------------
+    // Descriptor writes
+    // -------------------------------------------------------------------------
+
+    // The error of a region-reference is set a cycle after its start, so the
+    // start, which clears the entry, never meets an error for the same slot.
+    reg       error_early;
+    reg [1:0] error_slot_early;
+
+    always @(posedge sequencer_clk) begin
+        if (core_rst) begin
+            rr_start    <= 1'b0;
+            error_early <= 1'b0;
+            err_set     <= 1'b0;
+        end else begin
+            rr_start    <= start;
+            error_early <= cut || (take_head && (head_plane != plane));
+            err_set     <= error_early;
+        end
+    end
+
+    always @(posedge sequencer_clk) begin
+        if (start) begin
+            rr_slot <= ingest_slot;
+            rr_tag  <= head_region;
+            rr_ref  <= head_ref;
+        end
+    end
+
+    always @(posedge sequencer_clk) begin
+        error_slot_early <= beat_slot;
+        err_slot         <= error_slot_early;
+    end
+
+    // -------------------------------------------------------------------------
+    // Plane close
+    // -------------------------------------------------------------------------
+
+    // Counted from the load of a plane's final beat: four rows, then the lane
+    // and histogram latencies.
+    reg       close_busy;
+    reg [5:0] close_count;
+
+    always @(posedge sequencer_clk) begin
+        if (core_rst) begin
+            close_busy  <= 1'b0;
+            close_valid <= 1'b0;
+        end else begin
+            if (load && plane_final)
+                close_busy <= 1'b1;
+            else if (close_count == 6'd1)
+                close_busy <= 1'b0;
+            close_valid <= close_busy && (close_count == 6'd1);
+        end
+    end
+
+    always @(posedge sequencer_clk) begin
+        if (load && plane_final) begin
+            close_count <= (plane == 2'd0) ? LUMA_WAIT : CHROMA_WAIT;
+            close_plane <= plane;
+            close_slot  <= beat_slot;
+        end else if (close_busy) begin
+            close_count <= close_count - 6'd1;
+        end
+    end
+
+endmodule

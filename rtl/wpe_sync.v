@@ -1,0 +1,24 @@
+// =============================================================================
+// wpe_sync.v
+// Two-flop synchroniser, one chain per bit
+// =============================================================================
+
+module wpe_sync #(
+    parameter WIDTH = 1
+) (
+    input              clk,
+    input  [WIDTH-1:0] d,
+    output [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule
