@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# Makefile   Build stages of the wpe block
+# ----------------------------------------------------------------------------
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+BUILD := build/wpe
+RTL   := $(sort $(wildcard rtl/*.v))
+SDC   := constraints/wpe.sdc
+
+export BUILD_DIR := $(BUILD)
+export SYNTH_DIR := $(BUILD)
+export RTL_FILES := $(RTL)
+
+.PHONY: synth floorplan place check_floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.def
+place:     $(BUILD)/place.def $(BUILD)/place.png
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# Each stage reruns when the content of its inputs or the tools change, not
+# their dates, so a fresh checkout over a kept build/ redoes nothing. A stamp
+# is rewritten only when its sums differ.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.inputs:     $(RTL) $(SDC) $(SYNTH_INPUTS) tools/tools.mk
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SDC) tools/tools.mk \
+                           flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/pdn.tcl
+$(BUILD)/place.inputs:     $(BUILD)/floorplan.odb $(SDC) tools/tools.mk \
+                           flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl
+$(BUILD)/picture.inputs:   $(BUILD)/place.def scripts/draw_layout.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+define run
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); $(2) > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1).log
+endef
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call run,synth,$(SYNTHESIS))
+
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.inputs
+	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+$(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.inputs
+	$(call run,place,$(LAYOUT) flow/place.tcl)
+
+$(BUILD)/place.png: $(BUILD)/picture.inputs
+	$(call run,picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/place.def LAYOUT_IMAGE=$@ \
+	    openroad -no_splash -exit scripts/draw_layout.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_floorplan: $(BUILD)/floorplan.def $(BUILD)/place.def
+	FLOORPLAN_DEF=$(BUILD)/floorplan.def PLACE_DEF=$(BUILD)/place.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl | grep -v '^\[INFO'; \
+	    exit $${PIPESTATUS[0]}
+
+clean:
+	rm -rf $(BUILD)

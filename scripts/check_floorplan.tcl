@@ -1,0 +1,292 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl   Floorplan and scan targets of a wpe layout
+# ----------------------------------------------------------------------------
+# Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts, PLATFORM_DIR
+# the kit's views. Exits 1 on any miss.
+set platform $::env(PLATFORM_DIR)
+
+set target_utilisation 63.0
+set utilisation_margin 1.0
+set target_aspect      2.2
+set aspect_margin      0.02
+set least_halo         1.0
+set top_signal_layer   M7
+
+set failures 0
+proc verdict {name ok detail} {
+    global failures
+    puts [format "%-26s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+    if {!$ok} { incr failures }
+}
+
+proc load {def} {
+    global platform
+    set db [odb::dbDatabase_create]
+    odb::read_lef $db $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        odb::read_lef $db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    odb::read_lef $db $platform/lef/fakeram_256x64.lef
+    set chip [odb::read_def [$db getTech] $def]
+    if {$chip eq "NULL"} { error "check_floorplan: cannot read $def" }
+    $chip getBlock
+}
+
+proc microns {block value} { expr {double($value) / [$block getDefUnits]} }
+
+# Boxes as {x0 y0 x1 y1} in database units
+proc box {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
+
+proc area {block box} {
+    lassign $box x0 y0 x1 y1
+    expr {[microns $block [expr {$x1 - $x0}]] * [microns $block [expr {$y1 - $y0}]]}
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc grow {box margin} {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+}
+
+# The rows stop short of the SRAM row, so the core is the die less the
+# margin that the rows keep at the west edge.
+proc core_box {block} {
+    set die [box [$block getDieArea]]
+    set margin [lindex $die 2]
+    foreach row [$block getRows] {
+        set margin [expr {min($margin, [[$row getBBox] xMin] - [lindex $die 0])}]
+    }
+    grow $die [expr {-$margin}]
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} { lappend bits "$name\[$i\]" }
+    return $bits
+}
+
+# ----------------------------------------------------------------------------
+# Outline at the floorplan
+# ----------------------------------------------------------------------------
+set block [load $::env(FLOORPLAN_DEF)]
+set core  [core_box $block]
+set cells 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+        set cells [expr {$cells + [area $block [box [$inst getBBox]]]}]
+    }
+}
+set macro_area 0.0
+foreach inst $macros { set macro_area [expr {$macro_area + [area $block [box [$inst getBBox]]]}] }
+set utilisation [expr {100 * ($cells + $macro_area) / [area $block $core]}]
+verdict "utilisation" [expr {abs($utilisation - $target_utilisation) <= $utilisation_margin}] \
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2)" $utilisation $cells $macro_area]
+
+lassign $core x0 y0 x1 y1
+set aspect [expr {double($x1 - $x0) / ($y1 - $y0)}]
+verdict "aspect ratio" [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
+    [format "%.3f (core %.2f x %.2f um)" $aspect [microns $block [expr {$x1 - $x0}]] [microns $block [expr {$y1 - $y0}]]]
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+set block [load $::env(PLACE_DEF)]
+set die   [box [$block getDieArea]]
+set core  [core_box $block]
+
+# SRAM row: twelve macros on the south edge of the core, group 0 west of
+# group 1, each pair facing its pins into one channel
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set macros [lmap entry [lsort -integer -index 0 $macros] { lindex $entry 1 }]
+set south 1
+set groups {}
+foreach inst $macros {
+    if {[[$inst getBBox] yMin] != [lindex $core 1]} { set south 0 }
+    regexp -nocase {group\D*(\d+)} [$inst getName] -> group
+    lappend groups $group
+}
+verdict "SRAM row" [expr {[llength $macros] == 12 && $south && $groups eq {0 0 0 0 0 0 1 1 1 1 1 1}}] \
+    "[llength $macros] macros, groups west to east: $groups"
+
+set facing 1
+set channels {}
+foreach {west east} $macros {
+    if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} { set facing 0 }
+    lappend channels [list [[$west getBBox] xMax] [lindex $core 1] [[$east getBBox] xMin] [[$east getBBox] yMax]]
+}
+verdict "macro orientation" $facing \
+    [join [lmap inst $macros { $inst getOrient }] " "]
+
+# Keep-outs: a blockage over each channel, no row or cell within the halo
+set blocked 0
+foreach channel $channels {
+    lassign $channel cx0 cy0 cx1 cy1
+    foreach blockage [$block getBlockages] {
+        lassign [box [$blockage getBBox]] bx0 by0 bx1 by1
+        if {$bx0 <= $cx0 && $bx1 >= $cx1 && $by0 <= $cy0 && $by1 >= $cy1} {
+            incr blocked
+            break
+        }
+    }
+}
+set halo [expr {round($least_halo * [$block getDefUnits])}]
+set halos [lmap inst $macros { grow [box [$inst getBBox]] $halo }]
+set intruders 0
+foreach row [$block getRows] {
+    foreach keepout $halos { if {[overlaps [box [$row getBBox]] $keepout]} { incr intruders } }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [box [$inst getBBox]]
+    foreach keepout [concat $halos $channels] { if {[overlaps $cell $keepout]} { incr intruders } }
+}
+verdict "keep-outs" [expr {$blocked == [llength $channels] && $intruders == 0}] \
+    "$blocked of [llength $channels] channels blocked, $intruders rows or cells within a halo or channel"
+
+# Pins
+set north [concat [bus px_data 256] [bus px_region 12] [bus px_plane 2] [bus px_ref 2] \
+               px_valid px_ready rec_ready rec_valid [bus rec_data 192]]
+set west [concat hclk hresetn hsel [bus haddr 12] [bus htrans 2] hwrite [bus hsize 3] \
+              [bus hwdata 32] hready hreadyout [bus hrdata 32] hresp \
+              clk rst_n scan_en [bus scan_in 8] [bus scan_out 8]]
+
+proc pin_box {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { return "" }
+    set found [box [$bterm getBBox]]
+    if {[lindex $found 0] == [lindex $found 2]} { return "" }
+    return $found
+}
+
+set misplaced {}
+set previous -1
+foreach name $north {
+    set box [pin_box $block $name]
+    if {$box eq "" || [lindex $box 3] != [lindex $die 3] || [lindex $box 0] <= $previous} {
+        lappend misplaced $name
+    } else {
+        set previous [lindex $box 0]
+    }
+}
+verdict "north pins in order" [expr {![llength $misplaced]}] \
+    "[llength $north] pins, [llength $misplaced] off the edge or out of order [lrange $misplaced 0 3]"
+
+set misplaced {}
+foreach name $west {
+    set box [pin_box $block $name]
+    if {$box eq "" || [lindex $box 0] != [lindex $die 0]} { lappend misplaced $name }
+}
+verdict "west pins" [expr {![llength $misplaced]}] \
+    "[llength $west] pins, [llength $misplaced] off the edge [lrange $misplaced 0 3]"
+
+# Scan chains, traced back from each scan_out through buffers and inverters
+proc driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { return $term } }
+    return ""
+}
+
+proc behind_buffers {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set term [driver $net]
+        if {$term eq ""} { return $net }
+        set inst [$term getInst]
+        if {[$inst findITerm SI] ne "NULL"} { return $term }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return $term }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set term [driver $net]
+        if {$term eq ""} { return "" }
+        set input [[$term getInst] findITerm CLK]
+        if {$input eq "NULL"} { set input [[$term getInst] findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "" && [$inst findITerm SI] ne "NULL"} { incr scan_flops }
+}
+set chained 0
+set broken {}
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set expected [expr {$chain < 7 ? "clk" : "hclk"}]
+    set term [behind_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    set length 0
+    while {$term ne "" && [string match "*odb__dbITerm" $term] && [[$term getInst] findITerm SI] ne "NULL"} {
+        set inst [$term getInst]
+        if {[clock_port $inst] ne $expected} { lappend broken "$chain:[$inst getName]" }
+        incr length
+        set term [behind_buffers [[$inst findITerm SI] getNet]]
+        if {$length > 1000000} break
+    }
+    set start_ok [expr {$term ne "" && [string match "*odb__dbNet" $term] &&
+                        [lsearch -exact [lmap b [$term getBTerms] { $b getName }] "scan_in\[$chain\]"] >= 0}]
+    if {!$start_ok || $length == 0} { lappend broken "$chain:unconnected" }
+    lappend lengths $length
+    incr chained $length
+}
+verdict "scan chains" [expr {![llength $broken] && $chained == $scan_flops}] \
+    "lengths $lengths, $chained of $scan_flops scan flops chained, [llength $broken] faults [lrange $broken 0 3]"
+
+# Routing layers of the flow's settings
+set layers {}
+foreach file [glob flow/*.tcl] {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> words]} {
+            foreach {option range} $words { lappend layers $range }
+        }
+    }
+    close $channel
+}
+set tech [[$block getDataBase] getTech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set within [expr {[llength $layers] > 0}]
+foreach range $layers {
+    lassign [split $range -] low high
+    set low_layer  [$tech findLayer $low]
+    set high_layer [$tech findLayer $high]
+    if {$low_layer eq "NULL" || $high_layer eq "NULL" || [$high_layer getRoutingLevel] > $top_level ||
+        [$low_layer getRoutingLevel] < 1} { set within 0 }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} { set within 0 }
+        }
+    }
+}
+verdict "routing layers" $within "signals and clocks on [lsort -unique $layers], pins at or below $top_signal_layer"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
