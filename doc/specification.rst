@@ -531,20 +531,24 @@ reported at SS with their worst slack and endpoint count.
 11 Sign-off levels
 ------------------
 
-There is one level, ``wpe``, flat. At about 71,000 cells it fits one sign-off run, and a partition
+There is one level, ``wpe``, flat. At 55,116 synthesized cells (section 12) it fits one sign-off run, and a partition
 boundary would lie across both critical paths. It is signed off at the corners of section 10.3.
 
 12 Trial synthesis
 ------------------
 
-The trial synthesis takes the RTL through synthesis at each G, and its cell counts replace the estimates
-of sections 3 and 9. One flat sign-off run holds up to about 110,000 synthesized cells, which bounds the
-size that can be built as one level. The table below is filled from that run.
+The trial synthesis took the RTL of commit 85d12d8 through synthesis at 680 ps for each G (run record r01).
+Its cell counts replace the estimates of sections 3 and 9. One flat sign-off run holds up to about 110,000
+synthesized cells, which bounds the size that can be built as one level. The counts were as follows.
 
-=== ==============================================
-G   Synthesized cells
-=== ==============================================
-1   to be filled from the trial synthesis run
-2   to be filled from the trial synthesis run
-3   to be filled from the trial synthesis run
-=== ==============================================
+=== ================= ========= ======= ============================
+G   Synthesized cells Registers SRAMs   Cycles per region-reference
+=== ================= ========= ======= ============================
+1   32,681            7,524     6       384
+2   55,116            11,402    12      192
+3   76,721            15,280    18      128
+=== ================= ========= ======= ============================
+
+G = 3 lies nearest to the planned 71,000 cells, but it needs eighteen SRAMs where the requirements fix
+twelve, and eighteen macros do not fit one row along the south edge of the 2.2:1 outline. G = 1 misses the
+throughput. The block is therefore built at G = 2, 22% below the planned cell count, with no logic added.
