@@ -37,3 +37,6 @@ clocks. Hold is at the FF corner once the flow loads it.
      - not run
      - not run
      - 9,159
+
+Functional runs are recorded apart from the layout, in
+`r03 <r03_bench_coverage_mutants.rst>`_ (bench, coverage and mutants).
