@@ -12,4 +12,8 @@ LAYOUT       := laypnr -threads $(THREADS) -no_splash -exit
 
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
 
-export PLATFORM_DIR THREADS
+# laypnr's tree builder spends skew on timing unless it is bounded. Port
+# registers must lie within 30 ps of the mean clock arrival.
+CTS_ARGS     ?= -max_skew 30
+
+export PLATFORM_DIR THREADS CTS_ARGS
