@@ -4,6 +4,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+-include tools/verify.mk
 
 BUILD := build/wpe
 RTL   := $(sort $(wildcard rtl/*.v))
@@ -13,12 +14,15 @@ export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
-.PHONY: synth floorplan place check_floorplan clean FORCE
+.PHONY: synth floorplan place cts route gds check_floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
 place:     $(BUILD)/place.def $(BUILD)/place.png
+cts:       $(BUILD)/cts.def
+route:     $(BUILD)/final.def $(BUILD)/final.png
+gds:       $(BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -36,7 +40,13 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/pdn.tcl
 $(BUILD)/place.inputs:     $(BUILD)/floorplan.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl
+$(BUILD)/cts.inputs:       $(BUILD)/place.odb $(SDC) tools/tools.mk \
+                           flow/setup.tcl flow/timing.tcl flow/cts.tcl
+$(BUILD)/route.inputs:     $(BUILD)/cts.odb $(SDC) tools/tools.mk \
+                           flow/setup.tcl flow/timing.tcl flow/route.tcl
+$(BUILD)/gds.inputs:       $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/picture.inputs:   $(BUILD)/place.def scripts/draw_layout.tcl
+$(BUILD)/final_picture.inputs: $(BUILD)/final.def scripts/draw_layout.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -56,9 +66,24 @@ $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.inputs
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/place.inputs
 	$(call run,place,$(LAYOUT) flow/place.tcl)
 
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/cts.inputs
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.inputs
+	$(call run,route,$(LAYOUT) flow/route.tcl)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(call run,gds,klayout -b -r flow/stream_gds.py \
+	    -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR))
+
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call run,picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/place.def LAYOUT_IMAGE=$@ \
 	    openroad -no_splash -exit scripts/draw_layout.tcl)
+
+# A small picture of the routed block for the README
+$(BUILD)/final.png: $(BUILD)/final_picture.inputs
+	$(call run,final_picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=$@ \
+	    LAYOUT_WIDTH=800 openroad -no_splash -exit scripts/draw_layout.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks

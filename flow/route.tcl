@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# route.tcl   Global and detailed routing, fill and views of wpe
+# ----------------------------------------------------------------------------
+source flow/setup.tcl
+read_db $build/cts.odb
+source flow/timing.tcl
+set ::clock_tree_built 1
+read_sdc constraints/wpe.sdc
+set_propagated_clock [all_clocks]
+
+# Signals on M2 to M7, clocks on M4 to M7; M8 and M9 hold the grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+
+# Repair on global routes
+set hold_margin 10
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# ASAP7's technology LEF holds no antenna rules, so this check finds
+# nothing to mend. It stays to catch a changed LEF.
+check_antennas -report_file $build/route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers close every gap in the rows, each of the flavour of its
+# neighbours. Decaps would break the spacing to wires that are already routed.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The DEF goes first: extraction drops the router's patches.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { lappend physical [$master getName] }
+    }
+}
+
+write_db  $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $physical $build/final.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+group_path -name inputs  -from [all_inputs]
+group_path -name outputs -to   [all_outputs]
+
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} > $build/route_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout cap slew} >> $build/route_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $build/route_ends.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $build/route_ends.rpt
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner                            > $build/route_clocks_$corner.rpt
+    report_clock_skew -corner $corner                              >> $build/route_clocks_$corner.rpt
+    report_clock_skew -hold -corner $corner                        >> $build/route_clocks_$corner.rpt
+}
+
+report_worst_slack -max                                             > $build/route_slack.rpt
+report_wns                                                         >> $build/route_slack.rpt
+report_tns                                                         >> $build/route_slack.rpt
+report_wns -min                                                    >> $build/route_slack.rpt
+report_tns -min                                                    >> $build/route_slack.rpt
+report_worst_slack -min                                            >> $build/route_slack.rpt
+report_design_area                                                 >> $build/route_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_limits.rpt

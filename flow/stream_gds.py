@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# stream_gds.py   GDS of the routed wpe DEF with the kit's cells
+# ----------------------------------------------------------------------------
+# Run by KLayout in batch mode, with the variables def, gds and platform
+# given by -rd.
+import os
+import sys
+
+import pya
+
+platform = globals()["platform"]
+def_file = globals()["def"]
+gds_file = globals()["gds"]
+
+# Reader options from the platform's technology file, with its layer map
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# The technology file names its LEF relative to the DEF's folder, which would
+# lose the vias of a DEF read from elsewhere, so every LEF is given in full.
+lef_folder = os.path.join(platform, "lef")
+options.lefdef_config.lef_files = [
+    os.path.join(lef_folder, "asap7_tech_1x_201209.lef"),
+    os.path.join(lef_folder, "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(lef_folder, "asap7sc7p5t_28_R_1x_220121a.lef"),
+    os.path.join(lef_folder, "asap7sc7p5t_28_SL_1x_220121a.lef"),
+    os.path.join(lef_folder, "fakeram_256x64.lef"),
+]
+
+# Placement blockages and regions are no layers of the mask.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell("wpe")
+if top is None:
+    sys.exit("stream_gds: no cell wpe in " + def_file)
+
+# Cells keep their instances. Their LEF abstracts are emptied and filled from
+# the kit's GDS. The SRAM has no GDS in the kit and stays an empty black box.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+
+gds_folder = os.path.join(platform, "gds")
+for flavour in ("L", "R", "SL"):
+    layout.read(os.path.join(gds_folder, f"asap7sc7p5t_28_{flavour}_220121a.gds"))
+
+# Only the cells under wpe go into the stream.
+stream = pya.Layout()
+stream.dbu = layout.dbu
+stream.create_cell("wpe").copy_tree(top)
+
+black_boxes = []
+missing = []
+for cell in stream.each_cell():
+    if cell.is_empty():
+        (black_boxes if cell.name.startswith("fakeram") else missing).append(cell.name)
+if missing:
+    sys.exit("stream_gds: cells without layout: " + " ".join(sorted(missing)))
+
+stream.write(gds_file)
+print(f"stream_gds: {gds_file}, {stream.cells()} cells, black boxes: {' '.join(black_boxes)}")
