@@ -77,12 +77,28 @@ register reads 0x57504502 in both instances, so software tells them apart by add
 5 Power and IR drop
 -------------------
 
-The top connects VDD and VSS to the block's grid on M9. The block holds its static IR drop within 3% of
-the supply on each rail (21 mV at 0.7 V), measured from its supply pins, with 1.2 mW assumed for each of
-its twelve SRAMs (14.4 mW for each instance). Those 3% are the block's whole share of the chip's budget.
-The drops of the levels add, so the top must budget the drop of its grid to the block's supply pins on
-top of the block's 3%, and a chip-level limit of X% leaves the top grid X - 3% at those pins. The top's
-analysis carries the current of both instances.
+The block's supply pins are its M9 straps, one VDD and one VSS strap in every 2.7 um, each running from
+the south edge to the north edge. The top feeds them from its Pad-layer mesh, the only layer above M9, as
+the Baddeck-WPE specification, section 9.5, describes. The top's requirements are listed below.
+
+=========================== ===============================================================================
+Item                        Requirement
+=========================== ===============================================================================
+Mesh                        Pad-layer stripes running east to west over the whole block, VDD and VSS
+                            alternating, 50 um apart for each net
+Joints                      V9 arrays between each stripe and every M9 strap of its net that it crosses
+Placement                   VDD stripes at 19.2 um and 69.2 um, VSS stripes at 44.2 um and 94.2 um above
+                            the block's south edge, in both instances
+Bumps                       Power bumps of each net on its stripes
+=========================== ===============================================================================
+
+From these crossings the block holds its static IR drop within 3% of the supply on each rail (21 mV at
+0.7 V), with 1.2 mW assumed for each of its twelve SRAMs. A top that joins the straps at fewer points, at
+other heights or only at the block's edges must repeat the block's analysis with its own feed points,
+because the drop along the straps depends on them. Those 3% are the block's whole share of the chip's
+budget. The drops of the levels add, so the top must budget the drop of its bumps, its mesh and V9 to the
+crossings on top of the block's 3%, and a chip-level limit of X% leaves the top X - 3% at the crossings.
+The top's analysis carries the current of both instances.
 
 The power of the cells comes from the sign-off power analysis at TT with the activity of the workload
 run, and it counts twice on the chip.

@@ -456,12 +456,46 @@ Signals route on M1 to M7 only. The grid's mesh is on M8 and M9, joined to the M
 stacks without straps on the signal layers, and to the SRAMs' M4 supply pins over each macro.
 
 Static IR drop must stay within 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V. The
-analysis assumes 1.2 mW for each SRAM, 14.4 mW for the twelve (about 1.7 mA each and 20.6 mA together),
-and takes the power of the cells from the activity of the workload run at TT. The 3% is the whole of the
+analysis adds 1.2 mW for each SRAM, as the requirements assume, and takes the power of the cells from the
+activity of the workload run at TT. The 3% is the whole of the
 block's share at this level and is measured from the block's supply pins. The chip top must budget
 the drop of its grid to those pins on top of it, since the drops of the two levels add.
 
-9.5 Threshold voltage
+9.5 Supply feed
+~~~~~~~~~~~~~~~
+
+The block's supply pins are its M9 straps, 0.8 um wide, one VDD and one VSS strap in every 2.7 um of the
+width. Each runs the full height of the block, from the south edge to the north edge. The kit has one
+layer above M9, the Pad layer, so inside the outline the chip top can reach the straps only from above,
+through V9.
+
+The chip top is a flip-chip die. Its power bumps stand in east-west rows 50 um apart for each net, with
+VDD and VSS rows alternating every 25 um, and each row lies on a Pad-layer stripe that runs across the
+die and over the block. V9 arrays join each stripe to every M9 strap of its net that it crosses. Each
+instance is placed on this mesh so that its four stripes are centred on the block's height, which gives
+each net two rows of crossings. The rows are listed below, measured from the block's south edge.
+
+===== ==================== ====== ===========
+Net   Stripe heights       Straps Feed points
+===== ==================== ====== ===========
+VDD   19.2 um and 69.2 um  88     176
+VSS   44.2 um and 94.2 um  89     178
+===== ==================== ====== ===========
+
+The static IR drop is analysed with the centre of each crossing as one feed point, which leaves out the
+spread of the V9 array along the strap and so overstates the drop a little. Between and beyond the
+crossings each strap carries the current of its rails on M9, which has 0.4 ohm a square (0.5 ohm/um for
+one strap), and that drop is part of the block's 3%. A feed over the whole length of every strap would
+assume a metal above every point of M9 and hide this drop. A feed at the bumps alone would need the
+current to spread east to west inside the block, where the only horizontal supply layer is M8 with straps
+0.12 um wide, so the block requires the mesh. The drop from the bumps to the crossings, along the stripes
+and through V9, belongs to the chip top. The feed points are computed from the straps of the routed
+layout (make feed_points) and are computed again whenever the grid changes.
+
+The analysis adds the 1.2 mW of each SRAM to the power that the SRAM's Liberty view gives at the
+workload, about 4.1 mW, so it carries 5.3 mW for each SRAM and is pessimistic for the macros.
+
+9.6 Threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells stay at or below 32% of the cells, and LVT is unrestricted.

@@ -1,7 +1,7 @@
 # ============================================================================
 # wpe.toml   Sign-off configuration of the wpe level
 # ============================================================================
-include = "signoff/wpe.limits.toml"
+include = ["signoff/wpe.limits.toml", "signoff/wpe.feed.toml"]
 design  = "design.json"
 
 [files]
@@ -130,3 +130,11 @@ reason = "every access is taken as a word, so the transfer size is not decoded"
 what   = "constant_output"
 names  = ["hreadyout", "hresp"]
 reason = "the register file answers with no wait state and always OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+          "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+          "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+          "hwdata[30]", "hwdata[31]"]
+reason = "registers are words, so the byte offset goes unused; SEQ and NONSEQ are taken alike; no writable field is wider than 12 bits"
