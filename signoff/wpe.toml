@@ -138,3 +138,9 @@ names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[12]", "hwdata[13]", "hwda
           "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
           "hwdata[30]", "hwdata[31]"]
 reason = "registers are words, so the byte offset goes unused; SEQ and NONSEQ are taken alike; no writable field is wider than 12 bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]",
+          "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "no register holds a one there: the widest field is 16 bits, and the ID's upper half 0x5750 has zeros in these bits"
