@@ -118,7 +118,13 @@ module wpe_buffer_manager #(
     reg  [1:0] pass_slot;
 
     wire       last_read  = read_valid && (read_row == LAST_ROW);
-    wire       pass_start = (!read_valid || last_read) && (slot_state[pass_slot] == READY);
+    // Slot indices run 0 to 2. Index 3 never occurs, and it selects a state
+    // that starts nothing, so that the selection is defined for every index
+    // and synthesis can be proved equal to the RTL.
+    wire [1:0] pass_state = (pass_slot == 2'd0) ? slot_state[0] :
+                            (pass_slot == 2'd1) ? slot_state[1] :
+                            (pass_slot == 2'd2) ? slot_state[2] : FREE;
+    wire       pass_start = (!read_valid || last_read) && (pass_state == READY);
     wire       valid_next = pass_start || (read_valid && !last_read);
     wire [8:0] row_next   = pass_start ? 9'd0 : (read_valid ? read_row + 9'd1 : read_row);
     wire [1:0] slot_next  = pass_start ? pass_slot : read_slot;
@@ -183,6 +189,7 @@ module wpe_buffer_manager #(
 
     reg  [1:0] state_next [0:2];
     wire [1:0] ingest_next = rr_start ? next_slot(ingest_slot) : ingest_slot;
+    wire [1:0] ingest_state;
 
     genvar s;
     generate
@@ -204,6 +211,11 @@ module wpe_buffer_manager #(
         end
     endgenerate
 
+    // Index 3 selects a slot in use, for the reason given at pass_state
+    assign ingest_state = (ingest_next == 2'd0) ? state_next[0] :
+                          (ingest_next == 2'd1) ? state_next[1] :
+                          (ingest_next == 2'd2) ? state_next[2] : FILL;
+
     always @(posedge manager_clk) begin
         if (core_rst) begin
             slot_state[0] <= FREE;
@@ -216,7 +228,7 @@ module wpe_buffer_manager #(
             slot_state[1] <= state_next[1];
             slot_state[2] <= state_next[2];
             ingest_slot   <= ingest_next;
-            slot_free     <= state_next[ingest_next] == FREE;
+            slot_free     <= ingest_state == FREE;
         end
     end
 
