@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
--include tools/verify.mk
+include tools/verify.mk
 
 BUILD := build/wpe
 RTL   := $(sort $(wildcard rtl/*.v))
@@ -14,8 +14,11 @@ export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
-.PHONY: synth floorplan place cts route gds check_floorplan clean FORCE
+.PHONY: all synth floorplan place cts route gds check_floorplan check_route targets \
+        vt_share utilisation port_skew pin_order critical_paths feed_points signoff ci clean FORCE
 .DELETE_ON_ERROR:
+
+all:       gds route targets
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
@@ -83,7 +86,7 @@ $(BUILD)/place.png: $(BUILD)/picture.inputs
 # A small picture of the routed block for the README
 $(BUILD)/final.png: $(BUILD)/final_picture.inputs
 	$(call run,final_picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=$@ \
-	    LAYOUT_WIDTH=800 openroad -no_splash -exit scripts/draw_layout.tcl)
+	    LAYOUT_WIDTH=600 openroad -no_splash -exit scripts/draw_layout.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -92,6 +95,60 @@ check_floorplan: $(BUILD)/floorplan.def $(BUILD)/place.def
 	FLOORPLAN_DEF=$(BUILD)/floorplan.def PLACE_DEF=$(BUILD)/place.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl | grep -v '^\[INFO'; \
 	    exit $${PIPESTATUS[0]}
+
+check_route: $(BUILD)/final.def
+	ROUTE_DEF=$(BUILD)/final.def ROUTE_SPEF=$(BUILD)/final.spef ROUTE_DRC=$(BUILD)/route_drc.rpt \
+	    openroad -threads 4 -no_splash -exit scripts/check_route.tcl | grep -v '^\[INFO'; \
+	    exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Targets that signoff does not measure
+# ----------------------------------------------------------------------------
+# Each reads the routed layout and ends on one PASS or FAIL line.
+OPENROAD := openroad -threads 4 -no_splash -exit
+QUIET    := grep -v '^\[INFO'
+
+targets: vt_share utilisation port_skew pin_order critical_paths
+
+vt_share: $(BUILD)/final.def
+	LAYOUT_DEF=$< $(OPENROAD) scripts/vt_share.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+utilisation: $(BUILD)/floorplan.def $(BUILD)/final.def
+	FLOORPLAN_DEF=$(BUILD)/floorplan.def LAYOUT_DEF=$(BUILD)/final.def \
+	    $(OPENROAD) scripts/utilisation.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+# Extracted wires where the route stage wrote them, else estimated ones
+port_skew: $(BUILD)/final.def
+	LAYOUT_DEF=$< LAYOUT_SPEF=$(wildcard $(BUILD)/final.spef) \
+	    $(OPENROAD) scripts/port_skew.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+pin_order: $(BUILD)/final.def
+	python3 scripts/pin_order.py $< doc/interface.rst
+
+# Stall-enable and weight-broadcast paths at SS, with sign-off's parasitics
+# where a sign-off run has left them
+CRITICAL_SPEF ?= $(firstword $(wildcard build/signoff/wpe/parasitics/SS.spef) $(BUILD)/final.spef)
+critical_paths: $(BUILD)/final.def
+	LAYOUT_DEF=$< LAYOUT_SPEF=$(CRITICAL_SPEF) REPORT=$(BUILD)/critical_paths.rpt \
+	    $(OPENROAD) scripts/critical_paths.tcl | grep '^critical_paths'; exit $${PIPESTATUS[0]}
+
+# The sign-off configuration's feed points follow the routed grid.
+feed_points: $(BUILD)/final.def
+	python3 scripts/feed_points.py $< $(BUILD)/feed_points.toml
+	{ sed -n '1,5p' signoff/wpe.feed.toml; cat $(BUILD)/feed_points.toml; } > $(BUILD)/wpe.feed.toml
+	cmp -s $(BUILD)/wpe.feed.toml signoff/wpe.feed.toml \
+	    || { echo "feed_points: signoff/wpe.feed.toml differs from the routed grid: copy $(BUILD)/wpe.feed.toml"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off and integration
+# ----------------------------------------------------------------------------
+# The whole sign-off: every stage to GDS, the command, then the own checks.
+signoff: gds route
+	signoff run signoff/wpe.toml -j 8
+	$(MAKE) targets feed_points check_floorplan check_route eqcheck xcheck scansim
+
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -10,7 +10,7 @@ stand as R12 and R13 left them.
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
 failing case, severity, fix and the test or run that covers it. The bench runs are named by their
-plusargs, and none of the tests and runs has been run yet.
+plusargs, and the status names the run record in runs/ that shows the result.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ plusargs, and none of the tests and runs has been run yet.
        saturation flag.
      - Model and bench checks of all nine fields in every run, and ``+test=corner`` (Cb unlike Cr, one
        field at and past saturation).
-     - Planned
+     - Passed (r03)
    * - R2
      - ``rst_n`` asserted while a beat stall held ``step`` low found all clock gates closed, so the
        synchronous reset saw no edge, and the block resumed at the old beat position with a pending
@@ -41,7 +41,7 @@ plusargs, and none of the tests and runs has been run yet.
        of ``step`` or reset, and the port and record output stages are outside the step domain.
      - ``+test=reset_compute`` with ``rst_n`` asserted during a beat stall and during a record stall,
        each followed by clean records.
-     - Planned
+     - Passed (r03)
    * - R3
      - One beat lost upstream shifted every later frame by one beat for good, and a compute reset in
        mid-traffic did the same with a larger offset.
@@ -49,7 +49,7 @@ plusargs, and none of the tests and runs has been run yet.
      - Resynchronisation on tag and reference index. An RR that ends early is completed with zero beats
        and flagged.
      - ``+test=malformed`` (short, long and wrong-plane RRs, then correct records).
-     - Planned
+     - Passed (r03)
    * - R4
      - ``rst_n`` falling in a cycle with ``px_valid`` and ``px_ready`` high let the beat be taken while
        the port register cleared, and ``rec_valid`` did the same. A synchroniser on ``hresetn`` held the
@@ -60,7 +60,7 @@ plusargs, and none of the tests and runs has been run yet.
        by R12), and ``hresetn`` is used directly as the synchronous reset that it already is.
      - ``+test=reset_compute`` with ``rst_n`` falling mid-transfer, and ``+test=reset_fabric`` and
        ``+test=registers`` with an access in the first cycle after each reset.
-     - Planned
+     - Passed (r03)
    * - R5
      - With a toggle handshake reset on one side only, the compute side reloaded or ignored the held
        thresholds depending on the number of earlier writes, and after ``hresetn`` it could capture data
@@ -70,7 +70,7 @@ plusargs, and none of the tests and runs has been run yet.
        values again after ``rst_n`` alone and its defaults after ``hresetn`` alone.
      - ``+test=reset_compute``, ``+test=reset_fabric`` and ``+test=thresholds``, with one and with two
        writes before each one-sided reset, fade and flash checked against the model.
-     - Planned
+     - Passed (r03)
    * - R6
      - On ``rst_n`` alone a Gray count cleared several bits at one edge, the ``hclk`` side could capture
        any subset, and reads returned live counts for two cycles after ``rst_n`` fell.
@@ -78,7 +78,7 @@ plusargs, and none of the tests and runs has been run yet.
      - The ``hclk`` copies are cleared and held by ``rst_n`` synchronised into ``hclk`` (made synchronous
        by R13).
      - ``+test=reset_compute`` reading the counters during and right after the compute reset.
-     - Planned
+     - Passed (r03)
    * - R7
      - At G = 2 the weight copy was reloaded every 192 cycles while a pass took 192 cycles plus its
        pipeline depth, so the last chroma rows were weighted with the next RR's values and the record
@@ -88,7 +88,7 @@ plusargs, and none of the tests and runs has been run yet.
        row of each plane of a pass, and the record reads it at the end.
      - ``+test=workload`` with fits that differ between consecutive RRs, record for record against the
        model.
-     - Planned
+     - Passed (r03)
    * - R8
      - The lanes restarted 128/G cycles after luma ended, while the remap and the two histogram
        comparisons followed two exact divisions and needed about 94 cycles at one bin a cycle.
@@ -96,7 +96,7 @@ plusargs, and none of the tests and runs has been run yet.
      - Merged sums and histograms are captured in the fit unit's input registers at the end of each
        plane.
      - ``+test=workload`` and ``+test=thresholds`` with fade and flash cases back to back.
-     - Planned
+     - Passed (r03)
    * - R9
      - The macro latches its address at every edge, so holding only the address register during a stall
        let the macro read the next row, and the candidate rows took it for the current one.
@@ -104,7 +104,7 @@ plusargs, and none of the tests and runs has been run yet.
      - Each macro's clock passes through the step clock gate in its wrapper.
      - ``+test=backpressure +seed=1`` and ``+seed=2``, random back-pressure on both streams, stalling on
        both row parities, record for record.
-     - Planned
+     - Passed (r03)
    * - R10
      - With a record pending, the consumer ready and ``step`` held low by ``beat_wait``, the consumer
        took the record but the step-gated pending flag stayed set, so the record was presented twice.
@@ -112,7 +112,7 @@ plusargs, and none of the tests and runs has been run yet.
      - The record output stage is outside the step domain, and its pending flag clears on a send
        whatever ``step`` is.
      - ``+test=backpressure +seed=1`` and ``+seed=2``, record for record.
-     - Planned
+     - Passed (r03)
    * - R11
      - From the north-edge ``px_valid`` copy to the farthest clock gate of a lane group, ``step`` had
        about 0 ps of slack in RVT (about 130 ps in LVT), and one copy drove about 36% of the gates.
@@ -121,7 +121,7 @@ plusargs, and none of the tests and runs has been run yet.
        LVT or SLVT.
      - The timing report of the stall-enable and weight-broadcast paths at SS, with worst slack and
        endpoint count, and the flow runs through detailed routing.
-     - Planned
+     - Passed (r05)
    * - R12
      - ``rst_n`` alone falls at an arbitrary time, and ``px_ready`` and ``rec_valid``, ANDed with the
        asynchronously asserted reset, fell mid-cycle inside the neighbour's setup window.
@@ -130,7 +130,7 @@ plusargs, and none of the tests and runs has been run yet.
        (``ports_open``), and the logic behind them resets one cycle later (``core_rst``).
      - ``+test=reset_compute`` with ``rst_n`` falling mid-transfer, the sign-off timing of ``px_ready``
        and ``rec_valid`` against their output budgets, and the sign-off crossing check of ``rst_n``.
-     - Planned
+     - Passed (r03, r05)
    * - R13
      - The compute reset, asserted asynchronously into the synchronous flops of the running ``hclk``
        domain, could let the counter copies capture a mix of old and cleared bits (0x000F, say).
@@ -139,7 +139,7 @@ plusargs, and none of the tests and runs has been run yet.
        copies synchronously, reaching them no later than any count that the compute reset disturbs.
      - ``+test=reset_compute`` reading the counters during and right after the compute reset, and the
        sign-off crossing check.
-     - Planned
+     - Passed (r03, r05)
    * - R14
      - With a fit latency of up to 384/G cycles after the last beat, the next RR's luma capture, 256/G
        cycles after its first beat, could arrive while the fit was still busy.
@@ -147,4 +147,4 @@ plusargs, and none of the tests and runs has been run yet.
      - The fit, classification included, completes within 256/G cycles of the RR's last beat.
      - ``+test=workload`` with RRs back to back and its figure of cycles per RR, and
        ``+test=thresholds``.
-     - Planned
+     - Passed (r03)

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh   Steps of continuous integration, with a count
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED"
+    fi
+}
+
+# Function: model, bench, coverage and mutants
+step model      python3 -m unittest model/test_model.py
+step function   signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# Flow at full size through detailed routing and GDS
+step flow       make gds route
+step route      make check_route
+step early      signoff run signoff/wpe.toml --early build/wpe/place.def --out build/signoff/ci-early
+step floorplan  make check_floorplan
+step targets    make vt_share utilisation pin_order feed_points
+step eqcheck    make eqcheck
+step xcheck     make xcheck
+step scansim    make scansim
+
+echo
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
