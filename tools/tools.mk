@@ -17,3 +17,13 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
 CTS_ARGS     ?= -max_skew 30
 
 export PLATFORM_DIR THREADS CTS_ARGS
+
+# Every tool that the flow and its checks call must be installed; CI stops
+# here with the name of the one that is missing.
+REQUIRED_TOOLS := gatesyn laypnr poppy eqcheck signoff openroad verilator klayout python3
+
+.PHONY: tools_present
+tools_present:
+	@for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "tools_present: FAIL  $$tool is not installed"; exit 1; }; \
+	done; echo "tools_present: PASS  $(REQUIRED_TOOLS)"

@@ -10,7 +10,7 @@ VERIFY_RTL     := $(sort $(wildcard rtl/*.v))
 # The newest layout netlist: the final one, else one written from placement
 NETLIST        ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(BUILD)/place.v)
 
-.PHONY: eqcheck xcheck scansim
+.PHONY: equivalence xcheck scansim
 
 # ----------------------------------------------------------------------------
 # Netlist of the placed design
@@ -63,7 +63,7 @@ $(VERIFY)/synth/stages/hints.lec: $(BUILD)/synth.v tools/synth.tcl
 # folder, so it runs in the real folder with its inputs in in/. scan_out is
 # taken off both designs, and scan_en is held at 0. Every x of the RTL is
 # taken as free (golden_x: free), so no unknown can hide a difference.
-eqcheck:
+equivalence:
 	@$(MAKE) -s --no-print-directory $(NETLIST) $(VERIFY)/synth/stages/hints.lec \
 	    || { echo "eqcheck: FAIL  $(NETLIST) or the synthesis stages could not be built"; exit 1; }
 	@rm -rf $(EQ_DIR)
