@@ -145,7 +145,7 @@ feed_points: $(BUILD)/final.def
 # The whole sign-off: every stage to GDS, the command, then the own checks.
 signoff: gds route
 	signoff run signoff/wpe.toml -j 8
-	$(MAKE) targets feed_points check_floorplan check_route eqcheck xcheck scansim
+	$(MAKE) targets feed_points check_floorplan check_route equivalence xcheck scansim
 
 ci:
 	bash scripts/ci.sh

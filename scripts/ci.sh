@@ -23,7 +23,8 @@ step() {
     fi
 }
 
-# Function: model, bench, coverage and mutants
+# Tools, then function: model, bench, coverage and mutants
+step tools      make tools_present
 step model      python3 -m unittest model/test_model.py
 step function   signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
@@ -33,7 +34,7 @@ step route      make check_route
 step early      signoff run signoff/wpe.toml --early build/wpe/place.def --out build/signoff/ci-early
 step floorplan  make check_floorplan
 step targets    make vt_share utilisation pin_order feed_points
-step eqcheck    make eqcheck
+step equivalence make equivalence
 step xcheck     make xcheck
 step scansim    make scansim
 
