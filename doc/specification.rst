@@ -414,10 +414,11 @@ unused.
 9.1 Outline
 ~~~~~~~~~~~
 
-The cells take about 7,600 um2 (about 71,000 cells, an estimate) and the twelve macros 8,427 um2
-(16.72 x 42 um each). At 63% utilisation, counting cells and macros over the core, the core is
-16,030 / 0.63 = 25,440 um2, which at 2.2:1 gives about 237 x 108 um (400 rows of 0.27 um). The figures
-are refined after the trial synthesis.
+The frozen netlist's cells take 8,082 um2 as the floorplan counts them (section 12) and the twelve macros
+8,427 um2 (16.72 x 42 um each). At 63% utilisation, counting cells and macros over the core, the core is
+16,509 / 0.63 = 26,205 um2, which at 2.2:1 gives 239.98 x 109.08 um (404 rows of 0.27 um, 63.1%). A margin of 2.16 um on every side, which holds
+the pins and the ends of the M9 straps, makes the die 244.30 x 113.40 um. The floorplan computes these
+figures from the synthesized netlist at every run.
 
 9.2 Placement
 ~~~~~~~~~~~~~
@@ -429,13 +430,17 @@ The placement follows the data flow from the north-edge ports down to the SRAM r
   macros share one pin channel, and the channels are kept free of cells. The row takes 200.6 um of the
   237 um width, which leaves about 36 um for six channels and the two ends, about 5 um a channel. The
   macros block M1 to M4 only, so their nets leave the channels on M5 to M7, also over the macros.
-- The macros fill 42 um of the 108 um height. The standard cells fill about 49% of the 237 x 66 um band
+- The macros fill 42 um of the 109 um height, and the standard cells the band of about 240 x 66 um
   above them.
 - Port registers stand under their pins on the north edge. The record register and its assembly sit in
   the north-east under the record pins, the fit unit in the centre, and the register file and the
   synchronisers at the west edge.
-- Each group's statistics lanes and histograms occupy the middle band of its half, and its candidate
-  rows sit between those and its SRAMs. The step copies sit at the centre of the region that each drives.
+- The standard cells are placed by the placer, not held in regions. Both groups' statistics lanes and
+  histograms lie in the west, between the stream pins and the fit unit's merge, and both groups'
+  candidate rows in the east. Holding each group over its own half of the SRAM row shortened group 0's
+  read data by 3.4 mm of wire, but the two 704-bit histograms, the lane sums and both copies of the beat
+  bus then crossed the die, which added about 120 mm of wire and broke hold and the port-register skew
+  (run record r06).
 
 At G = 3 the eighteen macros would need 301 um of row, more than the width of the outline, so the
 floorplan is drawn for G = 2.
@@ -586,3 +591,12 @@ G   Synthesized cells Registers SRAMs   Cycles per region-reference
 G = 3 lies nearest to the planned 71,000 cells, but it needs eighteen SRAMs where the requirements fix
 twelve, and eighteen macros do not fit one row along the south edge of the 2.2:1 outline. G = 1 misses the
 throughput. The block is therefore built at G = 2, 22% below the planned cell count, with no logic added.
+
+13 RTL freeze
+-------------
+
+The RTL was frozen at commit bd75fb6, after the first full sign-off run of the routed layout. Its last
+change defined the buffer manager's slot-state selection for the unused index 3, on the synthesis report's
+warning that the read could pass the end of the table. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, and the frozen netlist sets the outline: at 63% starting
+utilisation it gives a core of 239.98 x 109.08 um and a die of 244.30 x 113.40 um (27,703 um2).

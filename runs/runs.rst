@@ -37,6 +37,44 @@ clocks. Hold is at the FF corner once the flow loads it.
      - not run
      - not run
      - 9,159
+   * - `r04 <r04_routed_layout.rst>`_
+     - 5ca2f4f
+     - routed, GDS
+     - +7.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,624
+   * - `r05 <r05_full_signoff.rst>`_ run 2
+     - 5ca2f4f
+     - sign-off PASS
+     - +10.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,624
+   * - `r05 <r05_full_signoff.rst>`_ run 3
+     - 28ac67b
+     - sign-off PASS
+     - +10.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,678
+   * - `r06 <r06_fenced_lane_groups.rst>`_
+     - 28ac67b, trial
+     - routed, not adopted
+     - +10.5
+     - 0
+     - -3.9
+     - 0
+     - 0
+     - 9,796
 
-Functional runs are recorded apart from the layout, in
-`r03 <r03_bench_coverage_mutants.rst>`_ (bench, coverage and mutants).
+The flow's WNS and hold come from its own extraction; the sign-off rows
+give the sign-off command's figures. Functional runs are recorded apart
+from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
+coverage and mutants).
