@@ -570,8 +570,10 @@ reported at SS with their worst slack and endpoint count.
 11 Sign-off levels
 ------------------
 
-There is one level, ``wpe``, flat. At 55,116 synthesized cells (section 12) it fits one sign-off run, and a partition
-boundary would lie across both critical paths. It is signed off at the corners of section 10.3.
+There is one level, ``wpe``, flat. At 55,116 synthesized cells (section 12) it fits one sign-off run, and a
+partition boundary would lie across both critical paths. It is signed off at the corners of section 10.3.
+With no hierarchy there is nothing to time flat across levels, so the sign-off run's own timing of the flat
+layout is the block's timing.
 
 12 Trial synthesis
 ------------------
