@@ -46,7 +46,7 @@ def plane_of_position(position):
 
 
 # ------------------------------------------------------------------------------
-# Integer helpers
+# Integer arithmetic
 # ------------------------------------------------------------------------------
 
 def rnd_div(numerator, denominator):
