@@ -8,6 +8,7 @@ Writes the feed points as signoff's [power] sources to OUTPUT.toml or
 standard output. Exits 1 when a feed row misses a strap and 2 when the DEF
 cannot be read.
 """
+import os
 import re
 import sys
 
@@ -23,6 +24,10 @@ STRAP_LAYER = "M9"
 MESH_PITCH_UM = 50.0
 FIRST_ROW_UM = {"VDD": 19.2, "VSS": 44.2}
 NETS = ("VDD", "VSS")
+
+# A top that places the block elsewhere on its mesh moves every row by the
+# same amount; FEED_SHIFT_UM gives that move for the placement study.
+SHIFT_UM = float(os.environ.get("FEED_SHIFT_UM", "0"))
 
 
 class Unreadable(Exception):
@@ -99,7 +104,7 @@ def feed_points(die, units, wires):
     faults = []
     for net in NETS:
         heights = []
-        y = FIRST_ROW_UM[net]
+        y = (FIRST_ROW_UM[net] + SHIFT_UM) % MESH_PITCH_UM
         while y * units < die[3]:
             if y * units > die[1]:
                 heights.append(y)
