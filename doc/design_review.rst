@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by review
 it. They worked concrete cases through it and recomputed its budgets, and each finding below is one
 failing case that they could show. Findings R1 to R11 came from the first review. R12 to R14 came from a
 review of the revised plan and changed the reset scheme and the fit's latency, so the fixes of R4 and R6
-stand as R12 and R13 left them.
+stand as R12 and R13 left them. R15 to R21 came from a review of the revised plan after routing.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
@@ -147,4 +147,57 @@ plusargs, and the status names the run record in runs/ that shows the result.
      - The fit, classification included, completes within 256/G cycles of the RR's last beat.
      - ``+test=workload`` with RRs back to back and its figure of cycles per RR, and
        ``+test=thresholds``.
+     - Passed (r03)
+   * - R15
+     - The interface defined the ``px_ready`` flop as high while the FIFO holds fewer than two beats
+       after the edge. Built to that rule, ``px_ready`` would rise with ``ports_open`` at edge B+1 while
+       ``core_rst`` still held the FIFO in reset, and a beat taken at B+2 would be lost.
+     - High
+     - Specification corrected. The RTL already loads 0 into the ``px_ready`` flop at every edge at
+       which ``core_rst`` is high, so ``px_ready`` first rises at B+3 and the first beat transfers at
+       B+4.
+     - ``+test=reset_compute``, which checks ``px_ready`` low while the ports are closed and offers a
+       beat in the first cycle that ``px_ready`` is high after each compute reset.
+     - Passed (r03)
+   * - R16
+     - The count of an error record sent within about one ``hclk`` period before ``rst_n`` falls, or at
+       edge A or A+1, can first be sampled in ``hclk`` at an edge that also samples ``rst_n`` low. The
+       synchronised reset then clears the ``hclk`` copy of ERRORS at the edge at which the copy would
+       take the new count, so STATUS.ERROR is not set for that record, while the interface said that
+       every error record sets it.
+     - Medium
+     - Interface corrected to state the window. The RTL stays as R13 left it, because the clear must
+       reach the copies no later than any count that the compute reset disturbs.
+     - No test.
+     - Documented
+   * - R17
+     - The specification described the step enable only from the state-term copies to the clock gates.
+       Each copy registers need, empty and pending next-state values that depend on step in the same
+       cycle, and its ``rec_ready`` and empty terms come from the ports, and none of these legs was
+       named with a check.
+     - Medium
+     - Specification corrected. The RTL already registers every term in each copy, and the legs are
+       timed by the sign-off run, held by the port-register skew check and reported apart by
+       ``make critical_paths``.
+     - The sign-off timing at SS, the port-register skew check and the critical-path report of run
+       record r05.
+     - Passed (r05)
+   * - R18
+     - The fit's latency limit is 256/G cycles after the last beat, 85 at G = 3, and the documents did
+       not say that only G = 2 was verified, so a build at G = 3 could be taken as covered.
+     - Medium
+     - Specification corrected. The block is built and verified at G = 2 only, G = 3 was synthesized
+       only for the trial cell count, and a build at G = 3 needs its fit latency verified against 85
+       cycles before use.
+     - No test at G = 3.
+     - Documented
+   * - R19
+     - The interface said only that no record of the cut RR is sent at a compute reset. The reset
+       discards every RR whose record has not been sent, which can be the cut RR and up to three
+       complete ones (in the fit, in the candidate pass and one waiting behind a low ``rec_ready``).
+     - Medium
+     - Specification corrected. The RTL already clears the slot states, the fit and the pending record
+       on ``core_rst``.
+     - ``+test=reset_compute`` with resets in mid-traffic, during a beat stall and during a record
+       stall, each followed by the records expected after it.
      - Passed (r03)

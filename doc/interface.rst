@@ -49,10 +49,12 @@ layout.
 --------------
 
 A beat transfers in every ``clk`` cycle in which ``px_valid`` and ``px_ready`` are both high. The port
-holds a two-entry FIFO, and ``px_ready`` is a flop computed at each edge as "the FIFO holds fewer than
-two beats after this edge", ANDed with ``ports_open``, which is a flop too. ``px_ready`` thus changes
-only just after ``clk`` edges, the port takes one beat per cycle while there is room, and the FIFO cannot
-overflow.
+holds a two-entry FIFO, and ``px_ready`` is the AND of two flops. The first loads 0 at every edge at
+which ``core_rst``, the synchronised compute reset, is high, and at any other edge it loads "the FIFO
+holds fewer than two beats after this edge". The second is ``ports_open`` (section 8.1). ``px_ready``
+thus changes only just after ``clk`` edges, the port takes one beat per cycle while there is room, and
+the FIFO cannot overflow. ``px_ready`` does not rise before the FIFO and the logic behind it are out of
+reset.
 
 ``px_valid`` may rise and fall in any cycle, and the data and sideband need to be valid only while
 ``px_valid`` is high. A beat offered while ``px_ready`` is low is not taken, and the source may hold it
@@ -149,7 +151,8 @@ below. Positions 0 to 63 are luma, 64 to 79 Cb and 80 to 95 Cr.
   the same tag and reference index, and the next beat that differs normally ends that RR early.
 - Zero beats are real beats for the statistics, the histograms and the SATD.
 - A record's error flag is set when any beat of its RR had the wrong plane or the RR ended early. Each
-  record sent with the flag set increments ERRORS and sets STATUS.ERROR.
+  record sent with the flag set increments ERRORS and sets STATUS.ERROR, except one sent just before a
+  compute reset (section 8.1).
 
 The table below shows what the producer sees for each kind of malformed stream.
 
@@ -162,9 +165,12 @@ Long RR (97 beats)              A record of the first 96 beats, then a record wi
                                 index and the error flag for the RR that beat 97 starts.
 Beat with the wrong plane       The RR's record with the error flag, computed from the data as received.
 Stream stops inside an RR       No record until the RR is complete. The datapath stalls meanwhile.
-Compute reset inside an RR      No record of the cut RR. The first beat after the reset starts an RR at
-                                position 0, and if the producer carries on with the cut RR, that RR is
-                                ended early by the next one and flagged.
+Compute reset                   No record of any RR whose record has not been sent when the ports close
+                                (section 8.1). Besides the RR cut in ingest, up to three complete RRs
+                                can be lost, one in the fit, one in its candidate pass and one whose
+                                record waits behind a low ``rec_ready``. The first beat after the reset
+                                starts an RR at position 0, and if the producer carries on with the cut
+                                RR, that RR is ended early by the next one and flagged.
 =============================== ============================================================================
 
 6 Register file
@@ -218,7 +224,9 @@ The ID register reads 0x57504502 at G = 2. The fields behave as follows.
   register file's values and the handshake is idle. Once SYNC_BUSY reads 0 after a write, every RR whose
   classification starts later uses the written values.
 - ERROR is set when ERRORS advances, and a write of 1 to bit 0 clears it. The clear of the counts by a
-  compute reset does not set it.
+  compute reset does not set it. An error record sent within about one ``hclk`` period before ``rst_n``
+  falls, or at edge A or A+1 after the fall, may not set it, because the compute reset can clear the
+  ``hclk`` copy of ERRORS before the copy takes the new count (section 8.1).
 - RECORDS counts the records sent and ERRORS those sent with the error flag, both modulo 2^16. A read
   counts a record sent at a ``clk`` edge if its data phase begins at the fourth ``hclk`` edge after that
   edge or later. ERROR is set at the same ``hclk`` edge at which ERRORS advances.
@@ -294,12 +302,14 @@ A+3             The ``clk`` registers are cleared and stay cleared while ``core_
                 the fit, the descriptor table, the candidate rows, the pending record, the
                 counters, and the compute-side thresholds, which return to their defaults.
 B+2             ``core_rst`` falls.
-B+3             ``px_ready`` rises.
+B+3             ``px_ready`` rises, at the first edge at which its flop finds ``core_rst`` low.
 B+4             The first beat can transfer, and it starts an RR at position 0.
 =============== ============================================================================
 
-A beat taken at edge A+1 or earlier belongs to an RR that the reset discards, and no record is made of
-it. A record sent at A+1 counts as sent, and the count is then cleared.
+Every RR whose record has not been sent at edge A+1 or earlier is discarded, and no record is made of
+it. Besides the RR in ingest, which the reset cuts, these can be up to three complete RRs: one in the
+fit, one in its candidate pass and one whose record waits in the record register behind a low
+``rec_ready``. A record sent at A+1 counts as sent, and the count is then cleared.
 
 In the fabric domain, edge a is the first ``hclk`` edge at which the synchroniser's first stage holds
 ``rst_n`` low, and edge b the same for the rise. The table below gives the events there.
@@ -314,12 +324,19 @@ b+2             The copies follow the compute counts again, which start from 0. 
                 acknowledge.
 =============== ============================================================================
 
-Reads before a+2 return the old counts, never a mix. T_FADE, T_FLASH and STATUS.ERROR keep their values,
-AHB accesses are taken as usual throughout, and a threshold write made during the compute reset is sent
-when the reset ends. The transfer of the thresholds completes within 20 ns of the rise of ``rst_n`` in
-``func``, while the first RR after the reset starts its classification no sooner than 256/G cycles
-(85 cycles, or 58 ns, at G = 3) after its first beat. That RR is therefore classified with the register
-file's values.
+Reads before a+2 return the old counts, never a mix. A record sent shortly before the copies are
+cleared may never reach them. The compute counters change one ``clk`` edge after a record is sent, and
+the new count then passes two ``hclk`` stages, as ``rst_n`` does. When the first ``hclk`` edge that
+samples the new count is edge a or later, the copy is cleared at the edge at which it would have taken
+the count, so ERRORS does not advance for the record and STATUS.ERROR is not set for it. This can
+happen to a record sent within about one ``hclk`` period (2 ns) before ``rst_n`` falls, and to any
+record sent at edge A or A+1. The record still reaches the consumer with its error flag.
+
+T_FADE, T_FLASH and STATUS.ERROR keep their values, AHB accesses are taken as usual throughout, and a
+threshold write made during the compute reset is sent when the reset ends. The transfer of the
+thresholds completes within 20 ns of the rise of ``rst_n`` in ``func``, while the first RR after the
+reset starts its classification no sooner than 256/G cycles (85 cycles, or 58 ns, at G = 3) after its
+first beat. That RR is therefore classified with the register file's values.
 
 8.2 Fabric reset
 ~~~~~~~~~~~~~~~~

@@ -129,7 +129,9 @@ beat (128 at G = 2). The next RR's luma sums arrive 256/G cycles after its first
 idle when they come, even when the next RR follows without a gap. At G = 2 the unit's budgets are 120
 cycles from the luma capture to the end of classification and 100 cycles from the Cr capture to the end
 of the fit. At G = 3 the limit is 85 cycles, so the chroma budget must be shortened before that size is
-built.
+built. The block is built and verified at G = 2 only. G = 3 was synthesized only, for the cell count of
+the trial synthesis (section 12), and a build at G = 3 must have its fit latency verified against 85
+cycles after the last beat before it is used.
 
 Three RRs are live at once, one in ingest, one in the fit and one in its candidate pass. Their values
 are kept in a descriptor table of three entries indexed by slot (section 6). An entry holds the tag, the
@@ -335,7 +337,9 @@ flop turns it into ``core_rst`` (active high), the synchronous reset of the othe
 The ports therefore close at a ``clk`` edge from flop outputs, and the logic behind them resets one
 cycle later. The neighbour does not see a port fall inside its setup window, and no port takes a transfer
 while the logic behind it is in reset. The release runs in the same order. ``core_rst`` falls a cycle
-after ``ports_open`` rises, and ``px_ready`` rises a cycle after that, once the FIFO has left reset.
+after ``ports_open`` rises, and ``px_ready`` rises a cycle after that, because its flop loads 0 at every
+edge at which ``core_rst`` is high. ``px_ready`` therefore does not rise before the FIFO and the ingest
+sequencer behind it are out of reset.
 
 A second ``wpe_reset_sync`` on ``hclk`` brings ``rst_n`` into the fabric domain. Its output clears and
 holds the ``hclk`` copies of the record counters and restarts the threshold handshake.
@@ -352,9 +356,11 @@ Baddeck-WPE interface, section 8.
 A reset of one domain alone leaves the other running.
 
 - While ``rst_n`` is low, ``px_ready`` and ``rec_valid`` are low, and the FIFO, the datapath, the
-  descriptor table, the record stage and the compute-side thresholds are cleared. The ``hclk`` copies of
-  the record counters read 0. The register file keeps its thresholds and sends them again when the
-  compute reset ends, so the first RR after it is classified with them. AHB accesses go on as usual.
+  descriptor table, the record stage and the compute-side thresholds are cleared. Every RR whose record
+  has not been sent is lost, which can be the RR cut in ingest and up to three complete ones
+  (Baddeck-WPE interface, section 8.1). The ``hclk`` copies of the record counters read 0. The register
+  file keeps its thresholds and sends them again when the compute reset ends, so the first RR after it
+  is classified with them. AHB accesses go on as usual.
 - While ``hresetn`` is low, the thresholds return to their defaults, the error flag of the status
   register clears and the bus state is dropped. The defaults are sent to the compute side after any
   transfer in flight. The compute side, both streams and the record counts go on unchanged.
@@ -432,9 +438,11 @@ The placement follows the data flow from the north-edge ports down to the SRAM r
   macros block M1 to M4 only, so their nets leave the channels on M5 to M7, also over the macros.
 - The macros fill 42 um of the 109 um height, and the standard cells the band of about 240 x 66 um
   above them.
-- Port registers stand under their pins on the north edge. The record register and its assembly sit in
-  the north-east under the record pins, the fit unit in the centre, and the register file and the
-  synchronisers at the west edge.
+- Port registers stand under their pins on the north edge. The ``rec_ready`` and empty registers of the
+  step copies (section 10.5) stand at their loads by design, and they are held to the port budgets and
+  the port-register skew check like the other port registers. The record register and its assembly
+  sit in the north-east under the record pins, the fit unit in the centre, and the register file and
+  the synchronisers at the west edge.
 - The standard cells are placed by the placer, not held in regions. Both groups' statistics lanes and
   histograms lie in the west, between the stream pins and the fit unit's merge, and both groups'
   candidate rows in the east. Holding each group over its own half of the SRAM row shortened group 0's
@@ -563,9 +571,50 @@ multicycle path. The step enable and the weight broadcast are single-cycle paths
 10.5 Critical paths
 ~~~~~~~~~~~~~~~~~~~
 
-The step enable, from the state-term copies to the farthest clock-gate enable, and the weight broadcast,
-from a descriptor entry to the groups' weight copies, are expected to be the critical paths. Both are
-reported at SS with their worst slack and endpoint count.
+The step enable and the weight broadcast, from a descriptor entry to the groups' weight copies, are
+expected to be the critical paths.
+
+The step enable reaches the copies' own registers as well as the clock gates. Each ``wpe_step`` copy
+registers the need, empty and pending terms from next-state values that depend on step in the same
+cycle. The pending value follows the record load, which the step of the record unit's copy enables, and
+the empty value follows the FIFO pop, which the step of the stream port's copy enables. The need term
+takes its own copy's step as its enable. The ``rec_ready`` term is registered straight from the
+``rec_ready`` pin, and the empty value also depends on ``px_valid`` through the FIFO's next state, so the
+``rec_ready`` and empty registers of every copy are port registers (section 9.2). The legs of the step
+enable are listed below with the checks that hold them.
+
+================================ ============================================== ==============================
+Leg                              Path                                           Held by
+================================ ============================================== ==============================
+Step copies to clock gates       From the term registers of a copy, through its ``make critical_paths``,
+                                 step, to the enables of the clock gates that   sign-off timing
+                                 it serves
+Step copies to their own terms   From the term registers of a copy, through its ``make critical_paths``,
+                                 step and the pending, empty and need           sign-off timing
+                                 next-state logic, to the term registers of
+                                 every copy
+``rec_ready`` to the copies      From the ``rec_ready`` pin to the              Input budget (section 10.2),
+                                 ``rec_ready`` register of every copy           port-register skew check,
+                                                                                sign-off timing
+``px_valid`` to the empty terms  From the ``px_valid`` pin, through the FIFO's  Input budget (section 10.2),
+                                 next state, to the empty register of every     port-register skew check,
+                                 copy                                           sign-off timing
+================================ ============================================== ==============================
+
+The sign-off run times every leg with the rest of the block, and its worst setup slack at SS over the
+whole block is +10.9 ps (run record r05). ``make critical_paths`` reports the two legs of the step
+copies as separate sets, together with the weight broadcast. Its results at SS on the signed-off layout
+are listed below.
+
+============================================== ============ =========
+Path set                                       Worst slack  Endpoints
+============================================== ============ =========
+Stall enable, step copies to clock gates       +250.8 ps    51
+Stall enable, step copies to their own terms   +341.7 ps    24
+Weight broadcast, table to group registers     +315.5 ps    48
+Weight broadcast, group registers to rows      +351.7 ps    56
+Weight copies into the multipliers             +50.5 ps     352
+============================================== ============ =========
 
 11 Sign-off levels
 ------------------
