@@ -201,3 +201,21 @@ plusargs, and the status names the run record in runs/ that shows the result.
      - ``+test=reset_compute`` with resets in mid-traffic, during a beat stall and during a record
        stall, each followed by the records expected after it.
      - Passed (r03)
+   * - R20
+     - The IR drop was signed off with the top's stripes at one exact height. The SRAM band hangs
+       below the nearest VSS row, and with the rows 5.8 um higher on the block the VSS drop rose
+       from 0.90% to 1.42%.
+     - Medium
+     - The drop is analysed at the nominal heights and with every row moved by 5.8, 25 and 30.8 um
+       within the 50 um period, and the specification allows any height.
+     - Sign-off power and IR runs at the four placements, worst 1.42% (VSS).
+     - Passed (r05)
+   * - R21
+     - The block took the whole 3% IR limit from its feed points, so any drop in the top's mesh
+       made the chip exceed 3% at the cells, although the requirements share the limit between
+       levels.
+     - Medium
+     - The block takes 2% and the top 1%. The sign-off configuration holds the block's drop to
+       2% by a goal.
+     - The sign-off goal on ``ir_drop_pct`` at 2%.
+     - Passed (r05)

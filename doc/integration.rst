@@ -92,13 +92,13 @@ Placement                   VDD stripes at 19.2 um and 69.2 um, VSS stripes at 4
 Bumps                       Power bumps of each net on its stripes
 =========================== ===============================================================================
 
-From these crossings the block holds its static IR drop within 3% of the supply on each rail (21 mV at
-0.7 V), with 1.2 mW assumed for each of its twelve SRAMs. A top that joins the straps at fewer points, at
-other heights or only at the block's edges must repeat the block's analysis with its own feed points,
-because the drop along the straps depends on them. Those 3% are the block's whole share of the chip's
-budget. The drops of the levels add, so the top must budget the drop of its bumps, its mesh and V9 to the
-crossings on top of the block's 3%, and a chip-level limit of X% leaves the top X - 3% at the crossings.
-The top's analysis carries the current of both instances.
+The 3% IR limit of the requirements is shared out between the levels, because their drops add. From these
+crossings the block holds its static IR drop within 2% of the supply on each rail (14 mV at 0.7 V), with
+1.2 mW assumed for each of its twelve SRAMs, at any height of the stripes within one 50 um period of the
+mesh. The top must hold the drop of its bumps, its Pad-layer mesh and V9 to the crossings within the
+remaining 1% (7 mV), carrying the current of both instances. A top that joins the straps at fewer points
+or only at the block's edges must repeat the block's analysis with its own feed points, because the drop
+along the straps depends on them.
 
 The power of the cells comes from the sign-off power analysis at TT with the activity of the workload
 run, and it counts twice on the chip.
@@ -119,5 +119,5 @@ them out apart.
 
 Both instances use the same GDS, LEF, Liberty, netlist and SPEF, built with ``LANE_GROUPS`` = 2. Each
 takes a pixel stream from the motion-estimation partition that it faces and returns records to it,
-each is a separate AHB-Lite slave, and each holds the 3% IR budget by itself. The instances have in common
+each is a separate AHB-Lite slave, and each holds its 2% share of the IR budget by itself. The instances have in common
 only what the top gives both, such as the clocks, the resets and the scan enable.

@@ -37,10 +37,10 @@ Fabric clock        500 MHz, asynchronous to the compute clock
 Throughput          one RR every 384/G cycles, 192 at G = 2
 Lane groups (G)     2 in the build, 1 to 3 in the RTL
 SRAM macros         6G ``fakeram_256x64``, 12 at G = 2
-Cells               about 71,000 at G = 2 (estimate)
-Outline             about 237 x 108 um, 2.2:1, 63% utilisation
+Cells               about 71,000 at G = 2 (estimate); 55,168 synthesized
+Outline             239.98 x 109.08 um core, 2.2:1, 63% utilisation
 Layers              signals on M1 to M7, power grid on M8 and M9
-Static IR drop      at most 3% per rail
+Static IR drop      at most 3% per rail, 2% of it the block's share
 SLVT cells          at most 32% of cells
 =================== ======================================================
 
@@ -468,11 +468,12 @@ one every 1.0 um.
 Signals route on M1 to M7 only. The grid's mesh is on M8 and M9, joined to the M1 and M2 rails by via
 stacks without straps on the signal layers, and to the SRAMs' M4 supply pins over each macro.
 
-Static IR drop must stay within 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V. The
-analysis adds 1.2 mW for each SRAM, as the requirements assume, and takes the power of the cells from the
-activity of the workload run at TT. The 3% is the whole of the
-block's share at this level and is measured from the block's supply pins. The chip top must budget
-the drop of its grid to those pins on top of it, since the drops of the two levels add.
+Static IR drop must stay within 3% of the supply on each rail, 21 mV at the typical corner's 0.7 V, from
+the chip's bumps to the cells. The drops of the block and of the chip top add, so the 3% is shared out:
+the block takes 2% (14 mV), measured from the feed points of section 9.5, and the top 1% (7 mV) from its
+bumps to those points. The sign-off configuration holds the block to its 2% by a goal on the figure
+ir_drop_pct. The analysis adds 1.2 mW for each SRAM, as the requirements assume, and takes the power of
+the cells from the activity of the workload run at TT.
 
 9.5 Supply feed
 ~~~~~~~~~~~~~~~
@@ -498,7 +499,7 @@ VSS   44.2 um and 94.2 um  89     178
 The static IR drop is analysed with the centre of each crossing as one feed point, which leaves out the
 spread of the V9 array along the strap and so overstates the drop a little. Between and beyond the
 crossings each strap carries the current of its rails on M9, which has 0.4 ohm a square (0.5 ohm/um for
-one strap), and that drop is part of the block's 3%. A feed over the whole length of every strap would
+one strap), and that drop is part of the block's 2%. A feed over the whole length of every strap would
 assume a metal above every point of M9 and hide this drop. A feed at the bumps alone would need the
 current to spread east to west inside the block, where the only horizontal supply layer is M8 with straps
 0.12 um wide, so the block requires the mesh. The drop from the bumps to the crossings, along the stripes
@@ -507,6 +508,12 @@ layout (make feed_points) and are computed again whenever the grid changes.
 
 The analysis adds the 1.2 mW of each SRAM to the power that the SRAM's Liberty view gives at the
 workload, about 4.1 mW, so it carries 5.3 mW for each SRAM and is pessimistic for the macros.
+
+The top may place the block anywhere on its mesh, so the rows of crossings can fall at any height within
+one 50 um period. The drop was analysed at the nominal heights and with every row moved up by 5.8, 25 and
+30.8 um, which puts a row of each net at the south edge of the SRAM band, in its middle, and at the
+farthest place from it. The worst drop was 1.42% (VSS, rows moved by 5.8 um), within the block's 2% at
+every placement (run record r05).
 
 9.6 Threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~

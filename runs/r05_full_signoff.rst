@@ -122,3 +122,49 @@ descriptor table to each group in a register-to-register transfer. The
 worst setup path of the block (``runs/signoff/r05_setup_SS.txt``) lies in
 a candidate row, from the vertical Hadamard accumulation to its magnitude
 stage.
+
+A review of the plan after routing found that the IR analysis held only at
+the assumed heights of the top's Pad stripes and that the block had taken
+the whole 3% limit. The block's share is now 2%, held by a goal in the
+sign-off configuration, and the drop was analysed again with every row of
+crossings moved within the 50 um period of the top's mesh
+(``FEED_SHIFT_UM`` of ``scripts/feed_points.py``, ``signoff run --only
+power,ir`` on the same layout).
+
+.. list-table:: IR drop against the block's place on the top's mesh
+   :header-rows: 1
+
+   * - Rows moved by
+     - VDD rows (um)
+     - VSS rows (um)
+     - VDD drop
+     - VSS drop
+   * - 0 (nominal)
+     - 19.2, 69.2
+     - 44.2, 94.2
+     - 1.23%
+     - 0.90%
+   * - 5.8 um
+     - 25.0, 75.0
+     - 50.0, 100.0
+     - 0.99%
+     - 1.42%
+   * - 25 um
+     - 44.2, 94.2
+     - 19.2, 69.2
+     - 0.85%
+     - 1.25%
+   * - 30.8 um
+     - 50.0, 100.0
+     - 25.0, 75.0
+     - 1.40%
+     - 1.01%
+
+The worst case, 1.42% on VSS with its rows at 50 and 100 um, lies at the
+east SRAMs of group 0, which hang farthest below the nearest VSS row. Every
+placement stays within the block's 2%.
+
+``make signoff`` was then run from a clean checkout of commit c386899 in a
+folder of its own: synthesis to GDS, the whole sign-off run and every own
+check took 1,311 s and ended in SIGNOFF PASS (record within 2% of
+``runs/signoff.csv``), with all own checks passing.

@@ -144,3 +144,12 @@ what   = "constant_output"
 names  = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]",
           "hrdata[27]", "hrdata[29]", "hrdata[31]"]
 reason = "no register holds a one there: the widest field is 16 bits, and the ID's upper half 0x5750 has zeros in these bits"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# The block's share of the 3% IR limit; the chip top takes the other 1%
+# (specification, section 9.4).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2
