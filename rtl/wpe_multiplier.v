@@ -20,7 +20,7 @@ module wpe_multiplier (
     localparam DIGITS = 10;
 
     // -------------------------------------------------------------------------
-    // Carry-save helpers
+    // Carry-save functions
     // -------------------------------------------------------------------------
 
     function [44:0] csa_sum;
