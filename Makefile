@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 SHELL := /bin/bash
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/verify.mk
 
