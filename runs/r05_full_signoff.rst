@@ -168,3 +168,7 @@ placement stays within the block's 2%.
 folder of its own: synthesis to GDS, the whole sign-off run and every own
 check took 1,311 s and ended in SIGNOFF PASS (record within 2% of
 ``runs/signoff.csv``), with all own checks passing.
+
+A fourth full run, on the same layout with the configuration that holds the
+block's 2% share by a goal, ended in SIGNOFF PASS with the same figures and
+both goals met (``runs/signoff/r05_summary.txt``).
