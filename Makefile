@@ -50,8 +50,8 @@ $(BUILD)/cts.inputs:       $(BUILD)/place.odb $(SDC) tools/tools.mk \
 $(BUILD)/route.inputs:     $(BUILD)/cts.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/route.tcl
 $(BUILD)/gds.inputs:       $(BUILD)/final.def flow/stream_gds.py
-$(BUILD)/picture.inputs:   $(BUILD)/place.def scripts/draw_layout.tcl
-$(BUILD)/final_picture.inputs: $(BUILD)/final.def scripts/draw_layout.tcl
+$(BUILD)/picture.inputs:   $(BUILD)/place.def scripts/draw_layout.tcl scripts/views.tcl
+$(BUILD)/final_picture.inputs: $(BUILD)/final.def scripts/draw_layout.tcl scripts/views.tcl
 
 # ----------------------------------------------------------------------------
 # Stages

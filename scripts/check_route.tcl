@@ -39,22 +39,9 @@ proc pending {name} {
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-define_corners slow fast
-foreach {corner kind} {slow SS fast FF} {
-    foreach vt {LVT RVT SLVT} {
-        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $kind]
-        }
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-}
+source scripts/views.tcl
+read_kit_lefs $platform
+read_kit_liberty $platform {SS FF}
 read_def $::env(ROUTE_DEF)
 
 # ----------------------------------------------------------------------------
@@ -69,8 +56,8 @@ set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_text]
 verdict unmatched [expr {$unmatched == 0}] "$unmatched constraint objects match nothing"
 
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ROUTE_SPEF)
-read_spef -corner fast $::env(ROUTE_SPEF)
+read_spef -corner SS $::env(ROUTE_SPEF)
+read_spef -corner FF $::env(ROUTE_SPEF)
 
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -unclocked -no_clock -loops -generated_clocks }
 set problems [regexp -all -line {^\s+\S} $setup_text]

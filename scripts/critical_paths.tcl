@@ -7,19 +7,9 @@
 set platform $::env(PLATFORM_DIR)
 set report   $::env(REPORT)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source scripts/views.tcl
+read_kit_lefs $platform
+read_kit_liberty $platform SS
 read_def $::env(LAYOUT_DEF)
 
 set ::clock_tree_built 1

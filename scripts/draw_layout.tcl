@@ -7,11 +7,8 @@ set image    $::env(LAYOUT_IMAGE)
 set width    2400
 if {[info exists ::env(LAYOUT_WIDTH)]} { set width $::env(LAYOUT_WIDTH) }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
+source scripts/views.tcl
+read_kit_lefs $platform
 read_def $def
 
 # Cells and macros over the pins; the grid and rails would hide them

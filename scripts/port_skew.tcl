@@ -33,24 +33,10 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 if {[catch {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {L R SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    read_lef $platform/lef/fakeram_256x64.lef
+    source scripts/views.tcl
+    read_kit_lefs $platform
     read_def $def
-
-    define_corners SS FF
-    foreach corner {SS FF} {
-        foreach vt {LVT RVT SLVT} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        }
-        read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-    }
+    read_kit_liberty $platform {SS FF}
 } message]} {
     give_up "cannot read the design: $message"
 }

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# views.tcl   Kit views read by the own checks
+# ----------------------------------------------------------------------------
+# Sourced by the scripts that time or draw a layout in openroad. The layout
+# flow reads the same views in flow/setup.tcl.
+
+proc read_kit_lefs {platform} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+}
+
+# Liberty of the kit's corners named in kinds (SS, FF, TT). With more than
+# one, each gets a corner of its own name. The SRAM's one typical view
+# serves every corner.
+proc read_kit_liberty {platform kinds} {
+    set groups {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                SEQ_%s_%s_nldm_220123.lib}
+    if {[llength $kinds] > 1} { define_corners {*}$kinds }
+    foreach kind $kinds {
+        set corner {}
+        if {[llength $kinds] > 1} { set corner [list -corner $kind] }
+        foreach vt {LVT RVT SLVT} {
+            foreach group $groups {
+                read_liberty {*}$corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $kind]
+            }
+        }
+        read_liberty {*}$corner $platform/lib/NLDM/fakeram_256x64.lib
+    }
+}
