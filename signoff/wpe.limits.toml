@@ -1,7 +1,8 @@
 # Baddeck-WPE specification limits
 kind = "block"
 kit = "asap7"
-cells = 142000
+# Ceiling of twice the trial-synthesis size at LANE_GROUPS = 2 (about 55,000)
+cells = 110000
 
 [limits]
 ir_drop_pct = 3
@@ -69,3 +70,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_cycles_per_region_reference"
 max = 200
+
+# Outline at 63% starting utilisation from the frozen netlist
+# (die 244.30 x 113.40 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27704
