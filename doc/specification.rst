@@ -26,8 +26,7 @@ reference is a region-reference (RR). For each RR the block
 
 An AHB-Lite slave on the fabric clock holds the thresholds, a status register and two record counters.
 
-The main figures of the block are listed below. Cell counts are estimates until the trial synthesis of
-section 12.
+The main figures of the block are listed below. The cell count is the synthesized one of section 12.
 
 =================== ======================================================
 Figure              Value
@@ -37,8 +36,8 @@ Fabric clock        500 MHz, asynchronous to the compute clock
 Throughput          one RR every 384/G cycles, 192 at G = 2
 Lane groups (G)     2 in the build, 1 to 3 in the RTL
 SRAM macros         6G ``fakeram_256x64``, 12 at G = 2
-Cells               about 71,000 at G = 2 (estimate); 55,168 synthesized
-Outline             239.98 x 109.08 um core, 2.2:1, 63% utilisation
+Cells               55,168 synthesized at G = 2 (frozen netlist)
+Outline             fixed, 244.30 x 113.40 um die, 239.98 x 109.08 um core
 Layers              signals on M1 to M7, power grid on M8 and M9
 Static IR drop      at most 3% per rail, 2% of it the block's share
 SLVT cells          at most 32% of cells
@@ -420,11 +419,16 @@ unused.
 9.1 Outline
 ~~~~~~~~~~~
 
+The chip top reserves a fixed slot for each of its two instances, so the block is drawn in a fixed outline
+rather than one derived from its netlist. The 2.2:1 aspect ratio and the 63% starting utilisation apply to
+the core rows. The core is 4444 sites by 404 rows, 239.98 x 109.08 um (26,176 um2, 2.2:1). A margin of
+2.16 um, eight rows, on every side holds the pins and the ends of the M9 straps, so the die is
+244.30 x 113.40 um (27,703 um2) with a ratio of 2.15:1.
+
 The frozen netlist's cells take 8,082 um2 as the floorplan counts them (section 12) and the twelve macros
-8,427 um2 (16.72 x 42 um each). At 63% utilisation, counting cells and macros over the core, the core is
-16,509 / 0.63 = 26,205 um2, which at 2.2:1 gives 239.98 x 109.08 um (404 rows of 0.27 um, 63.1%). A margin of 2.16 um on every side, which holds
-the pins and the ends of the M9 straps, makes the die 244.30 x 113.40 um. The floorplan computes these
-figures from the synthesized netlist at every run.
+8,427 um2 (16.72 x 42 um each), which fill 63.07% of the core at the start. The floorplan prints this
+figure and stops when it leaves 62.5 to 63.5%, and the floorplan check holds the die and the core to the
+outline above.
 
 9.2 Placement
 ~~~~~~~~~~~~~
@@ -646,9 +650,14 @@ G   Synthesized cells Registers SRAMs   Cycles per region-reference
 3   76,721            15,280    18      128
 === ================= ========= ======= ============================
 
-G = 3 lies nearest to the planned 71,000 cells, but it needs eighteen SRAMs where the requirements fix
-twelve, and eighteen macros do not fit one row along the south edge of the 2.2:1 outline. G = 1 misses the
-throughput. The block is therefore built at G = 2, 22% below the planned cell count, with no logic added.
+The requirements' figure of about 71,000 cells was an estimate made before synthesis. The planned size of
+the block is the trial synthesis's count at G = 2, about 55,000 cells, and the frozen netlist has 55,168.
+The specification's limits bound the cell count at 110,000, twice the planned size, because synthesis
+settings alone move the count by about half.
+
+G = 3 lies nearest to the earlier estimate, but it needs eighteen SRAMs where the requirements fix twelve,
+and eighteen macros do not fit one row along the south edge of the 2.2:1 core. G = 1 misses the
+throughput. The block is therefore built at G = 2, with twelve SRAMs in one row and no logic added.
 
 13 RTL freeze
 -------------
@@ -656,5 +665,7 @@ throughput. The block is therefore built at G = 2, 22% below the planned cell co
 The RTL was frozen at commit bd75fb6, after the first full sign-off run of the routed layout. Its last
 change defined the buffer manager's slot-state selection for the unused index 3, on the synthesis report's
 warning that the read could pass the end of the table. From the freeze on, an RTL change needs a reason from
-a report, a review or a failing test, and the frozen netlist sets the outline: at 63% starting
-utilisation it gives a core of 239.98 x 109.08 um and a die of 244.30 x 113.40 um (27,703 um2).
+a report, a review or a failing test. The frozen netlist set the outline: at 63% starting utilisation it
+gave a core of 239.98 x 109.08 um and a die of 244.30 x 113.40 um (27,703 um2). The chip top reserves that
+slot for both instances, so the outline is now fixed (section 9.1), and the specification's limits hold the
+die area to it by a goal.

@@ -12,12 +12,18 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Eight rows of margin hold the pins and the ends of the M9 straps.
-set utilisation   0.63
-set aspect        2.2
+# The chip top reserves a fixed slot for each instance: a core of 4444 sites
+# by 404 rows (239.976 x 109.080 um, 2.2:1) inside a margin of eight rows,
+# which holds the pins and the ends of the M9 straps. The frozen netlist
+# fills 63% of it at the start, and a netlist that leaves 62.5 to 63.5%
+# stops the stage.
 set core_margin   2.16
 set row_height    0.27
 set site_width    0.054
+set core_width    [expr {4444 * $site_width}]
+set core_height   [expr {404 * $row_height}]
+set die_width     [expr {$core_width + 2 * $core_margin}]
+set die_height    [expr {$core_height + 2 * $core_margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -33,14 +39,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_height [expr {sqrt(($cell_area + $macro_area) / $utilisation / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilisation %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+set utilisation [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, starting utilisation %.2f%%" \
+    $die_width $die_height $core_width $core_height $cell_area $macro_area $utilisation]
+if {$utilisation < 62.5 || $utilisation > 63.5} {
+    error [format "floorplan: starting utilisation %.2f%% is outside 62.5 to 63.5%% of the fixed core" $utilisation]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

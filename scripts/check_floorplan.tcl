@@ -6,7 +6,9 @@
 set platform $::env(PLATFORM_DIR)
 
 set target_utilisation 63.0
-set utilisation_margin 1.0
+set utilisation_margin 0.5
+set die_outline        {0 0 244.296 113.400}
+set core_outline       {2.160 2.160 242.136 111.240}
 set target_aspect      2.2
 set aspect_margin      0.02
 set least_halo         1.0
@@ -75,6 +77,14 @@ proc bus {name width} {
 # ----------------------------------------------------------------------------
 set block [load $::env(FLOORPLAN_DEF)]
 set core  [core_box $block]
+
+# Fixed slot of the chip top
+proc in_microns {block box} { lmap value $box { format %.3f [microns $block $value] } }
+set die_found  [in_microns $block [box [$block getDieArea]]]
+set core_found [in_microns $block $core]
+verdict "fixed outline" [expr {$die_found eq [lmap v $die_outline { format %.3f $v }] &&
+                               $core_found eq [lmap v $core_outline { format %.3f $v }]}] \
+    "die {$die_found}, core {$core_found} um"
 set cells 0.0
 set macros {}
 foreach inst [$block getInsts] {
