@@ -17,7 +17,7 @@ export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds check_floorplan check_route targets \
-        vt_share utilisation port_skew pin_order critical_paths feed_points signoff ci clean FORCE
+        vt_share utilisation port_skew pin_order critical_paths feed_points north_pins signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route targets
@@ -141,13 +141,19 @@ feed_points: $(BUILD)/final.def
 	cmp -s $(BUILD)/wpe.feed.toml signoff/wpe.feed.toml \
 	    || { echo "feed_points: signoff/wpe.feed.toml differs from the routed grid: copy $(BUILD)/wpe.feed.toml"; exit 1; }
 
+# The north-edge pin table in doc/ follows the routed layout.
+north_pins: $(BUILD)/final.def
+	python3 scripts/north_pins.py $< $(BUILD)/north_pins.rst
+	cmp -s $(BUILD)/north_pins.rst doc/north_pins.rst \
+	    || { echo "north_pins: doc/north_pins.rst differs from the routed layout: copy $(BUILD)/north_pins.rst"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
 # The whole sign-off: every stage to GDS, the command, then the own checks.
 signoff: gds route
 	signoff run signoff/wpe.toml -j 8
-	$(MAKE) targets feed_points check_floorplan check_route equivalence xcheck scansim
+	$(MAKE) targets feed_points north_pins check_floorplan check_route equivalence xcheck scansim
 
 ci:
 	bash scripts/ci.sh

@@ -385,8 +385,13 @@ Positions       Pins
 276 to 467      ``rec_data[0]`` to ``rec_data[191]``
 =============== ============================================
 
+Every north pin is drawn on M5, 0.024 um wide and 0.432 um deep from the edge, centred on an M5 track
+(0.048 um pitch). The 468 pins spread over the core's 239.98 um at a nominal pitch of 0.513 um, so that
+neighbouring centres lie 0.480 or 0.528 um apart. The North-edge pin table gives each pin's position,
+name, centre from the block's west edge, layer, width and depth, as generated from the routed layout.
+
 This list is written for acceptance by the owner of the motion-estimation partition, and that acceptance
-is open. The block is not signed off until it is given.
+is open.
 
 9.2 West edge
 ~~~~~~~~~~~~~

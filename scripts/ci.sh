@@ -33,7 +33,7 @@ step flow       make gds route
 step route      make check_route
 step early      signoff run signoff/wpe.toml --early build/wpe/place.def --out build/signoff/ci-early
 step floorplan  make check_floorplan
-step targets    make vt_share utilisation pin_order feed_points
+step targets    make vt_share utilisation pin_order feed_points north_pins
 step equivalence make equivalence
 step xcheck     make xcheck
 step scansim    make scansim
