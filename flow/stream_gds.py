@@ -32,11 +32,18 @@ options.lefdef_config.lef_files = [
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 
+# KLayout's batch mode exits with status 0 on sys.exit with a message, so a
+# failure prints its reason and exits with a number.
+def fail(reason):
+    print("stream_gds: " + reason, file=sys.stderr)
+    sys.exit(1)
+
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell("wpe")
 if top is None:
-    sys.exit("stream_gds: no cell wpe in " + def_file)
+    fail("no cell wpe in " + def_file)
 
 # Cells keep their instances. Their LEF abstracts are emptied and filled from
 # the kit's GDS. The SRAM has no GDS in the kit and stays an empty black box.
@@ -59,7 +66,7 @@ for cell in stream.each_cell():
     if cell.is_empty():
         (black_boxes if cell.name.startswith("fakeram") else missing).append(cell.name)
 if missing:
-    sys.exit("stream_gds: cells without layout: " + " ".join(sorted(missing)))
+    fail("cells without layout: " + " ".join(sorted(missing)))
 
 stream.write(gds_file)
 print(f"stream_gds: {gds_file}, {stream.cells()} cells, black boxes: {' '.join(black_boxes)}")
