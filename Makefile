@@ -16,11 +16,11 @@ export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
-.PHONY: all synth floorplan place cts route gds check_floorplan check_route targets \
+.PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order critical_paths feed_points north_pins signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
-all:       gds route targets
+all:       gds route units targets
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.def
@@ -28,6 +28,7 @@ place:     $(BUILD)/place.def $(BUILD)/place.png
 cts:       $(BUILD)/cts.def
 route:     $(BUILD)/final.def $(BUILD)/final.png
 gds:       $(BUILD)/final.gds
+units:     $(BUILD)/units.png
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -52,6 +53,7 @@ $(BUILD)/route.inputs:     $(BUILD)/cts.odb $(SDC) tools/tools.mk \
 $(BUILD)/gds.inputs:       $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/picture.inputs:   $(BUILD)/place.def scripts/draw_layout.tcl scripts/views.tcl
 $(BUILD)/final_picture.inputs: $(BUILD)/final.def scripts/draw_layout.tcl scripts/views.tcl
+$(BUILD)/units.inputs:     $(BUILD)/final.def scripts/draw_units.py scripts/units.py
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -89,6 +91,12 @@ $(BUILD)/place.png: $(BUILD)/picture.inputs
 $(BUILD)/final.png: $(BUILD)/final_picture.inputs
 	$(call run,final_picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final.def LAYOUT_IMAGE=$@ \
 	    LAYOUT_WIDTH=600 openroad -no_splash -exit scripts/draw_layout.tcl)
+
+# The routed block with its cells coloured by unit, for the README, and the
+# table of where each unit was placed
+$(BUILD)/units.png $(BUILD)/units.rpt &: $(BUILD)/units.inputs
+	$(call run,units,klayout -b -r scripts/draw_units.py -rd def=$(BUILD)/final.def \
+	    -rd platform=$(PLATFORM_DIR) -rd image=$(BUILD)/units.png -rd report=$(BUILD)/units.rpt)
 
 # ----------------------------------------------------------------------------
 # Checks

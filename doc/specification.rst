@@ -438,21 +438,59 @@ The placement follows the data flow from the north-edge ports down to the SRAM r
 - The twelve SRAMs stand in one row along the south edge, group 0's six under the west half and group
   1's under the east half, each with its pins on one side on M4. Neighbours are mirrored so that two
   macros share one pin channel, and the channels are kept free of cells. The row takes 200.6 um of the
-  237 um width, which leaves about 36 um for six channels and the two ends, about 5 um a channel. The
+  239.98 um core width, which leaves 39.3 um for the six 3.24 um pin channels, the gaps between the
+  pairs and the two ends. The
   macros block M1 to M4 only, so their nets leave the channels on M5 to M7, also over the macros.
 - The macros fill 42 um of the 109 um height, and the standard cells the band of about 240 x 66 um
   above them.
 - Port registers stand under their pins on the north edge. The ``rec_ready`` and empty registers of the
   step copies (section 10.5) stand at their loads by design, and they are held to the port budgets and
-  the port-register skew check like the other port registers. The record register and its assembly
-  sit in the north-east under the record pins, the fit unit in the centre, and the register file and
-  the synchronisers at the west edge.
-- The standard cells are placed by the placer, not held in regions. Both groups' statistics lanes and
-  histograms lie in the west, between the stream pins and the fit unit's merge, and both groups'
-  candidate rows in the east. Holding each group over its own half of the SRAM row shortened group 0's
-  read data by 3.4 mm of wire, but the two 704-bit histograms, the lane sums and both copies of the beat
-  bus then crossed the die, which added about 120 mm of wire and broke hold and the port-register skew
-  (run record r06).
+  the port-register skew check like the other port registers.
+- The standard cells are placed by the placer, not held in regions. Holding each group over its own
+  half of the SRAM row shortened group 0's read data by 3.4 mm of wire, but the two 704-bit histograms,
+  the lane sums and both copies of the beat bus then crossed the die, which added about 120 mm of wire
+  and broke hold and the port-register skew (run record r06).
+
+The README's picture of the routed block (``make units``) colours every standard cell by its unit. Only
+18% of the cells keep a hierarchical name after flat synthesis, so each other cell is drawn in the unit of
+the nearest named cell in its fan-out, else in its fan-in. The rule decides the logic at the boundary of
+two units, and taking fan-in first moves the centroids of most units by 5 um or less. The table below
+gives where each unit landed, measured from the die's south-west corner, with the box that holds 90% of
+its cells.
+
+=========================== ======= ============== =============== ==============
+Unit                        Cells   Centroid (um)  Box x (um)      Box y (um)
+=========================== ======= ============== =============== ==============
+Group 0 statistics lanes    5,239   91.6, 59.3     62.5 to 123.4   47.7 to 71.1
+Group 1 statistics lanes    5,234   87.5, 86.8     59.8 to 113.6   74.9 to 100.6
+Group 0 histograms          3,793   32.4, 76.9     6.2 to 57.2     47.7 to 109.8
+Group 1 histograms          3,797   33.7, 78.0     7.7 to 57.3     47.1 to 109.2
+Group 0 candidate rows      9,485   166.6, 73.7    132.8 to 200.9  48.5 to 100.8
+Group 1 candidate rows      9,586   215.7, 69.5    186.3 to 239.9  47.4 to 95.4
+Group 0 other logic         2,779   84.6, 73.6     46.7 to 170.2   45.5 to 106.0
+Group 1 other logic         2,167   118.0, 74.2    54.9 to 193.7   45.5 to 105.2
+Buffer manager              174     156.9, 69.7    132.7 to 190.7  46.8 to 99.0
+Fit and classification      12,700  88.3, 83.6     9.1 to 168.2    50.6 to 108.4
+Record                      3,556   208.0, 105.4   151.1 to 239.2  95.7 to 111.1
+Stream port                 3,111   84.0, 106.7    34.2 to 141.1   76.8 to 111.1
+AHB registers               858     4.6, 69.5      2.4 to 7.6      48.5 to 94.9
+=========================== ======= ============== =============== ==============
+
+The placement follows the data flow from the north edge. The stream port's beat FIFO forms a strip under
+the ``px_data`` pins, and both groups' row banks lie just below it. The rows feed the statistics lanes and
+histograms in the west half. Both groups' histograms lie against the west edge, and the fit's histogram
+merge and classifier stand among them, because the merge adds each bin of both groups. Group 0's lanes
+sit low in the band over its SRAMs 3 to 5, with group 1's lanes above them. The fit's sum merge lies
+between the lanes and the solver, and the solver and the descriptor table stand in the centre of the
+north half. The weights go south-east to the groups' weight registers and into the candidate rows, which
+take the east half, group 0's over group 1's SRAMs 0 to 3 and group 1's at the east end. Their SATD sums
+go north to the record unit, a strip under the ``rec_data`` pins. The register file is a column about
+5 um wide at the west edge beside its pins.
+
+Each group writes its SRAMs from its row register and reads them into its candidate rows. Group 0 writes
+from along the top of its own macros, and its read data travels about 85 um east to its rows. Group 1's
+write data comes from among the lanes into the east half, and its read data stays beside its rows. So
+one of the two buses of each group crosses the middle of the die, which run record r07 examines.
 
 At G = 3 the eighteen macros would need 301 um of row, more than the width of the outline, so the
 floorplan is drawn for G = 2.
