@@ -490,7 +490,11 @@ go north to the record unit, a strip under the ``rec_data`` pins. The register f
 Each group writes its SRAMs from its row register and reads them into its candidate rows. Group 0 writes
 from along the top of its own macros, and its read data travels about 85 um east to its rows. Group 1's
 write data comes from among the lanes into the east half, and its read data stays beside its rows. So
-one of the two buses of each group crosses the middle of the die, which run record r07 examines.
+one of the two buses of each group crosses the middle of the die. Every macro of a group shares the
+group's write register and read multiplexer, so only the order of the macros within a half can change.
+Pairing the macros by the order of the synthesized read multiplexer shortened the read data by 10.5 mm
+and the routed wire by 2.4%, but the clock skew rose from 12.1 to 21.7 ps and hold and the port-register
+skew lost margin, so the slot pairs were kept (run record r07).
 
 At G = 3 the eighteen macros would need 301 um of row, more than the width of the outline, so the
 floorplan is drawn for G = 2.

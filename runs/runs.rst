@@ -73,6 +73,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,796
+   * - `r07 <r07_sram_pairs.rst>`_
+     - ba1fedd, trial
+     - routed, not adopted
+     - +9.3
+     - 0
+     - +7.6
+     - 0 (984 at first routes)
+     - 0
+     - 9,662
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
