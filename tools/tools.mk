@@ -16,7 +16,10 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
 # registers must lie within 30 ps of the mean clock arrival.
 CTS_ARGS     ?= -max_skew 30
 
-export PLATFORM_DIR THREADS CTS_ARGS
+# laypnr setting for the sessions that write the hand-off views
+VIEW_HOOK    := tools/view_timing.tcl
+
+export PLATFORM_DIR THREADS CTS_ARGS VIEW_HOOK
 
 # Every tool that the flow and its checks call must be installed; CI stops
 # here with the name of the one that is missing.
