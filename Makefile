@@ -158,10 +158,69 @@ north_pins: $(BUILD)/final.def
 # ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
-# The whole sign-off: every stage to GDS, the command, then the own checks.
+# The whole sign-off: every stage to GDS, the command, the own checks, then
+# the hand-off views from the signed-off layout, read back once.
 signoff: gds route
 	signoff run signoff/wpe.toml -j 8
 	$(MAKE) targets feed_points north_pins check_floorplan check_route equivalence xcheck scansim
+	$(MAKE) check_views
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view of the routed block goes to $(HANDOFF). The SPEF files are the
+# sign-off run's own extraction, taken only when that run read this layout.
+HANDOFF     := $(BUILD)/handoff
+SIGNOFF_RUN := build/signoff/wpe
+CORNERS     := SS TT FF
+MODES       := func shift
+
+HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/wpe_%.spef)
+HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/wpe_%.lib)
+HANDOFF_SDC   := $(MODES:%=$(HANDOFF)/wpe_%.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/wpe.gds $(HANDOFF)/wpe.lef $(HANDOFF)/wpe.v \
+                 $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+
+.PHONY: handoff check_views
+
+handoff: $(HANDOFF_VIEWS)
+
+$(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
+
+$(HANDOFF)/wpe.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sign-off writes its own database from the DEF that it reads, with another
+# writer, so the two databases never match byte for byte. The DEF that it
+# writes back is compared instead, and must equal the route stage's.
+$(HANDOFF_SPEF) &: $(BUILD)/final.def \
+                   $(wildcard $(SIGNOFF_RUN)/layout/final.def $(SIGNOFF_RUN)/parasitics/*.spef)
+	@mkdir -p $(@D)
+	@for file in layout/final.odb layout/final.def $(CORNERS:%=parasitics/%.spef); do \
+	    test -s $(SIGNOFF_RUN)/$$file \
+	        || { echo "handoff: no $(SIGNOFF_RUN)/$$file, run signoff on this layout first"; exit 1; }; \
+	done
+	@cmp -s $(SIGNOFF_RUN)/layout/final.def $(BUILD)/final.def \
+	    || { echo "handoff: the sign-off run read another layout than $(BUILD)/final.def"; exit 1; }
+	for corner in $(CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/wpe_$$corner.spef; done
+
+$(HANDOFF)/wpe.lef $(HANDOFF)/wpe.v &: $(BUILD)/handoff.inputs
+	@mkdir -p $(@D)
+	$(call run,handoff_abstract,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
+
+# One session a corner: with several corners loaded, the fast model would
+# take the slow corner's clock to output.
+$(HANDOFF)/wpe_%.lib: $(BUILD)/handoff.inputs $(HANDOFF)/wpe_%.spef
+	$(call run,handoff_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
+
+$(HANDOFF)/wpe_%.sdc: $(BUILD)/handoff.inputs $(HANDOFF_SPEF)
+	$(call run,handoff_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl)
+
+# The views read back in a top of two instances
+check_views: handoff
+	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
+	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 
 ci:
 	bash scripts/ci.sh

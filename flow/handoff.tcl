@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# handoff.tcl   Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+# HANDOFF_VIEW selects the views of one session: abstract (LEF and netlist),
+# liberty (timing model of HANDOFF_CORNER) or sdc (constraints of
+# HANDOFF_MODE). The SPEF copies in HANDOFF_DIR must be there beforehand.
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+set handoff  $::env(HANDOFF_DIR)
+set view     $::env(HANDOFF_VIEW)
+
+set_thread_count 4
+source scripts/views.tcl
+
+# Timer settings of the layout tool, so that the views agree with sign-off
+source $::env(VIEW_HOOK)
+
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+proc write_text {path text} {
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+}
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+if {$view eq "abstract"} {
+    read_db $build/final.odb
+
+    # Every layer in use is blocked over the whole die, so the top routes
+    # nothing through the block on M1 to M8.
+    write_abstract_lef -bloat_occupied_layers $handoff/wpe.lef
+
+    # The writer blocks M9 too, where the VDD and VSS straps are the pins. Its
+    # obstruction is taken out so that the top's V9 arrays can land on them.
+    set lef [read_text $handoff/wpe.lef]
+    if {![regsub {\n    LAYER M9 ;\n(     RECT [^\n]*\n)+} $lef "\n" lef]} {
+        error "handoff: no M9 obstruction in $handoff/wpe.lef"
+    }
+    write_text $handoff/wpe.lef $lef
+
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $handoff/wpe.v
+
+# ----------------------------------------------------------------------------
+# Timing model of one corner
+# ----------------------------------------------------------------------------
+} elseif {$view eq "liberty"} {
+    set corner $::env(HANDOFF_CORNER)
+    read_kit_liberty $platform $corner
+    read_db $build/final.odb
+    read_spef $handoff/wpe_$corner.spef
+
+    # The model would count each input's driving cell into its arcs, and the
+    # clock's into all of them, so the constraints are read without drivers.
+    # The top times the ports with its own.
+    proc set_driving_cell {args} {}
+    set ::clock_tree_built 1
+    set SIGNOFF_MODE func
+    read_sdc constraints/wpe.sdc
+    set_propagated_clock [all_clocks]
+
+    set liberty $handoff/wpe_$corner.lib
+    write_timing_model -library_name wpe_$corner -cell_name wpe $liberty
+
+    # The writer leaves the library's comment empty.
+    set note [regsub -all {\s+} "Timing model of the routed wpe block at $corner, mode func,
+        with the sign-off extraction and 5% on-chip variation. The SRAM fakeram_256x64
+        has a typical view only, read at every corner with a 10% derate, so the figures
+        of paths through it are estimates." { }]
+    set text [read_text $liberty]
+    if {![regsub {comment : "";} $text "comment : \"$note\";" text]} {
+        error "handoff: no library comment in $liberty"
+    }
+    write_text $liberty "/* $note */\n$text"
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+# The port budgets refer to the register nearest the mean clock arrival at
+# all three corners, so every corner's parasitics are read first.
+} elseif {$view eq "sdc"} {
+    set mode $::env(HANDOFF_MODE)
+    read_kit_liberty $platform {SS TT FF}
+    read_db $build/final.odb
+    foreach corner {SS TT FF} {
+        read_spef -corner $corner $handoff/wpe_$corner.spef
+    }
+
+    set ::clock_tree_built 1
+    set SIGNOFF_MODE $mode
+    read_sdc constraints/wpe.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $handoff/wpe_$mode.sdc
+
+} else {
+    error "handoff: HANDOFF_VIEW must be abstract, liberty or sdc, not $view"
+}
