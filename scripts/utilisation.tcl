@@ -4,7 +4,7 @@
 # Run in openroad with FLOORPLAN_DEF, LAYOUT_DEF and PLATFORM_DIR set. Exits
 # 1 when the floorplan misses its target and 2 when a layout cannot be read.
 set target_pct 63.0
-set margin_pct 1.0
+set margin_pct 0.5
 
 proc give_up {message} {
     puts "utilisation: $message"
@@ -101,7 +101,7 @@ show layout $layout
 # The target counts cells and macros over the core at the floorplan, before
 # taps, repair and the clock tree add area.
 set start [dict get $floorplan without]
-set line [format "floorplan %.2f%% without taps, target %.0f%% within %.0f point" $start $target_pct $margin_pct]
+set line [format "floorplan %.2f%% without taps, target %.0f%% within %.1f point" $start $target_pct $margin_pct]
 if {abs($start - $target_pct) <= $margin_pct} {
     puts "utilisation: PASS $line"
     exit 0
