@@ -8,23 +8,40 @@ Baddeck-WPE interface document, and the budgets in the Baddeck-WPE specification
 1 Hand-off views
 ----------------
 
-The views below are built from the routed database of the block. Until the block signs off they come
-from its best routed database, and the project's README then says that it is not signed off.
+The views below are written by ``make handoff`` into ``build/wpe/handoff/`` from the signed-off routed
+database, once a full sign-off run has read that layout. None is committed. ``make signoff`` ends by
+writing them and reading them back (section 8).
 
-=========== ================================================================= ====================
-View        Content                                                           Corners or modes
-=========== ================================================================= ====================
-GDS         Routed layout of the block
-LEF         Outline, pins, obstructions and supply pins
-Liberty     Timing model with the block's clock latency and port arcs         SS, TT, FF
-Netlist     Final Verilog netlist with the scan chains stitched
-SPEF        Extracted parasitics of the routed block                          all (one RC set)
-SDC         Constraints of the block, by mode                                 ``func``, ``shift``
-=========== ================================================================= ====================
+=========== ======================================= ================================================= ==========
+View        File                                    Content                                           Corners
+                                                                                                      or modes
+=========== ======================================= ================================================= ==========
+GDS         ``wpe.gds``                             Routed layout, with each SRAM as an empty cell
+LEF         ``wpe.lef``                             Die outline, 575 signal pins with layer and
+                                                    place, VDD and VSS pins on the 88 and 89 M9
+                                                    straps, M1 to M8 blocked over the whole die
+Liberty     ``wpe_SS.lib``, ``wpe_TT.lib``,         Timing model of the routed block in ``func``:     SS, TT, FF
+            ``wpe_FF.lib``                          clock tree paths, setup and hold arcs on every
+                                                    synchronous input, clock-to-output arcs on
+                                                    every output
+Netlist     ``wpe.v``                               Routed Verilog netlist with the eight scan
+                                                    chains stitched, without fill and tap cells
+SPEF        ``wpe_SS.spef``, ``wpe_TT.spef``,       The sign-off run's extraction of the routed       SS, TT, FF
+            ``wpe_FF.spef``                         block, one RC set for all corners
+SDC         ``wpe_func.sdc``, ``wpe_shift.sdc``     Constraints of the block as the timer writes      ``func``,
+                                                    them                                              ``shift``
+=========== ======================================= ================================================= ==========
+
+Each timing model is written in a session of its own, because with several corners loaded the fast model
+would take the slow corner's clock-to-output delays and hide hold misses at the top. The models are
+written from the constraints without their driving cells, so that no arc counts the block's assumed
+drivers, and the top times the ports with its own. The SPEF is copied from the sign-off run only when
+that run read the same layout, and ``make handoff`` stops otherwise.
 
 The kit has no layout for ``fakeram_256x64``, so the GDS holds each of the twelve macros as an empty cell
 of that name, and the top's GDS merge must accept it as the kit's flow does. The macro has a typical
-timing view only, so the timing figures of paths through it are estimates, in the Liberty views too.
+timing view only, read at every corner with a 10% derate, so the figures of paths through it are
+estimates. Each Liberty file says so in its header.
 
 2 Clocks and resets
 -------------------
@@ -44,15 +61,52 @@ Signal          What the top provides
 ``scan_en``     0 in ``func`` and 1 in ``shift``, static within each mode
 =============== =================================================================================
 
-The port budgets count from the mean clock arrival at the block's registers, which the Liberty views
-give as the block's clock latency. The top balances the clocks of the motion-estimation partition and of
-the fabric to that arrival. The block's constraints assume that a BUFx2-class cell drives every input,
-clocks included, and that every output sees about 4 fF, so the top must keep to that or time the ports
-again with the actual drivers and loads.
+The clock insertion delays of the Liberty models are listed below, from an ideal edge at the clock pin
+to the block's registers, with the model's minimum period. The SS model's minimum period is the 680 ps
+period less the sign-off setup slack.
 
-A reset of one domain alone leaves the other running, as the Baddeck-WPE interface, section 8,
-describes. The two instances may share their clocks and resets or take them apart, since nothing in the
-block couples them.
+======= ===================== ===================== ======================
+Corner  ``clk`` (ps)          ``hclk`` (ps)         ``clk`` minimum period
+======= ===================== ===================== ======================
+SS      208.7 to 236.2        48.5 to 56.4          669.1 ps
+TT      160.6 to 182.4        37.0 to 43.7          479.0 ps
+FF      133.5 to 153.2        30.5 to 36.8          399.9 ps
+======= ===================== ===================== ======================
+
+The port budgets (Baddeck-WPE specification, section 10) count from the mean clock arrival at the
+block's port registers, not from the clock pin. Sign-off measures that arrival, with the BUFx2 that the
+constraints assume driving the clock pin, as 251.0 ps at SS, 188.4 ps at TT and 154.2 ps at FF for
+``clk``, and 77.1, 55.5 and 43.8 ps for ``hclk``. The top balances the clocks of the motion-estimation
+partition and of the fabric to that arrival. The Liberty models give only the shortest and longest clock
+tree paths, and timed with the middle of those as the neighbours' clock they leave more margin than the
+block's own constraints do: +36.3 ps against +13.5 ps of setup on the pixel inputs at SS, and +15.0 ps
+against +9.1 ps of hold on the AHB inputs at FF. The top should judge the ports by the budgets, which the
+block meets in every mode and corner. The block's constraints assume that a BUFx2-class cell drives every
+input, clocks included, and that every output sees about 4 fF, so the top must keep to that or time the
+ports again with the actual drivers and loads.
+
+The reset of each domain runs as the Baddeck-WPE interface, section 8, describes, and is summarised
+below.
+
+=============== =================================================================================
+Reset           Sequence
+=============== =================================================================================
+``rst_n``       Synchronised to ``clk`` on both edges. With A the first ``clk`` edge at which
+                the synchroniser has taken the fall, ``px_ready`` and ``rec_valid`` fall at A+1,
+                the synchronised reset rises at A+2 and the compute registers clear at A+3. With
+                B the same edge for the rise, the reset falls at B+2, ``px_ready`` rises at B+3
+                and the first beat can transfer at B+4. In ``hclk``, ``rst_n`` passes a two-flop
+                synchroniser, RECORDS and ERRORS read 0 from the second ``hclk`` edge after the
+                fall, and two edges after the rise the thresholds are sent again.
+``hresetn``     Synchronous to ``hclk``, acting at every edge at which it is low. The thresholds
+                return to their defaults, STATUS.ERROR clears and the defaults are sent to the
+                compute side. The compute domain and both streams go on unchanged.
+=============== =================================================================================
+
+At power-up both resets are asserted together with both clocks running.
+
+A reset of one domain alone leaves the other running. The two instances may share their clocks and
+resets or take them apart, since nothing in the block couples them.
 
 3 North edge and its acceptance
 -------------------------------
@@ -63,8 +117,10 @@ partition's floorplan, from ``px_data[0]`` at the west end to ``rec_data[191]`` 
 its partition, because a mirrored or rotated placement would reverse the order or move it to another
 edge. The pixel stream has a budget of 300 ps and the record bus of 270 ps, both ways.
 
-The pin list is written for acceptance by the owner of the motion-estimation partition, and that
-acceptance is open. The block is not finished until it is given.
+Every north pin is on M5, 0.024 um wide and 0.432 um deep, with neighbouring centres 0.480 or 0.528 um
+apart. The North-edge pin table, generated from the routed layout, gives each pin's position, name,
+centre from the block's west edge, layer, width and depth. The pin list is written for acceptance by the
+owner of the motion-estimation partition, and that acceptance is open.
 
 4 West edge
 -----------
@@ -110,14 +166,56 @@ Each instance has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Cha
 ``clk`` and chain 7 on ``hclk``, both at 5 ns with ``scan_en`` high. The scan ports take the budget of
 their chain's clock, 300 ps for chains 0 to 6 and 1.0 ns for chain 7. Inside the block ``scan_en`` reaches
 every scan flop and the test enable of every clock gate through a buffer tree, so the top drives
-it from one pin. The chains are stitched by location in the layout, and their lengths are known from the
-stitched netlist. The chains of the two instances are independent, and the top may join them or bring
-them out apart.
+it from one pin. The chains are stitched by location in the layout. Chains 0 to 6 hold 1,606 flops each and chain 7
+holds 160, as the hand-off netlist gives them. The kit's scan flop has an inverting output only,
+so whether a chain returns its input true or inverted follows from the stitched netlist. The chains of the two instances are independent, and the top may join them or
+bring them out apart.
 
 7 Two instances
 ---------------
 
 Both instances use the same GDS, LEF, Liberty, netlist and SPEF, built with ``LANE_GROUPS`` = 2. Each
 takes a pixel stream from the motion-estimation partition that it faces and returns records to it,
-each is a separate AHB-Lite slave, and each holds its 2% share of the IR budget by itself. The instances have in common
-only what the top gives both, such as the clocks, the resets and the scan enable.
+each is a separate AHB-Lite slave, and each holds its 2% share of the IR budget by itself. The instances
+have in common only what the top gives both, such as the clocks, the resets and the scan enable.
+
+8 Checks on the views
+---------------------
+
+``make check_views`` reads the views back once in a top that exists only for the check: an outline of
+508.59 x 123.40 um holding both instances side by side, unmirrored, with every input driven by a BUFx2
+and every output loaded with 4 fF, at the budgets and uncertainties of the block's constraints. It found
+the items below on the views of run record r09.
+
+- The netlist links to the kit's LEF and Liberty, every scan chain meets a register at both ends, each
+  SPEF annotates every net that has a load, and both SDC files load with their clock periods.
+- The LEF, the netlist and the three models name the same 575 ports in the same directions. The LEF
+  holds 107 pins on M4 on the west edge and 468 on M5 on the north edge, VDD and VSS on their M9
+  straps, and obstructions over M1 to M8 across the whole die.
+- Every model has setup arcs on 310 inputs, hold arcs on 309 and clock-to-output arcs on 225 outputs,
+  each on its interface's clock. The 38 ports without arcs are the unread inputs and constant outputs
+  that the sign-off configuration lists, and ``scan_en``, which ``func`` holds at 0. ``rst_n`` has a
+  setup arc and no hold arc.
+- No model is slower than its clock, and every interface keeps a positive margin within its budget at
+  SS, TT and FF.
+
+The worst margins that the models leave are listed below, setup at SS and hold at FF, the worse of the
+two instances.
+
+=============================== ======= ======== ============ ===========
+Interface                       Clock   Budget   Setup at SS  Hold at FF
+=============================== ======= ======== ============ ===========
+Pixel stream inputs             clk     300 ps   +36.3 ps     +28.4 ps
+``px_ready``                    clk     300 ps   +195.0 ps    +59.9 ps
+``rec_ready``                   clk     270 ps   +176.0 ps    +36.0 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +177.3 ps    +37.6 ps
+AHB inputs                      hclk    1.0 ns   +599.0 ps    +15.0 ps
+AHB outputs                     hclk    1.0 ns   +624.4 ps    +53.4 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +121.5 ps    +37.0 ps
+Scan chain 7, in and out        hclk    1.0 ns   +770.3 ps    +27.9 ps
+=============================== ======= ======== ============ ===========
+
+Not checked on the views: the GDS beyond its presence, the lines of the SDC files other than their
+clocks, a top grid landing V9 on the M9 straps, and routing into the pins through the obstructions. The
+models cover ``func`` only and carry no power. The timing writer leaves out the exceptions with ``-to``,
+which are the bounds of the clock-domain crossings, and no port path crosses clocks.

@@ -82,6 +82,24 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0 (984 at first routes)
      - 0
      - 9,662
+   * - `r08 <r08_fixed_outline_signoff.rst>`_
+     - 1b28e6b
+     - sign-off PASS, fixed outline
+     - +10.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,678
+   * - `r09 <r09_handoff_views.rst>`_
+     - e942319
+     - hand-off views read back
+     - +10.9 (SS model, 669.1 ps)
+     - n/a
+     - +15.0 (AHB inputs, FF model)
+     - n/a
+     - n/a
+     - 9,678
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
