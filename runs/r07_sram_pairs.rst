@@ -28,7 +28,18 @@ and 5 stood at the two ends of the half. The trial kept the outline, the
 pins, the halves and the mirrored pairs with their blockages, and changed
 only the order of the macros from the west end of each half to
 1 2 3 4 0 5, so that the macros that meet in one cell share a channel and
-the last stage stands nearest the candidate rows.
+the last stage stands nearest the candidate rows. The trial's floorplan
+placed each macro by its position in that order instead of its index:
+
+.. code-block:: tcl
+
+   set row_order {1 2 3 4 0 5}
+   ...
+   set position [lsearch -exact $row_order $index]
+   set pair [expr {$position / 2}]
+   ...
+   if {$position % 2 == 0} {
+       set orient MY
 
 .. list-table:: Present pairs against pairs matched to the multiplexer
    :header-rows: 1
