@@ -100,6 +100,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - n/a
      - n/a
      - 9,678
+   * - `r10 <r10_release.rst>`_
+     - 75e267a
+     - sign-off PASS, release bars
+     - +10.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,678
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
