@@ -187,7 +187,13 @@ handoff: $(HANDOFF_VIEWS)
 
 $(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
 
+# The route stage's GDS and netlist, without fill and tap cells, are the
+# views as they stand.
 $(HANDOFF)/wpe.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wpe.v: $(BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -205,7 +211,7 @@ $(HANDOFF_SPEF) &: $(BUILD)/final.def \
 	    || { echo "handoff: the sign-off run read another layout than $(BUILD)/final.def"; exit 1; }
 	for corner in $(CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/wpe_$$corner.spef; done
 
-$(HANDOFF)/wpe.lef $(HANDOFF)/wpe.v &: $(BUILD)/handoff.inputs
+$(HANDOFF)/wpe.lef: $(BUILD)/handoff.inputs
 	@mkdir -p $(@D)
 	$(call run,handoff_abstract,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
 

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # handoff.tcl   Hand-off views of the routed block
 # ----------------------------------------------------------------------------
-# HANDOFF_VIEW selects the views of one session: abstract (LEF and netlist),
+# HANDOFF_VIEW selects the views of one session: abstract (LEF),
 # liberty (timing model of HANDOFF_CORNER) or sdc (constraints of
 # HANDOFF_MODE). The SPEF copies in HANDOFF_DIR must be there beforehand.
 set platform $::env(PLATFORM_DIR)
@@ -29,7 +29,7 @@ proc write_text {path text} {
 }
 
 # ----------------------------------------------------------------------------
-# Abstract and netlist
+# Abstract
 # ----------------------------------------------------------------------------
 if {$view eq "abstract"} {
     read_db $build/final.odb
@@ -45,14 +45,6 @@ if {$view eq "abstract"} {
         error "handoff: no M9 obstruction in $handoff/wpe.lef"
     }
     write_text $handoff/wpe.lef $lef
-
-    set physical {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { lappend physical [$master getName] }
-        }
-    }
-    write_verilog -remove_cells $physical $handoff/wpe.v
 
 # ----------------------------------------------------------------------------
 # Timing model of one corner

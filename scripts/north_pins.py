@@ -8,58 +8,40 @@ Writes the table of the north-edge pins, from the west end, for the
 motion-estimation partition. Exits 1 when the DEF does not hold 468 pins on
 the north edge with one layer and size, and 2 when it cannot be read.
 """
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_order import Unreadable, def_pins  # noqa: E402
+
 NORTH_PINS = 468
-
-PIN = re.compile(
-    r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+.*?"
-    r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\).*?"
-    r"\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;",
-    re.S | re.M)
-
-
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
-    pins = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.M | re.S)
-    if not (units and die and pins):
-        raise ValueError(f"{path}: no UNITS, DIEAREA or PINS section")
-    records = [block for block in re.split(r"(?m)^\s*(?=- )", pins.group(2)) if block.strip().startswith("-")]
-    if len(records) != int(pins.group(1)):
-        raise ValueError(f"{path}: PINS gives {pins.group(1)} pins, {len(records)} read")
-    return int(units.group(1)), [int(value) for value in die.groups()], records
 
 
 def main(argv):
     if len(argv) != 3:
         print(__doc__)
         return 2
+    layers = {}
     try:
-        dbu, (x0, y0, x1, y1), records = read_def(argv[1])
-    except (OSError, ValueError) as error:
+        with open(argv[1], encoding="utf-8", errors="replace") as handle:
+            units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", handle.read(), re.M)
+        if not units:
+            raise Unreadable(f"{argv[1]} has no UNITS")
+        (x0, y0, x1, y1), pins = def_pins(argv[1], layers)
+    except (OSError, Unreadable) as error:
         print(f"north_pins: {error}")
         return 2
+    dbu = int(units.group(1))
 
     north = []
-    for record in records:
-        if "USE POWER" in record or "USE GROUND" in record:
-            continue
-        match = PIN.search(record)
-        if not match:
-            print(f"north_pins: cannot read pin '{record.split()[1]}'")
+    for name, box in pins.items():
+        if box is None or len(layers[name]) != 1:
+            print(f"north_pins: cannot read pin '{name}'")
             return 2
-        name, layer, lx0, ly0, lx1, ly1, x, y, orient = match.groups()
-        if orient != "N":
-            print(f"north_pins: pin {name} is turned ({orient})")
-            return 2
-        lx0, ly0, lx1, ly1, x, y = (int(value) for value in (lx0, ly0, lx1, ly1, x, y))
-        if y + ly1 != y1:
+        if box[3] != y1:
             continue
-        north.append((x + (lx0 + lx1) / 2, name.replace("\\", ""), layer, lx1 - lx0, ly1 - ly0))
+        north.append(((box[0] + box[2]) / 2, name, layers[name][0], box[2] - box[0], box[3] - box[1]))
 
     north.sort()
     shapes = {(layer, width, depth) for _, _, layer, width, depth in north}

@@ -134,8 +134,9 @@ ORIENT = {
 }
 
 
-def def_pins(path):
-    """Die box and the boxes of each signal pin, in database units."""
+def def_pins(path, layers=None):
+    """Die box and the boxes of each signal pin, in database units. A dict
+    given as layers receives the layers of each pin's shapes."""
     try:
         with open(path, encoding="utf-8", errors="replace") as handle:
             text = handle.read()
@@ -162,6 +163,8 @@ def def_pins(path):
         shapes = re.findall(r"\+\s+LAYER\s+\S+(?:\s+\w+\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                             statement)
         places = re.findall(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(F?[NSEW])\b", statement)
+        if layers is not None:
+            layers[name] = sorted(set(re.findall(r"\+\s+LAYER\s+(\S+)", statement)))
         if not shapes or len(places) != 1:
             pins[name] = None
             continue
