@@ -165,6 +165,21 @@ signoff: gds route
 	$(MAKE) targets feed_points north_pins check_floorplan check_route equivalence xcheck scansim
 	$(MAKE) check_views
 
+# A release: the same steps from a committed checkout with nothing changed,
+# the sign-off run under the release bars, which fail on any open item and
+# compare the figures with those recorded in runs/signoff.csv. The commit it
+# was built from is written beside the views.
+.PHONY: release
+release:
+	@test -z "$$(git status --porcelain)" \
+	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
+	$(MAKE) gds route
+	signoff run signoff/wpe.toml -j 8 --release
+	$(MAKE) targets feed_points north_pins check_floorplan check_route equivalence xcheck scansim
+	$(MAKE) check_views
+	git rev-parse HEAD > $(HANDOFF)/commit
+	@echo "release: built from commit $$(cat $(HANDOFF)/commit)"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
