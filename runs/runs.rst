@@ -109,6 +109,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,678
+   * - `r11 <r11_release_make.rst>`_
+     - 606c96f
+     - make release, sign-off PASS, release bars
+     - +10.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 9,678
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
