@@ -160,9 +160,13 @@ north_pins: $(BUILD)/final.def
 # ----------------------------------------------------------------------------
 # The whole sign-off: every stage to GDS, the command, the own checks, then
 # the hand-off views from the signed-off layout, read back once.
+# The own checks that follow a sign-off run, on its layout
+OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
+              equivalence xcheck scansim
+
 signoff: gds route
 	signoff run signoff/wpe.toml -j 8
-	$(MAKE) targets feed_points north_pins check_floorplan check_route equivalence xcheck scansim
+	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
 
 # A release: the same steps from a committed checkout with nothing changed,
@@ -175,7 +179,7 @@ release:
 	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
 	$(MAKE) gds route
 	signoff run signoff/wpe.toml -j 8 --release
-	$(MAKE) targets feed_points north_pins check_floorplan check_route equivalence xcheck scansim
+	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
 	git rev-parse HEAD > $(HANDOFF)/commit
 	@echo "release: built from commit $$(cat $(HANDOFF)/commit)"

@@ -9,8 +9,8 @@ Baddeck-WPE interface document, and the budgets in the Baddeck-WPE specification
 ----------------
 
 The views below are written by ``make handoff`` into ``build/wpe/handoff/`` from the signed-off routed
-database, once a full sign-off run has read that layout. None is committed. ``make signoff`` and ``make release`` end by
-writing them and reading them back (section 8).
+database, once a full sign-off run has read that layout. None is committed. ``make signoff`` and
+``make release`` end by writing them and reading them back (section 8).
 
 =========== ======================================= ================================================= ==========
 View        File                                    Content                                           Corners
