@@ -310,6 +310,7 @@ module wpe_lane_group (
         for (m = 0; m < 6; m = m + 1) begin : sram
             wpe_sram_256x64 u_sram (
                 .clk         (clk),
+                .core_rst    (core_rst),
                 .step_enable (buffer_enable),
                 .test_enable (scan_en),
                 .ce          (macro_ce[m]),
@@ -377,6 +378,26 @@ module wpe_lane_group (
         macro_out   <= macro_issue;
         read_word   <= macro_word;
     end
+
+    // A word that a macro reads at a step edge is taken into read_word at
+    // the next step edge, the first at which that macro can be clocked again
+    // (its gate opens only on a step in which it is accessed). The first
+    // assertion: macro_out selects that macro after its read edge. The
+    // second: in a stall macro_out holds, so it still selects the macro at
+    // the step edge that takes the word.
+    generate
+        for (m = 0; m < 6; m = m + 1) begin : read_taken
+            word_selected_after_read: assert property (
+                @(posedge clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+                (buffer_enable && macro_ce[m] && !macro_we[m]) |=> (macro_out === m)
+            );
+        end
+    endgenerate
+
+    selection_held_in_stall: assert property (
+        @(posedge clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+        !buffer_enable |=> $stable(macro_out)
+    );
 
     // -------------------------------------------------------------------------
     // Weight copy
