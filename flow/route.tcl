@@ -19,10 +19,26 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 # Repair on global routes
 set hold_margin 10
 
+# The SRAMs' data pins ask about 50 ps of hold, and the step from global
+# route estimates to extracted wires took up to 9 ps from the paths into
+# them (write data to wd_in, whose flops sit close to the macros). For the
+# hold repair alone their clock pins carry 15 ps more hold uncertainty than
+# the constraints' 8 ps; the pin value replaces the clock's. It is removed
+# before the views and reports, so sign-off and the reports below see the
+# constraints as written.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] \
+                         -filter "lib_pin_name == clk"]
+if {[llength $sram_clock_pins] != 12} {
+    error "route: [llength $sram_clock_pins] SRAM clock pins, not 12"
+}
+set sram_hold_uncertainty 23
+
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
 
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# sram_clock.tcl   Clock insertion and pin slack of the twelve SRAM macros
+# ----------------------------------------------------------------------------
+# Run in openroad from the project's root with PLATFORM_DIR, LAYOUT_DEF,
+# LAYOUT_SPEF and CORNER (SS, TT or FF) set: one corner a session. For each
+# macro it prints the arrival of the rising clock at its clk pin (the
+# insertion delay from the clk port, propagated, func mode), and the worst
+# hold and setup slack over its input pins, then one summary line. It judges
+# nothing; it exits 2 when it cannot measure.
+set_thread_count 4
+
+proc give_up {message} {
+    puts "sram_clock: $message"
+    puts "sram_clock: FAIL (cannot measure)"
+    exit 2
+}
+
+foreach name {PLATFORM_DIR LAYOUT_DEF LAYOUT_SPEF CORNER} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { give_up "$name must be set" }
+}
+set corner $::env(CORNER)
+if {$corner ni {SS TT FF}} { give_up "CORNER is $corner, not SS, TT or FF" }
+foreach file [list $::env(LAYOUT_DEF) $::env(LAYOUT_SPEF)] {
+    if {![file readable $file]} { give_up "no file at $file" }
+}
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+
+if {[catch {
+    source scripts/views.tcl
+    read_kit_lefs $::env(PLATFORM_DIR)
+    read_def $::env(LAYOUT_DEF)
+    read_kit_liberty $::env(PLATFORM_DIR) $corner
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    source constraints/wpe.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(LAYOUT_SPEF)
+} message]} {
+    give_up "cannot read the design: $message"
+}
+
+set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+if {[llength $macros] != 12} { give_up "[llength $macros] instances of fakeram_256x64, not 12" }
+
+# Worst slack of one kind over the paths that end at pins
+proc worst_slack {pins kind} {
+    set paths [find_timing_paths -to $pins -path_delay $kind \
+                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst ""
+    foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { give_up "no $kind path ends at [get_full_name [lindex $pins 0]] and its pins" }
+    return $worst
+}
+
+puts "sram_clock: $::env(LAYOUT_DEF), wires $::env(LAYOUT_SPEF), corner $corner, mode func"
+puts [format "sram_clock: %-52s %12s %12s %12s" macro "insertion ps" "hold ps" "setup ps"]
+set insertions {}
+set holds {}
+set setups {}
+set names {}
+foreach cell $macros { lappend names [get_full_name $cell] }
+foreach macro [lsort $names] {
+    set cell [get_cells $macro]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+    sta::redirect_string_begin
+    report_arrival -digits 4 $clock_pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        give_up "no rising arrival of clk at $macro: [string trim $text]"
+    }
+    set insertion [expr {($early + $late) / 2.0}]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && lib_pin_name != clk"]
+    set hold  [worst_slack $inputs min]
+    set setup [worst_slack $inputs max]
+    lappend insertions $insertion
+    lappend holds $hold
+    lappend setups $setup
+    puts [format "sram_clock: %-52s %12.1f %12.1f %12.1f" $macro $insertion $hold $setup]
+}
+set mean [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions]}]
+puts [format "sram_clock: %s insertion min %.1f mean %.1f max %.1f ps, worst hold %.1f ps, worst setup %.1f ps at the 12 SRAMs' pins" \
+    $corner [tcl::mathfunc::min {*}$insertions] $mean [tcl::mathfunc::max {*}$insertions] \
+    [tcl::mathfunc::min {*}$holds] [tcl::mathfunc::min {*}$setups]]
+exit 0
