@@ -17,7 +17,8 @@ export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
-        vt_share utilisation port_skew pin_order critical_paths feed_points north_pins signoff ci clean FORCE
+        vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
+        sram_clock power_breakdown kit_model_bench signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -155,6 +156,29 @@ north_pins: $(BUILD)/final.def
 	cmp -s $(BUILD)/north_pins.rst doc/north_pins.rst \
 	    || { echo "north_pins: doc/north_pins.rst differs from the routed layout: copy $(BUILD)/north_pins.rst"; exit 1; }
 
+# Clock insertion and worst hold and setup slack at the twelve SRAMs, one
+# corner a session, with the route stage's extraction, or with a sign-off
+# run's per-corner extraction where SRAM_PARASITICS names its parasitics
+# folder. A report: it judges nothing, and fails only when it cannot measure.
+SRAM_PARASITICS ?=
+sram_clock: $(BUILD)/final.def
+	@for corner in SS FF; do \
+	    spef=$(if $(SRAM_PARASITICS),$(SRAM_PARASITICS)/$$corner.spef,$(BUILD)/final.spef); \
+	    CORNER=$$corner LAYOUT_DEF=$< LAYOUT_SPEF=$$spef \
+	        $(OPENROAD) scripts/sram_clock.tcl | $(QUIET); \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# The sign-off power run's instances by class; POWER_RUNS names its output
+# folder, or two folders side by side (earlier first).
+POWER_RUNS ?= build/signoff/wpe
+power_breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUNS)
+
+# The locked bench with the kit's behavioural model of the SRAM macro
+kit_model_bench:
+	bash scripts/kit_model_bench.sh
+
 # ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
@@ -162,7 +186,7 @@ north_pins: $(BUILD)/final.def
 # the hand-off views from the signed-off layout, read back once.
 # The own checks that follow a sign-off run, on its layout
 OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
-              equivalence xcheck scansim
+              equivalence xcheck scansim kit_model_bench
 
 signoff: gds route
 	signoff run signoff/wpe.toml -j 8

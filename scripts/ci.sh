@@ -27,6 +27,7 @@ step() {
 step tools      make tools_present
 step model      python3 -m unittest model/test_model.py
 step function   signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step kitmodel   make kit_model_bench
 
 # Flow at full size through detailed routing and GDS
 step flow       make gds route
