@@ -153,3 +153,10 @@ reason = "no register holds a one there: the widest field is 16 bits, and the ID
 [[goal]]
 figure = "ir_drop_pct"
 max    = 2
+
+# Release 1.1 brings the power at TT on the whole workload run to at most
+# 20% below release 1.0's 110.9 mW, with [power] left unset as at 1.0
+# (specification, section 9.7).
+[[goal]]
+figure = "power_mw"
+max    = 88.7
