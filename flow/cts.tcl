@@ -35,10 +35,14 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Setup is repaired at SS and hold at FF. The hold margin covers the step
 # from placement estimates to extracted wires and the 5% derates.
+# -few_cells: where any end fails, the repair otherwise sizes every cell
+# together. A 2 ps miss at two ends after the tree then resized 4,670 cells,
+# 3,775 of them to another threshold, and doubled the SLVT share; only the
+# cells of failing paths are changed now.
 set hold_margin 10
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

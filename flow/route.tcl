@@ -34,9 +34,17 @@ if {[llength $sram_clock_pins] != 12} {
 set sram_hold_uncertainty 23
 
 estimate_parasitics -global_routing
+# Setup repair changes only the cells of failing paths (see cts.tcl).
 repair_design
-repair_timing -setup
+repair_timing -setup -few_cells
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers come after the repair of slew. One that drove the write data
+# of six SRAMs ended 2 ps over the SS slew limit on the extracted wires, so
+# slew is repaired again with 10% of each limit in hand, and hold once more
+# for what that resizing took.
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $sram_clock_pins
 
