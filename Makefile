@@ -18,7 +18,7 @@ export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
-        sram_clock power_breakdown kit_model_bench signoff ci clean FORCE
+        sram_clock power_breakdown kit_model_bench ir_placements drc_windows signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -174,6 +174,17 @@ sram_clock: $(BUILD)/final.def
 POWER_RUNS ?= build/signoff/wpe
 power_breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUNS)
+
+# Sign-off power and IR drop with the top's Pad stripes moved by 5.8, 25 and
+# 30.8 um within their period, each in a copy of the checkout
+ir_placements: $(BUILD)/final.def $(BUILD)/final.gds
+	bash scripts/ir_placements.sh
+
+# Which of the die's windows the sign-off DRC draws checked. DRC_RUNS lists
+# NAME=FOLDER for each draw's output folder.
+DRC_RUNS ?= full=build/signoff/wpe
+drc_windows: $(BUILD)/final.def
+	python3 scripts/drc_windows.py $< $(DRC_RUNS)
 
 # The locked bench with the kit's behavioural model of the SRAM macro
 kit_model_bench:

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# drc_windows.py   Which of the die's windows each sign-off DRC draw checked
+# ----------------------------------------------------------------------------
+"""Usage: drc_windows.py LAYOUT.def NAME=RUN_FOLDER [NAME=RUN_FOLDER ...]
+
+The sign-off's DRC runs the kit's deck on a draw of the die's windows, one
+clipped GDS (drc/windowN.gds) for each. The GDS names no window, so each is
+placed by its shapes, on the die of the DEF's DIEAREA. The cells and rails that cross the window are kept
+whole on some layers, so the window's extent is taken as the overlap of the
+bounding boxes of the drawn layers with 50 shapes or more (the die's
+boundary layer 235 left out). The window is the tile, of a grid of
+ceil(W/10) by ceil(H/10) tiles that divides the die evenly, that holds most
+of that extent; it must hold at least half of it, and no two files of one
+draw may fall on one tile.
+
+Prints a table of draws (windows, new windows, violations from the run's
+report.json) and the tiles that no draw covered, as reStructuredText, and
+writes build/drc_windows.csv (draw, column, row). Exits 1 when a file can't
+be read or placed, 2 on wrong arguments.
+"""
+import csv
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+BOUNDARY_LAYER = 235
+
+
+def fail(message):
+    print(f"drc_windows: FAIL  {message}")
+    sys.exit(1)
+
+
+def window_extent(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    boxes = []
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == BOUNDARY_LAYER:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.count() < 50:
+            continue
+        box = region.bbox()
+        boxes.append([v * layout.dbu for v in (box.left, box.bottom, box.right, box.top)])
+    if len(boxes) < 3:
+        fail(f"{path} holds shapes on {len(boxes)} layers, too few to place it")
+    left, bottom = max(b[0] for b in boxes), max(b[1] for b in boxes)
+    right, top = min(b[2] for b in boxes), min(b[3] for b in boxes)
+    if left >= right or bottom >= top:
+        fail(f"{path}: the layers' bounding boxes do not overlap")
+    return [left, bottom, right, top]
+
+
+def die_size(def_path):
+    try:
+        text = open(def_path).read(200000)
+    except OSError as error:
+        fail(f"cannot read {def_path}: {error}")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not area:
+        fail(f"{def_path} has no UNITS or DIEAREA line")
+    x0, y0, x1, y1 = (int(v) / int(units.group(1)) for v in area.groups())
+    if x0 != 0 or y0 != 0:
+        fail(f"{def_path}: the die does not start at the origin")
+    return x1, y1
+
+
+def main():
+    if len(sys.argv) < 3 or any("=" not in a for a in sys.argv[2:]):
+        print(__doc__)
+        sys.exit(2)
+    die_w, die_h = die_size(sys.argv[1])
+    columns, rows = math.ceil(die_w / 10.0), math.ceil(die_h / 10.0)
+    tile_w, tile_h = die_w / columns, die_h / rows
+
+    draws = []
+    for argument in sys.argv[2:]:
+        name, folder = argument.split("=", 1)
+        files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+        if not files:
+            fail(f"{folder}/drc holds no window GDS")
+        report = os.path.join(folder, "report.json")
+        if not os.path.isfile(report):
+            fail(f"no {report}")
+        figures = json.load(open(report)).get("figures", {})
+        if "drc_violations" not in figures:
+            fail(f"{report} has no figure drc_violations")
+        tiles = {}
+        for path in files:
+            left, bottom, right, top = window_extent(path)
+            best, best_overlap = None, 0.0
+            for column in range(columns):
+                for row in range(rows):
+                    width = min(right, (column + 1) * tile_w) - max(left, column * tile_w)
+                    height = min(top, (row + 1) * tile_h) - max(bottom, row * tile_h)
+                    if width > 0 and height > 0 and width * height > best_overlap:
+                        best, best_overlap = (column, row), width * height
+            area = (right - left) * (top - bottom)
+            if best is None or best_overlap < 0.5 * area:
+                fail(f"{path}: extent ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) um lies in no one tile")
+            column, row = best
+            if (column, row) in tiles:
+                fail(f"{path} and {tiles[(column, row)]} fall on one tile ({column}, {row})")
+            tiles[(column, row)] = path
+        draws.append((name, tiles, figures["drc_violations"]))
+
+    covered = set()
+    lines = []
+    for name, tiles, violations in draws:
+        new = set(tiles) - covered
+        covered |= set(tiles)
+        lines.append((name, len(tiles), len(new), len(covered), violations))
+
+    total = columns * rows
+    print(f"Die {die_w} x {die_h} um in {columns} x {rows} = {total} windows of {tile_w:.3f} x {tile_h:.3f} um")
+    print()
+    header = ("Draw", "Windows", "New", "Covered so far", "Violations")
+    widths = [max(len(str(x)) for x in col) for col in zip(header, *lines)]
+    rule = "  ".join("=" * w for w in widths)
+    print(rule)
+    print("  ".join(str(h).ljust(w) for h, w in zip(header, widths)))
+    print(rule)
+    for line in lines:
+        print("  ".join(str(c).ljust(w) for c, w in zip(line, widths)))
+    print(rule)
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - covered)
+    print()
+    print(f"{len(covered)} of {total} windows covered; {len(missing)} not covered"
+          + (": " + ", ".join(f"({c},{r})" for c, r in missing) if missing else ""))
+
+    os.makedirs("build", exist_ok=True)
+    with open("build/drc_windows.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["draw", "column", "row"])
+        for name, tiles, _ in draws:
+            for column, row in sorted(tiles):
+                writer.writerow([name, column, row])
+
+
+if __name__ == "__main__":
+    main()
