@@ -18,7 +18,7 @@ export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
-        sram_clock power_breakdown kit_model_bench ir_placements drc_windows signoff ci clean FORCE
+        sram_clock port_margins power_breakdown kit_model_bench ir_placements drc_windows signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -166,6 +166,16 @@ sram_clock: $(BUILD)/final.def
 	    spef=$(if $(SRAM_PARASITICS),$(SRAM_PARASITICS)/$$corner.spef,$(BUILD)/final.spef); \
 	    CORNER=$$corner LAYOUT_DEF=$< LAYOUT_SPEF=$$spef \
 	        $(OPENROAD) scripts/sram_clock.tcl | $(QUIET); \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# Worst setup and hold from the pixel and AHB inputs under the block's own
+# SDC, with a sign-off run's extraction (PORT_PARASITICS), at SS and FF
+PORT_PARASITICS ?= build/signoff/wpe/parasitics
+port_margins: $(BUILD)/final.def
+	@for corner in SS FF; do \
+	    CORNER=$$corner LAYOUT_DEF=$< LAYOUT_SPEF=$(PORT_PARASITICS)/$$corner.spef \
+	        $(OPENROAD) scripts/port_margins.tcl | $(QUIET); \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
