@@ -5,12 +5,14 @@ The plan was reviewed against the requirements before any design work, by review
 it. They worked concrete cases through it and recomputed its budgets, and each finding below is one
 failing case that they could show. Findings R1 to R11 came from the first review. R12 to R14 came from a
 review of the revised plan and changed the reset scheme and the fit's latency, so the fixes of R4 and R6
-stand as R12 and R13 left them. R15 to R21 came from a review of the revised plan after routing.
+stand as R12 and R13 left them. R15 to R21 came from a review of the revised plan after routing. P1 to P5
+came from a review of the plan of release 1.1's power recovery, before that work began.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
 failing case, severity, fix and the test or run that covers it. The bench runs are named by their
-plusargs, and the status names the run record in runs/ that shows the result.
+plusargs, and the status names the run record in runs/ that shows the result. For P1 to P5, high means
+that the plan would have accepted or rejected a change on a figure or a test that could not show it.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +221,51 @@ plusargs, and the status names the run record in runs/ that shows the result.
        2% by a goal.
      - The sign-off goal on ``ir_drop_pct`` at 2%.
      - Passed (r05)
+   * - P1
+     - A power estimate on the placed database with default activity charges every gated clock pin,
+       each SRAM's ``clk`` included, at the full clock rate, so gating the macro clock on its access
+       shows no saving and a correct change is rejected.
+     - High
+     - Each change is judged by the sign-off power check alone, whose activity comes from the
+       gate-level workload run on every pin, clock pins included, and its figure is stated beforehand
+       from the chip enable's duty (30.7% in the workload): 110.9 - 32.9 = 78.0 mW expected.
+     - ``signoff run --only power`` on the routed layout before and after, and the breakdown of
+       ``make power_breakdown`` for both: 110.9 and 79.2 mW.
+     - Passed (r12)
+   * - P2
+     - A gate in series with the step gate makes the macro clock one stage later (about 16 to 19 ps at
+       FF) while the macro asks about 50 ps of hold at each of its 888 input pins, hold at 1.0 is
+       +7.7 ps, and the pin channels must stay free of buffers.
+     - High
+     - The access joins the enable of the one gate that already stands in front of each macro. The
+       hold repair at global route asks 15 ps more at the SRAM clock pins.
+     - ``make sram_clock`` with the sign-off extraction of 1.0 and 1.1: insertion at SS and FF and
+       the worst SRAM pin hold at FF, no worse at 1.1, and the sign-off clock skew of both.
+     - Passed (r12)
+   * - P3
+     - The project's macro model changes its output only on an enabled edge, and the locked bench
+       reaches no internal signal, so a test that the macro holds its word passes whatever the design
+       does.
+     - High
+     - Assertions in the RTL: a macro is clocked only in a step with its chip enable high, outside
+       reset and shift, and its read word is selected at the next edge and held through a stall until
+       taken. One more run of the locked bench with the kit's macro model.
+     - Every bench run (the assertions, each seen to fail on a changed copy of the RTL), and
+       ``make kit_model_bench``: 13 of 13 runs pass.
+     - Passed (r12)
+   * - P4
+     - A ``[power]`` window or another run in the project's configuration lowers ``power_mw`` with the
+       design unchanged; at 1.0 it is 754.9 nJ over the whole 6,805 ns workload run.
+     - Medium
+     - ``[power]`` stays unset, and the record gives the window and the energy beside ``power_mw``.
+     - The sign-off figures ``workload_ns`` and ``workload_energy_nj`` of 1.0 and 1.1 in the record:
+       6,805.29 ns both, 754.9 and 539.0 nJ.
+     - Passed (r12)
+   * - P5
+     - The plan listed a missed power goal as pending and still asked for SIGNOFF PASS under
+       ``--release``, which fails on any open item.
+     - Low
+     - A missed target leaves 1.0 as the release; 1.1's best database and records land and the README
+       says that 1.1 is not signed off.
+     - Not needed: the goal was met, and 1.1 was released under the release bars.
+     - Passed (r14)

@@ -61,26 +61,30 @@ Signal          What the top provides
 ``scan_en``     0 in ``func`` and 1 in ``shift``, static within each mode
 =============== =================================================================================
 
-The clock insertion delays of the Liberty models are listed below, from an ideal edge at the clock pin
-to the block's registers, with the model's minimum period. The SS model's minimum period is the 680 ps
-period less the sign-off setup slack.
+The clock insertion delays of the Liberty models of release 1.1 are listed below, from an ideal edge at
+the clock pin to the block's registers, with the model's minimum period (run record r12; release 1.0 in
+brackets, run record r09). The SS model's minimum period is the 680 ps period less the sign-off setup
+slack. Release 1.1 moved the ``clk`` tree about 10 ps earlier and the ``hclk`` tree about 14 to 22 ps
+later; the top must balance its clocks to the new figures.
 
-======= ===================== ===================== ======================
-Corner  ``clk`` (ps)          ``hclk`` (ps)         ``clk`` minimum period
-======= ===================== ===================== ======================
-SS      208.7 to 236.2        48.5 to 56.4          669.1 ps
-TT      160.6 to 182.4        37.0 to 43.7          479.0 ps
-FF      133.5 to 153.2        30.5 to 36.8          399.9 ps
-======= ===================== ===================== ======================
+======= ================================ ================================ ========================
+Corner  ``clk`` (ps)                     ``hclk`` (ps)                    ``clk`` minimum period
+======= ================================ ================================ ========================
+SS      195.4 to 227.1 (208.7 to 236.2)  71.2 to 78.0 (48.5 to 56.4)      666.3 ps (669.1 ps)
+TT      149.1 to 172.3 (160.6 to 182.4)  54.2 to 59.6 (37.0 to 43.7)      477.3 ps (479.0 ps)
+FF      123.3 to 143.7 (133.5 to 153.2)  44.7 to 49.2 (30.5 to 36.8)      409.4 ps (399.9 ps)
+======= ================================ ================================ ========================
 
 The port budgets (Baddeck-WPE specification, section 10) count from the mean clock arrival at the
 block's port registers, not from the clock pin. Sign-off measures that arrival, with the BUFx2 that the
-constraints assume driving the clock pin, as 251.0 ps at SS, 188.4 ps at TT and 154.2 ps at FF for
-``clk``, and 77.1, 55.5 and 43.8 ps for ``hclk``. The top balances the clocks of the motion-estimation
+constraints assume driving the clock pin, as 237.3 ps at SS, 177.0 ps at TT and 143.8 ps at FF for
+``clk``, and 88.9, 66.5 and 53.7 ps for ``hclk`` at release 1.1 (251.0, 188.4 and 154.2 ps, and 77.1,
+55.5 and 43.8 ps at release 1.0). The top balances the clocks of the motion-estimation
 partition and of the fabric to that arrival. The Liberty models give only the shortest and longest clock
 tree paths, and timed with the middle of those as the neighbours' clock they leave more margin than the
-block's own constraints do: +36.3 ps against +13.5 ps of setup on the pixel inputs at SS, and +15.0 ps
-against +9.1 ps of hold on the AHB inputs at FF. The top should judge the ports by the budgets, which the
+block's own constraints do: +50.5 ps against +23.9 ps of setup on the pixel inputs at SS, and +14.4 ps
+against +8.4 ps of hold on the AHB inputs at FF at release 1.1 (``make port_margins``; +36.3 against
++13.5 ps and +15.0 against +9.1 ps at release 1.0). The top should judge the ports by the budgets, which the
 block meets in every mode and corner. The block's constraints assume that a BUFx2-class cell drives every
 input, clocks included, and that every output sees about 4 fF, so the top must keep to that or time the
 ports again with the actual drivers and loads.
@@ -157,7 +161,12 @@ or only at the block's edges must repeat the block's analysis with its own feed 
 along the straps depends on them.
 
 The power of the cells comes from the sign-off power analysis at TT with the activity of the workload
-run, and it counts twice on the chip.
+run, and it counts twice on the chip. Release 1.1 draws 78.8 mW for each instance at TT on that
+workload, 157.6 mW for the two, with the requirements' 1.2 mW for each SRAM included (release 1.0: 110.9
+and 221.8 mW). Of the 32.1 mW saved, 32.9 mW is in the SRAM macros, whose clocks now stop between
+accesses. That clock energy is the kit model's, the SRAM's views being typical only, so the saving on
+the macros is a figure of that model and not of a measured memory (Baddeck-WPE specification, section
+9.7).
 
 6 Scan
 ------
@@ -185,7 +194,8 @@ have in common only what the top gives both, such as the clocks, the resets and 
 ``make check_views`` reads the views back once in a top that exists only for the check: an outline of
 508.59 x 123.40 um holding both instances side by side, unmirrored, with every input driven by a BUFx2
 and every output loaded with 4 fF, at the budgets and uncertainties of the block's constraints. It found
-the items below on the views of run record r09.
+the items below on the views of run record r09 (release 1.0) and again on those of run record r12
+(release 1.1), whose LEF pins equal 1.0's, supplies included (``scripts/compare_lef_pins.py``).
 
 - The netlist links to the kit's LEF and Liberty, every scan chain meets a register at both ends, each
   SPEF annotates every net that has a load, and both SDC files load with their clock periods.
@@ -199,21 +209,21 @@ the items below on the views of run record r09.
 - No model is slower than its clock, and every interface keeps a positive margin within its budget at
   SS, TT and FF.
 
-The worst margins that the models leave are listed below, setup at SS and hold at FF, the worse of the
-two instances.
+The worst margins that the models of release 1.1 leave are listed below, setup at SS and hold at FF, the
+worse of the two instances (run record r12), with release 1.0's (run record r09).
 
-=============================== ======= ======== ============ ===========
-Interface                       Clock   Budget   Setup at SS  Hold at FF
-=============================== ======= ======== ============ ===========
-Pixel stream inputs             clk     300 ps   +36.3 ps     +28.4 ps
-``px_ready``                    clk     300 ps   +195.0 ps    +59.9 ps
-``rec_ready``                   clk     270 ps   +176.0 ps    +36.0 ps
-``rec_valid``, ``rec_data``     clk     270 ps   +177.3 ps    +37.6 ps
-AHB inputs                      hclk    1.0 ns   +599.0 ps    +15.0 ps
-AHB outputs                     hclk    1.0 ns   +624.4 ps    +53.4 ps
-Scan chains 0 to 6, in and out  clk     300 ps   +121.5 ps    +37.0 ps
-Scan chain 7, in and out        hclk    1.0 ns   +770.3 ps    +27.9 ps
-=============================== ======= ======== ============ ===========
+=============================== ======= ======== ============ =========== ============ ===========
+Interface                       Clock   Budget   Setup at SS  Hold at FF  1.0 setup    1.0 hold
+=============================== ======= ======== ============ =========== ============ ===========
+Pixel stream inputs             clk     300 ps   +50.5 ps     +25.4 ps    +36.3 ps     +28.4 ps
+``px_ready``                    clk     300 ps   +179.5 ps    +63.8 ps    +195.0 ps    +59.9 ps
+``rec_ready``                   clk     270 ps   +211.4 ps    +36.5 ps    +176.0 ps    +36.0 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +146.9 ps    +39.0 ps    +177.3 ps    +37.6 ps
+AHB inputs                      hclk    1.0 ns   +577.8 ps    +14.4 ps    +599.0 ps    +15.0 ps
+AHB outputs                     hclk    1.0 ns   +659.5 ps    +51.5 ps    +624.4 ps    +53.4 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +164.8 ps    +28.0 ps    +121.5 ps    +37.0 ps
+Scan chain 7, in and out        hclk    1.0 ns   +805.6 ps    +23.9 ps    +770.3 ps    +27.9 ps
+=============================== ======= ======== ============ =========== ============ ===========
 
 Not checked on the views: the GDS beyond its presence, the lines of the SDC files other than their
 clocks, a top grid landing V9 on the M9 straps, and routing into the pins through the obstructions. The

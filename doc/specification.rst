@@ -272,13 +272,24 @@ Passes run back to back in sustained traffic, so pass n ends by 8T/3 and the slo
 n+3 at 3T. The margin of T/3 (64 cycles at G = 2) covers the last reads, the candidate pipeline and the
 record's read of the descriptor entry, which RR n+3 clears when it starts.
 
-Read data is used one cycle after the read. Each macro's clock passes through a step clock gate inside
-``wpe_sram_256x64``, so during a stall the macro sees no edge, its input latch holds and its output
-keeps its word. Holding only the address register would not be enough, because the macro latches its
-next address at every edge. The kit's simulation model of the macro ORs writes into the array and drives
-X while disabled, so simulations use a model written for the project (plain write, read before write,
-output held without ``ce_in``). The macro's timing rests on the kit's typical-only abstract, so the
-figures that depend on it are estimates.
+Read data is used one cycle after the read. Each macro's clock passes through one clock gate inside
+``wpe_sram_256x64``, whose enable is the step and the macro's registered chip enable together, so the
+macro sees an edge only in a step in which it is read or written. No second gate stands in the clock
+path. Between accesses and during a stall the macro sees no edge, its input latch holds and its output
+keeps its word. A word read at one step edge is taken into the read register at the next step edge,
+which is the first edge at which the macro can be clocked again. Holding only the address register would
+not be enough, because the macro latches its address at every edge. Release 1.0 opened the gate on every
+step; release 1.1 adds the chip enable, for power (section 9.7).
+
+Assertions in the RTL state both properties, and every bench run checks them: a macro gets a clock edge
+only in a step with its chip enable high, outside reset and shift (``wpe_sram_256x64``), and the word
+that a macro reads is selected into the read register at the next edge, a selection that holds through
+a stall until the step that takes it (``wpe_lane_group``). The kit's simulation model of the macro ORs
+writes into the array and drives X on an edge with ``ce_in`` low, so simulations use a model written for
+the project (plain write, read before write, output held without ``ce_in``), which cannot show a macro
+clocked at the wrong time. The locked bench was also run with the kit's model in place of the project's
+(``make kit_model_bench``). The macro's timing rests on the kit's typical-only abstract, so the figures
+that depend on it are estimates.
 
 7 Stall and step
 ----------------
@@ -294,7 +305,9 @@ values only, and it gates the datapath registers, counters and SRAM clocks in th
 
 Step drives the enables of clock gates, one gate per register bank of 16 to 64 flops, not flop-enable
 multiplexers. Each gate is enabled by step or ``core_rst``, so a reset clears the datapath even when it
-arrives during a stall. The flops that form the two wait terms are clocked without a gate, and the
+arrives during a stall. The gate in front of each SRAM takes the macro's registered chip enable as well
+(section 6). The first edge of a reset clears that enable, so from then on a macro gets no edge until
+the reset ends. The flops that form the two wait terms are clocked without a gate, and the
 sequencer's term takes step or ``core_rst`` as its enable.
 
 The FIFO and ``px_ready``, the registered ``rec_ready`` and the record output stage are outside the step
@@ -553,18 +566,41 @@ and through V9, belongs to the chip top. The feed points are computed from the s
 layout (make feed_points) and are computed again whenever the grid changes.
 
 The analysis adds the 1.2 mW of each SRAM to the power that the SRAM's Liberty view gives at the
-workload, about 4.1 mW, so it carries 5.3 mW for each SRAM and is pessimistic for the macros.
+workload, about 4.1 mW at release 1.0 and 1.4 mW at release 1.1, whose macros are clocked only when
+accessed (section 9.7), so it carries 5.3 and 2.6 mW for each SRAM and is pessimistic for the macros.
 
 The top may place the block anywhere on its mesh, so the rows of crossings can fall at any height within
 one 50 um period. The drop was analysed at the nominal heights and with every row moved up by 5.8, 25 and
 30.8 um, which puts a row of each net at the south edge of the SRAM band, in its middle, and at the
-farthest place from it. The worst drop was 1.42% (VSS, rows moved by 5.8 um), within the block's 2% at
-every placement (run record r05).
+farthest place from it. At release 1.0 the worst drop was 1.42% (VSS, rows moved by 5.8 um, run record
+r05), and at release 1.1 it is 1.30% (VSS, rows moved by 25 um, run record r12, ``make
+ir_placements``), within the block's 2% at every placement.
 
 9.6 Threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~
 
 SLVT cells stay at or below 32% of the cells, and LVT is unrestricted.
+
+9.7 Power
+~~~~~~~~~
+
+The block's power is the sign-off power analysis at TT (0.7 V, 25 C) of the routed netlist with its
+extracted parasitics, with the activity of every pin, clock pins included, from the gate-level run of
+``+test=workload`` at 680 ps, counted over the whole run from 0 to its end (6,805.29 ns), and with the
+requirements' 1.2 mW added for each SRAM. The sign-off configuration leaves the analysis's window and
+corner at their defaults, so the figure follows the design and not the run. Release 1.0 drew 110.9 mW
+for each instance. Release 1.1 holds the figure to at most 88.7 mW, 20% below, by a goal on
+``power_mw``.
+
+The SRAM macro's Liberty view charges 1.345 pJ of internal energy at each rising and each falling edge
+of its clock pin, whatever ``ce_in`` is. At release 1.0 every macro was clocked on every step, which the
+workload holds high, and that energy was about 47.5 mW of the 110.9. Release 1.1 opens each macro's
+clock gate only in a step that accesses it (section 6); the chip enable is high in 30.7% of the
+workload's time, so about 32.9 mW was expected to go, and the macros' own power fell from 49.5 to 16.6
+mW. The figure of release 1.1 is 78.8 mW (run record r12). That clock energy is the kit model's: the
+macro's views are typical only, so the saving on the macros is a figure of that model, not of a memory
+that was measured. ``make power_breakdown`` gives the instances by class from the sign-off power run,
+by the rules written in ``scripts/power_breakdown.py``.
 
 10 Timing budgets
 -----------------
@@ -655,19 +691,20 @@ Step copies to their own terms   From the term registers of a copy, through its 
 ================================ ============================================== ==============================
 
 The sign-off run times every leg with the rest of the block, and its worst setup slack at SS over the
-whole block is +10.9 ps (run record r05). ``make critical_paths`` reports the two legs of the step
-copies as separate sets, together with the weight broadcast. Its results at SS on the signed-off layout
-are listed below.
+whole block is +13.7 ps at release 1.1 (run record r12; +10.9 ps at release 1.0, r05). ``make
+critical_paths`` reports the two legs of the step copies as separate sets, together with the weight
+broadcast. Its results at SS on the signed-off layouts are listed below. The gates in front of the SRAMs
+take the macro's chip enable beside the step at release 1.1, which cost the first set 50.8 ps.
 
-============================================== ============ =========
-Path set                                       Worst slack  Endpoints
-============================================== ============ =========
-Stall enable, step copies to clock gates       +250.8 ps    51
-Stall enable, step copies to their own terms   +341.7 ps    24
-Weight broadcast, table to group registers     +315.5 ps    48
-Weight broadcast, group registers to rows      +351.7 ps    56
-Weight copies into the multipliers             +50.5 ps     352
-============================================== ============ =========
+============================================== ================ ================ =========
+Path set                                       1.0 (r08)        1.1 (r12)        Endpoints
+============================================== ================ ================ =========
+Stall enable, step copies to clock gates       +250.8 ps        +200.0 ps        51
+Stall enable, step copies to their own terms   +341.7 ps        +313.5 ps        24
+Weight broadcast, table to group registers     +315.5 ps        +305.8 ps        48
+Weight broadcast, group registers to rows      +351.7 ps        +348.2 ps        56
+Weight copies into the multipliers             +50.5 ps         +55.5 ps         352
+============================================== ================ ================ =========
 
 11 Sign-off levels
 ------------------
@@ -711,3 +748,8 @@ a report, a review or a failing test. The frozen netlist set the outline: at 63%
 gave a core of 239.98 x 109.08 um and a die of 244.30 x 113.40 um (27,703 um2). The chip top reserves that
 slot for both instances, so the outline is now fixed (section 9.1), and the specification's limits hold the
 die area to it by a goal.
+
+Release 1.1 changed the RTL once, for the power that the sign-off breakdown gave to the SRAMs' clocks:
+commit 0f47802 adds each macro's registered chip enable to the enable of its clock gate and the
+assertions of section 6. The bench, its coverage and mutants, the equivalence of the routed netlist with
+the RTL, the four-state run and the scan shift through every chain passed on it (run record r12).

@@ -118,6 +118,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,678
+   * - `r12 <r12_power_recovery.rst>`_
+     - d95068a
+     - release 1.1 power recovery, sign-off PASS, 78.8 mW
+     - +13.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,669
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
