@@ -468,42 +468,44 @@ The README's picture of the routed block (``make units``) colours every standard
 18% of the cells keep a hierarchical name after flat synthesis, so each other cell is drawn in the unit of
 the nearest named cell in its fan-out, else in its fan-in. The rule decides the logic at the boundary of
 two units, and taking fan-in first moves the centroids of most units by 5 um or less. The table below
-gives where each unit landed, measured from the die's south-west corner, with the box that holds 90% of
-its cells.
+gives where each unit landed in the layout of release 1.1 (run record r12), measured from the die's
+south-west corner, with the box that holds 90% of its cells.
 
 =========================== ======= ============== =============== ==============
 Unit                        Cells   Centroid (um)  Box x (um)      Box y (um)
 =========================== ======= ============== =============== ==============
-Group 0 statistics lanes    5,239   91.6, 59.3     62.5 to 123.4   47.7 to 71.1
-Group 1 statistics lanes    5,234   87.5, 86.8     59.8 to 113.6   74.9 to 100.6
-Group 0 histograms          3,793   32.4, 76.9     6.2 to 57.2     47.7 to 109.8
-Group 1 histograms          3,797   33.7, 78.0     7.7 to 57.3     47.1 to 109.2
-Group 0 candidate rows      9,485   166.6, 73.7    132.8 to 200.9  48.5 to 100.8
-Group 1 candidate rows      9,586   215.7, 69.5    186.3 to 239.9  47.4 to 95.4
-Group 0 other logic         2,779   84.6, 73.6     46.7 to 170.2   45.5 to 106.0
-Group 1 other logic         2,167   118.0, 74.2    54.9 to 193.7   45.5 to 105.2
-Buffer manager              174     156.9, 69.7    132.7 to 190.7  46.8 to 99.0
-Fit and classification      12,700  88.3, 83.6     9.1 to 168.2    50.6 to 108.4
-Record                      3,556   208.0, 105.4   151.1 to 239.2  95.7 to 111.1
-Stream port                 3,111   84.0, 106.7    34.2 to 141.1   76.8 to 111.1
-AHB registers               858     4.6, 69.5      2.4 to 7.6      48.5 to 94.9
+Group 0 statistics lanes    5,216   78.6, 85.0     54.9 to 110.8   69.5 to 99.2
+Group 1 statistics lanes    5,242   100.5, 59.8    70.8 to 127.7   47.4 to 74.4
+Group 0 histograms          3,848   33.4, 77.6     4.9 to 64.3     47.9 to 109.5
+Group 1 histograms          3,898   34.0, 76.7     5.8 to 63.9     46.8 to 109.2
+Group 0 candidate rows      9,367   165.3, 70.2    134.5 to 191.1  48.5 to 96.8
+Group 1 candidate rows      9,351   216.9, 72.8    193.6 to 239.7  47.9 to 97.9
+Group 0 other logic         2,859   81.1, 75.2     33.5 to 170.9   45.5 to 106.5
+Group 1 other logic         2,356   125.8, 69.1    52.0 to 209.8   45.5 to 104.9
+Buffer manager              171     158.6, 79.7    137.4 to 179.7  46.6 to 104.4
+Fit and classification      12,600  90.0, 84.7     9.3 to 173.0    52.5 to 108.1
+Record                      3,403   207.1, 104.5   151.2 to 239.2  75.7 to 111.1
+Stream port                 2,909   83.6, 106.9    39.4 to 140.0   77.6 to 111.1
+AHB registers               834     7.4, 57.5      2.5 to 16.0     46.0 to 78.7
 =========================== ======= ============== =============== ==============
 
 The placement follows the data flow from the north edge. The stream port's beat FIFO forms a strip under
 the ``px_data`` pins, and both groups' row banks lie just below it. The rows feed the statistics lanes and
 histograms in the west half. Both groups' histograms lie against the west edge, and the fit's histogram
-merge and classifier stand among them, because the merge adds each bin of both groups. Group 0's lanes
-sit low in the band over its SRAMs 3 to 5, with group 1's lanes above them. The fit's sum merge lies
+merge and classifier stand among them, because the merge adds each bin of both groups. Group 1's lanes
+sit low in the band over group 0's SRAMs 3 to 5, with group 0's lanes above them; release 1.0 had the
+two the other way round, which the placer decides. The fit's sum merge lies
 between the lanes and the solver, and the solver and the descriptor table stand in the centre of the
 north half. The weights go south-east to the groups' weight registers and into the candidate rows, which
 take the east half, group 0's over group 1's SRAMs 0 to 3 and group 1's at the east end. Their SATD sums
-go north to the record unit, a strip under the ``rec_data`` pins. The register file is a column about
-5 um wide at the west edge beside its pins.
+go north to the record unit, a strip under the ``rec_data`` pins. The register file is a column at the
+west edge beside its pins, about 5 um wide at release 1.0 and 14 um at release 1.1.
 
-Each group writes its SRAMs from its row register and reads them into its candidate rows. Group 0 writes
-from along the top of its own macros, and its read data travels about 85 um east to its rows. Group 1's
-write data comes from among the lanes into the east half, and its read data stays beside its rows. So
-one of the two buses of each group crosses the middle of the die. Every macro of a group shares the
+Each group writes its SRAMs from its row register and reads them into its candidate rows. In the layout
+of release 1.0, group 0 wrote from along the top of its own macros, and its read data travelled about
+85 um east to its rows; group 1's write data came from among the lanes into the east half, and its read
+data stayed beside its rows. So one of the two buses of each group crossed the middle of the die. These
+buses were not measured again in the layout of release 1.1. Every macro of a group shares the
 group's write register and read multiplexer, so only the order of the macros within a half can change.
 Pairing the macros by the order of the synthesized read multiplexer shortened the read data by 10.5 mm
 and the routed wire by 2.4%, but the clock skew rose from 12.1 to 21.7 ps and hold and the port-register
