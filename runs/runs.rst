@@ -127,6 +127,24 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,669
+   * - `r13 <r13_drc_draws.rst>`_
+     - d95068a
+     - DRC draws, seeds 1 to 12, 211 of 300 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,669
+   * - `r14 <r14_release_1_1.rst>`_
+     - 306beac
+     - make release, sign-off PASS, release bars (release 1.1)
+     - +13.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,669
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
