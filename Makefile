@@ -156,28 +156,28 @@ north_pins: $(BUILD)/final.def
 	cmp -s $(BUILD)/north_pins.rst doc/north_pins.rst \
 	    || { echo "north_pins: doc/north_pins.rst differs from the routed layout: copy $(BUILD)/north_pins.rst"; exit 1; }
 
+# A timing report on the routed layout at SS, then FF, one corner a session:
+# $(1) the script, $(2) the SPEF of $$corner
+define per_corner
+	@for corner in SS FF; do \
+	    CORNER=$$corner LAYOUT_DEF=$< LAYOUT_SPEF=$(2) $(OPENROAD) $(1) | $(QUIET); \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+endef
+
 # Clock insertion and worst hold and setup slack at the twelve SRAMs, one
 # corner a session, with the route stage's extraction, or with a sign-off
 # run's per-corner extraction where SRAM_PARASITICS names its parasitics
 # folder. A report: it judges nothing, and fails only when it cannot measure.
 SRAM_PARASITICS ?=
 sram_clock: $(BUILD)/final.def
-	@for corner in SS FF; do \
-	    spef=$(if $(SRAM_PARASITICS),$(SRAM_PARASITICS)/$$corner.spef,$(BUILD)/final.spef); \
-	    CORNER=$$corner LAYOUT_DEF=$< LAYOUT_SPEF=$$spef \
-	        $(OPENROAD) scripts/sram_clock.tcl | $(QUIET); \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
+	$(call per_corner,scripts/sram_clock.tcl,$(if $(SRAM_PARASITICS),$(SRAM_PARASITICS)/$$corner.spef,$(BUILD)/final.spef))
 
 # Worst setup and hold from the pixel and AHB inputs under the block's own
 # SDC, with a sign-off run's extraction (PORT_PARASITICS), at SS and FF
 PORT_PARASITICS ?= build/signoff/wpe/parasitics
 port_margins: $(BUILD)/final.def
-	@for corner in SS FF; do \
-	    CORNER=$$corner LAYOUT_DEF=$< LAYOUT_SPEF=$(PORT_PARASITICS)/$$corner.spef \
-	        $(OPENROAD) scripts/port_margins.tcl | $(QUIET); \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
+	$(call per_corner,scripts/port_margins.tcl,$(PORT_PARASITICS)/$$corner.spef)
 
 # The sign-off power run's instances by class; POWER_RUNS names its output
 # folder, or two folders side by side (earlier first).

@@ -17,15 +17,14 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-kit_model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/fakeram_256x64.v
-test -s "$kit_model" || { echo "kit_model_bench: no $kit_model"; exit 2; }
+model=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/fakeram_256x64.v
+test -s "$model" || { echo "kit_model_bench: no $model"; exit 2; }
 
 dir=build/kit_model/checkout
 rm -rf "$dir"
 mkdir -p "$dir"
 git ls-files -z | xargs -0 tar cf - | tar xf - -C "$dir"
 
-model=$kit_model
 
 config=$dir/signoff/wpe.toml
 sed -i "s|^model = \[\"tb/models/fakeram_256x64.v\"\]|model = [\"$model\"]|" "$config"

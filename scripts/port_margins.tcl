@@ -23,31 +23,15 @@ foreach file [list $::env(LAYOUT_DEF) $::env(LAYOUT_SPEF)] {
     if {![file readable $file]} { give_up "no file at $file" }
 }
 
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1140
-
 if {[catch {
     source scripts/views.tcl
-    read_kit_lefs $::env(PLATFORM_DIR)
-    read_def $::env(LAYOUT_DEF)
-    read_kit_liberty $::env(PLATFORM_DIR) $corner
-    set ::SIGNOFF_MODE func
-    set ::clock_tree_built 1
-    source constraints/wpe.sdc
-    set_propagated_clock [all_clocks]
-    read_spef $::env(LAYOUT_SPEF)
+    read_layout_at_corner $::env(PLATFORM_DIR) $::env(LAYOUT_DEF) $::env(LAYOUT_SPEF) $corner
 } message]} {
     give_up "cannot read the design: $message"
 }
 
 proc worst {ports kind} {
-    set worst ""
-    foreach path [find_timing_paths -from $ports -path_delay $kind \
-                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set slack [sta::time_sta_ui [$path slack]]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
+    set worst [worst_path_slack $kind -from $ports]
     if {$worst eq ""} { give_up "no $kind path from [get_full_name [lindex $ports 0]] and the rest" }
     return $worst
 }

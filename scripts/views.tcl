@@ -31,3 +31,33 @@ proc read_kit_liberty {platform kinds} {
         read_liberty {*}$corner $platform/lib/NLDM/fakeram_256x64.lib
     }
 }
+
+# The routed layout timed at one corner in func mode: the kit's views, the
+# DEF, the constraints after the clock tree with propagated clocks, and the
+# extracted wires of SPEF. One corner a session, so no view takes another
+# corner's delays. Errors go to the caller.
+proc read_layout_at_corner {platform def spef corner} {
+    suppress_message STA 1212
+    suppress_message STA 1111
+    suppress_message STA 1140
+    read_kit_lefs $platform
+    read_def $def
+    read_kit_liberty $platform $corner
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    source constraints/wpe.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+}
+
+# Worst slack of one kind (max or min) over the paths that find_timing_paths
+# selects with the options given (-from, -to); "" where none is found.
+proc worst_path_slack {kind args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -path_delay $kind \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
