@@ -201,6 +201,34 @@ kit_model_bench:
 	bash scripts/kit_model_bench.sh
 
 # ----------------------------------------------------------------------------
+# ECO routing
+# ----------------------------------------------------------------------------
+# ECO_DEF is the routed layout with the ECO's connectivity, ECO_NETS names
+# one net a line whose pins changed. Only those nets are routed again. Every
+# other net keeps its wiring, line for line of ECO_BASE, and eco_compare
+# fails if any other net or any cell differs.
+ECO_DIR  ?= build/eco
+ECO_DEF  ?= $(ECO_DIR)/edited.def
+ECO_NETS ?= $(ECO_DIR)/changed_nets.txt
+ECO_BASE ?= $(BUILD)/final.def
+
+.PHONY: eco_route
+eco_route:
+	@mkdir -p $(ECO_DIR)
+	@start=$$(date +%s); \
+	ECO_DEF=$(ECO_DEF) ECO_NETS=$(ECO_NETS) ECO_ROUTED=$(ECO_DIR)/scratch.def \
+	    ECO_DRC=$(ECO_DIR)/route_drc.rpt $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
+	echo "eco_route: route $$(( $$(date +%s) - start )) s"
+	python3 scripts/eco_splice.py $(ECO_DEF) $(ECO_DIR)/scratch.def $(ECO_NETS) $(ECO_DIR)/eco.def
+	LAYOUT_DEF=$(ECO_DIR)/eco.def DRC_REPORT=$(ECO_DIR)/eco_drc.rpt \
+	    $(LAYOUT) scripts/check_drc.tcl | grep '^check_drc'; exit $${PIPESTATUS[0]}
+	python3 scripts/eco_compare.py $(ECO_BASE) $(ECO_DIR)/eco.def $(ECO_NETS) | tee $(ECO_DIR)/compare.rpt | tail -1; \
+	    exit $${PIPESTATUS[0]}
+	klayout -b -r flow/stream_gds.py -rd def=$(ECO_DIR)/eco.def -rd gds=$(ECO_DIR)/eco.gds \
+	    -rd platform=$(PLATFORM_DIR) > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
 # The whole sign-off: every stage to GDS, the command, the own checks, then
