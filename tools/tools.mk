@@ -8,6 +8,10 @@ THREADS      ?= 8
 # laypnr.
 SYNTHESIS    := gatesyn tools/synth.tcl
 SYNTH_INPUTS := tools/synth.tcl
+
+# The ECO's patch is synthesised alone onto the spare cells' masters.
+ECO_SYNTHESIS    := gatesyn tools/eco_synth.tcl
+ECO_SYNTH_INPUTS := tools/eco_synth.tcl
 LAYOUT       := laypnr -threads $(THREADS) -no_splash -exit
 
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version)
