@@ -26,10 +26,10 @@ mkdir -p "$dir"
 git ls-files -z | xargs -0 tar cf - | tar xf - -C "$dir"
 
 
-config=$dir/signoff/wpe.toml
+config=$dir/signoff/wpe.common.toml
 sed -i "s|^model = \[\"tb/models/fakeram_256x64.v\"\]|model = [\"$model\"]|" "$config"
 grep -q "^model = \[\"$model\"\]" "$config" \
-    || { echo "kit_model_bench: the macro model line of signoff/wpe.toml was not found"; exit 2; }
+    || { echo "kit_model_bench: the macro model line of signoff/wpe.common.toml was not found"; exit 2; }
 
 echo "kit_model_bench: macro model $model"
 cd "$dir"
