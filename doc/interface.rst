@@ -223,13 +223,13 @@ The ID register reads 0x57504502 at G = 2. The fields behave as follows.
 - SYNC_BUSY is 1 from the end of a threshold write, or from a reset, until the compute side holds the
   register file's values and the handshake is idle. Once SYNC_BUSY reads 0 after a write, every RR whose
   classification starts later uses the written values.
-- ERROR is set when ERRORS advances, and a write of 1 to bit 0 clears it. The clear of the counts by a
-  compute reset does not set it. An error record sent within about one ``hclk`` period before ``rst_n``
-  falls, or at edge A or A+1 after the fall, may not set it, because the compute reset can clear the
-  ``hclk`` copy of ERRORS before the copy takes the new count (section 8.1).
+- ERROR is set by every record sent with the error flag, and a write of 1 to bit 0 clears it. A record
+  with the error flag sent up to edge A+1 of a compute reset sets it too, also where ERRORS never counts
+  that record (section 8.1). The clear of the counts by a compute reset does not set it.
 - RECORDS counts the records sent and ERRORS those sent with the error flag, both modulo 2^16. A read
   counts a record sent at a ``clk`` edge if its data phase begins at the fourth ``hclk`` edge after that
-  edge or later. ERROR is set at the same ``hclk`` edge at which ERRORS advances.
+  edge or later. ERROR is set at the ``hclk`` edge at which ERRORS advances, or one edge earlier, because
+  the record's error flag also crosses in a synchroniser of its own.
 
 7 Requests that meet
 --------------------
@@ -242,6 +242,10 @@ Requests                                    Outcome
 =========================================== ===============================================================
 A write of 1 to STATUS bit 0 and a new      The set wins, and ERROR stays 1.
 error in the same ``hclk`` cycle
+Two error records less than 21 ns apart, a  ERROR may stay 0 after the reset. Only the first of the two is
+write of 1 to STATUS bit 0 after the first  held for ERROR, and the second reaches it only through ERRORS,
+has set ERROR, and ``rst_n`` falling within whose count the reset can clear (section 8.1).
+2 ns of the second
 A write to T_FADE or T_FLASH while a        The register takes the new value at once and reads it back.
 threshold transfer is in flight             The current transfer completes with the values it carries, and
                                             the new value is sent in the next transfer.
@@ -328,12 +332,16 @@ Reads before a+2 return the old counts, never a mix. A record sent shortly befor
 cleared may never reach them. The compute counters change one ``clk`` edge after a record is sent, and
 the new count then passes two ``hclk`` stages, as ``rst_n`` does. When the first ``hclk`` edge that
 samples the new count is edge a or later, the copy is cleared at the edge at which it would have taken
-the count, so ERRORS does not advance for the record and STATUS.ERROR is not set for it. This can
-happen to a record sent within about one ``hclk`` period (2 ns) before ``rst_n`` falls, and to any
-record sent at edge A or A+1. The record still reaches the consumer with its error flag.
+the count, so RECORDS and ERRORS do not advance for the record. This can happen to a record sent
+within about one ``hclk`` period (2 ns) before ``rst_n`` falls, and to any record sent at edge A or A+1.
 
-T_FADE, T_FLASH and STATUS.ERROR keep their values, AHB accesses are taken as usual throughout, and a
-threshold write made during the compute reset is sent when the reset ends. The transfer of the
+STATUS.ERROR is not cleared by the compute reset, and every record with the error flag sent up to edge
+A+1 sets it, whether or not ERRORS counts it. The error flag of a sent record is held in a ``clk``
+register that only ``hresetn`` clears, and passes to ``hclk`` by a handshake of its own. ERROR is set
+within 10 ns of the record's edge, and no sample taken while the counts are cleared can set it.
+
+T_FADE and T_FLASH keep their values, AHB accesses are taken as usual throughout, and a threshold
+write made during the compute reset is sent when the reset ends. The transfer of the
 thresholds completes within 20 ns of the rise of ``rst_n`` in ``func``, while the first RR after the
 reset starts its classification no sooner than 256/G cycles (85 cycles, or 58 ns, at G = 3) after its
 first beat. That RR is therefore classified with the register file's values.
@@ -345,6 +353,8 @@ first beat. That RR is therefore classified with the register file's values.
 
 - T_FADE and T_FLASH return to 0x080 and 0x200, STATUS.ERROR clears and the values are marked for
   sending.
+- An error record sent less than three ``hclk`` periods before ``hresetn`` rises may set STATUS.ERROR
+  after the release. One sent at the third ``clk`` edge after the rise or later always sets it.
 - A transfer whose address phase or data phase ends at such an edge is dropped, so a write in that data
   phase is lost. ``hreadyout`` stays 1 and ``hresp`` stays 0.
 - A threshold transfer in flight completes with the values it carries, and a transfer of the defaults
@@ -357,9 +367,11 @@ An access whose address phase is the first cycle after ``hresetn`` rises is take
 8.3 Both resets
 ~~~~~~~~~~~~~~~
 
-At power-up both resets are asserted together with both clocks running. After both have ended, the
-counters read 0, the thresholds hold their defaults, and SYNC_BUSY reads 1 until the defaults have been
-sent.
+At power-up both resets are asserted together with both clocks running. ``rst_n`` must then stay low
+as section 8.1 requires, and ``hresetn`` for at least five ``hclk`` periods (10 ns), so that the error
+flag register and its synchronisers, which only ``hresetn`` clears, hold known values when it rises.
+After both have ended, the counters read 0, STATUS.ERROR reads 0, the thresholds hold their defaults,
+and SYNC_BUSY reads 1 until the defaults have been sent.
 
 9 Pin placement
 ---------------
