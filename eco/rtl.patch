@@ -1,6 +1,6 @@
 diff -ruN a/rtl/wpe_ahb_regs.v b/rtl/wpe_ahb_regs.v
---- a/rtl/wpe_ahb_regs.v	2026-12-22 21:51:19.365688996 +0000
-+++ b/rtl/wpe_ahb_regs.v	2026-12-22 21:52:43.154352239 +0000
+--- a/rtl/wpe_ahb_regs.v
++++ b/rtl/wpe_ahb_regs.v
 @@ -300,13 +300,22 @@
      // -------------------------------------------------------------------------
  
@@ -26,9 +26,9 @@ diff -ruN a/rtl/wpe_ahb_regs.v b/rtl/wpe_ahb_regs.v
          else if (write_status & hwdata[0])
              error_flag <= 1'b0;
 diff -ruN a/rtl/wpe_error_hold.v b/rtl/wpe_error_hold.v
---- a/rtl/wpe_error_hold.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/wpe_error_hold.v	2026-12-22 21:52:48.145243551 +0000
-@@ -0,0 +1,75 @@
+--- a/rtl/wpe_error_hold.v
++++ b/rtl/wpe_error_hold.v
+@@ -0,0 +1,63 @@
 +// =============================================================================
 +// wpe_error_hold.v
 +// Error record flag held across a compute reset
@@ -41,18 +41,6 @@ diff -ruN a/rtl/wpe_error_hold.v b/rtl/wpe_error_hold.v
 +    input  record_error,
 +    output error_set
 +);
-+
-+    // -------------------------------------------------------------------------
-+    // Fabric reset seen in clk
-+    // -------------------------------------------------------------------------
-+
-+    wire fabric_active;
-+
-+    wpe_reset_sync u_fabric_reset_sync (
-+        .clk       (clk),
-+        .rst_n_in  (hresetn),
-+        .rst_n_out (fabric_active)
-+    );
 +
 +    // -------------------------------------------------------------------------
 +    // Held flag, clk side
@@ -69,9 +57,7 @@ diff -ruN a/rtl/wpe_error_hold.v b/rtl/wpe_error_hold.v
 +    reg  held;
 +
 +    always @(posedge clk) begin
-+        if (!fabric_active)
-+            held <= 1'b0;
-+        else if (acknowledge_seen)
++        if (acknowledge_seen)
 +            held <= 1'b0;
 +        else if (record_error)
 +            held <= 1'b1;
@@ -90,9 +76,11 @@ diff -ruN a/rtl/wpe_error_hold.v b/rtl/wpe_error_hold.v
 +        .q   (seen)
 +    );
 +
-+    // Edge detector stage and acknowledge in one
++    // The acknowledge is also the edge detector's delay stage. A fabric reset
++    // holds it high, which clears the flag through the same synchroniser, so
++    // the flag needs no reset of its own and hresetn does not enter clk.
 +    always @(posedge hclk) begin
-+        acknowledge <= seen;
++        acknowledge <= !hresetn | seen;
 +    end
 +
 +    assign error_set = seen & !acknowledge;
