@@ -65,6 +65,13 @@ define run
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1).log
 endef
 
+# The same for a stage whose log goes to folder $(1)
+define run_in
+	@echo "$(2): $(3)"
+	@start=$$(date +%s); $(3) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(1)/$(2).log
+endef
+
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call run,synth,$(SYNTHESIS))
 
@@ -201,69 +208,188 @@ kit_model_bench:
 	bash scripts/kit_model_bench.sh
 
 # ----------------------------------------------------------------------------
-# ECO routing
+# ECO on the routed base
 # ----------------------------------------------------------------------------
-# ECO_DEF is the routed layout with the ECO's connectivity, ECO_NETS names
-# one net a line whose pins changed. Only those nets are routed again. Every
-# other net keeps its wiring, line for line of ECO_BASE, and eco_compare
-# fails if any other net or any cell differs.
-ECO_DIR  ?= build/eco
-ECO_DEF  ?= $(ECO_DIR)/edited.def
-ECO_NETS ?= $(ECO_DIR)/changed_nets.txt
-ECO_BASE ?= $(BUILD)/final.def
+# The base above is frozen. The ECO applies the patches of eco/ to a copy of
+# the sources, synthesises the patched design for the sign-off's equivalence
+# check, synthesises the patch's own logic onto the spare masters, maps it
+# onto spare cells of the routed base and routes only the nets it changed.
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_WRAPPER := eco/wpe_eco_patch.v
 
-.PHONY: eco_route
-eco_route:
-	@mkdir -p $(ECO_DIR)
-	@start=$$(date +%s); \
-	ECO_DEF=$(ECO_DEF) ECO_NETS=$(ECO_NETS) ECO_ROUTED=$(ECO_DIR)/scratch.def \
-	    ECO_DRC=$(ECO_DIR)/route_drc.rpt $(LAYOUT) flow/eco_route.tcl > $(ECO_DIR)/route.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/route.log; exit 1; }; \
-	echo "eco_route: route $$(( $$(date +%s) - start )) s"
-	python3 scripts/eco_splice.py $(ECO_DEF) $(ECO_DIR)/scratch.def $(ECO_NETS) $(ECO_DIR)/eco.def
-	LAYOUT_DEF=$(ECO_DIR)/eco.def DRC_REPORT=$(ECO_DIR)/eco_drc.rpt \
+.PHONY: eco eco_sources eco_synth
+
+eco:         $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.odb $(ECO)/final.v
+eco_sources: $(ECO)/src.stamp
+eco_synth:   $(ECO)/synth.v
+
+$(ECO)/src.inputs:   $(RTL) $(wildcard tb/*.sv tb/models/*.v model/*.py) design.json $(ECO_PATCHES)
+$(ECO)/synth.inputs: $(ECO)/src.stamp $(SDC) $(SYNTH_INPUTS) tools/tools.mk
+$(ECO)/patch.inputs: $(ECO)/src.stamp $(ECO_WRAPPER) $(ECO_SYNTH_INPUTS) $(BUILD)/final.def tools/tools.mk
+$(ECO)/edit.inputs:  $(ECO)/patch.v $(BUILD)/final.odb eco/bindings.tcl scripts/eco_netlist.py \
+                     flow/setup.tcl flow/eco.tcl tools/tools.mk
+$(ECO)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Patched copy of the sources, and the sign-off's design file pointing at it
+$(ECO)/src.stamp: $(ECO)/src.inputs
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "patch -p1 < $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#g; s#"tb/#"$(ECO_SRC)/tb/#g; s#"tb"#"$(ECO_SRC)/tb"#g' \
+	    -e 's#"model/#"$(ECO_SRC)/model/#g' $(ECO_SRC)/design.json > $(ECO)/design.json
+	@touch $@
+
+# The patched design, whole, as the sign-off's reference netlist
+$(ECO)/synth.v: $(ECO)/synth.inputs
+	@mkdir -p $(@D)
+	$(call run_in,$(ECO),synth,RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v)" SYNTH_DIR=$(ECO) $(SYNTHESIS))
+
+# The patch's logic on the masters that the base's spares offer
+$(ECO)/spare_masters.txt: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $< | awk '$$1 == "-" && $$2 ~ /^spare_/ { print $$3 }' | sort -u > $@
+	@test -s $@ || { echo "eco: the base layout holds no spare cell"; rm -f $@; exit 1; }
+
+$(ECO)/patch.v: $(ECO)/patch.inputs $(ECO)/spare_masters.txt
+	$(call run_in,$(ECO),patch,ECO_DIR=$(ECO) SPARE_MASTERS=$(ECO)/spare_masters.txt \
+	    ECO_RTL="$(ECO_WRAPPER) $$(ls $(ECO_SRC)/rtl/*.v)" $(ECO_SYNTHESIS))
+
+# Mapping onto spares and the new connections
+$(ECO)/edit.odb $(ECO)/edit.def $(ECO)/changed_nets.txt &: $(ECO)/edit.inputs
+	python3 scripts/eco_netlist.py $(ECO)/patch.v $(ECO)/patch_cells.tcl
+	$(call run_in,$(ECO),edit,ECO_DIR=$(ECO) ECO_BASE_ODB=$(BUILD)/final.odb $(LAYOUT) flow/eco.tcl)
+
+# Only the changed nets are routed, with every other net held; their
+# wiring is spliced into the edited layout, which must then pass the
+# router's rule check and differ from the base in those nets alone.
+$(ECO)/route.inputs: $(ECO)/edit.def $(ECO)/changed_nets.txt $(BUILD)/final.def $(SDC) tools/tools.mk \
+                     scripts/views.tcl flow/eco_route.tcl scripts/eco_splice.py scripts/check_drc.tcl \
+                     scripts/eco_compare.py
+$(ECO)/final.def: $(ECO)/route.inputs
+	$(call run_in,$(ECO),route,ECO_DEF=$(ECO)/edit.def ECO_NETS=$(ECO)/changed_nets.txt \
+	    ECO_ROUTED=$(ECO)/scratch.def ECO_DRC=$(ECO)/route_drc.rpt $(LAYOUT) flow/eco_route.tcl)
+	python3 scripts/eco_splice.py $(ECO)/edit.def $(ECO)/scratch.def $(ECO)/changed_nets.txt $(ECO)/spliced.def
+	LAYOUT_DEF=$(ECO)/spliced.def DRC_REPORT=$(ECO)/check_drc.rpt \
 	    $(LAYOUT) scripts/check_drc.tcl | grep '^check_drc'; exit $${PIPESTATUS[0]}
-	python3 scripts/eco_compare.py $(ECO_BASE) $(ECO_DIR)/eco.def $(ECO_NETS) | tee $(ECO_DIR)/compare.rpt | tail -1; \
-	    exit $${PIPESTATUS[0]}
-	klayout -b -r flow/stream_gds.py -rd def=$(ECO_DIR)/eco.def -rd gds=$(ECO_DIR)/eco.gds \
-	    -rd platform=$(PLATFORM_DIR) > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
+	python3 scripts/eco_compare.py $(BUILD)/final.def $(ECO)/spliced.def $(ECO)/changed_nets.txt \
+	    > $(ECO)/compare.rpt; status=$$?; tail -1 $(ECO)/compare.rpt; exit $$status
+	mv $(ECO)/spliced.def $@
+
+$(ECO)/final.inputs: $(ECO)/final.def $(SDC) tools/tools.mk flow/setup.tcl flow/timing.tcl flow/eco_final.tcl
+$(ECO)/final.odb $(ECO)/final.v &: $(ECO)/final.inputs
+	$(call run_in,$(ECO),final,ECO_DIR=$(ECO) $(LAYOUT) flow/eco_final.tcl)
+
+$(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
+	$(call run_in,$(ECO),gds,klayout -b -r flow/stream_gds.py \
+	    -rd def=$(ECO)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR))
 
 # ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
-# The whole sign-off: every stage to GDS, the command, the own checks, then
-# the hand-off views from the signed-off layout, read back once.
 # The own checks that follow a sign-off run, on its layout
 OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
               equivalence xcheck scansim kit_model_bench
 
-signoff: gds route
+# The own checks of the ECO's layout, and the pins of its views against the
+# base's
+ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
+              eco_xcheck eco_scansim eco_locked_bench
+
+# The whole sign-off: every stage to GDS and the ECO, the command and the
+# own checks on the base and then on the ECO, and the hand-off views from
+# the ECO's layout, read back once.
+signoff: gds route eco
 	signoff run signoff/wpe.toml -j 8
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) check_views
+	signoff run signoff/wpe_eco.toml -j 8
+	$(MAKE) $(ECO_CHECKS)
+	$(MAKE) check_views lef_pins
 
 # A release: the same steps from a committed checkout with nothing changed,
-# the sign-off run under the release bars, which fail on any open item and
+# the sign-off runs under the release bars, which fail on any open item and
 # compare the figures with those recorded in runs/signoff.csv. The commit it
 # was built from is written beside the views.
 .PHONY: release
 release:
 	@test -z "$$(git status --porcelain)" \
 	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
-	$(MAKE) gds route
+	$(MAKE) gds route eco
 	signoff run signoff/wpe.toml -j 8 --release
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) check_views
+	signoff run signoff/wpe_eco.toml -j 8 --release
+	$(MAKE) $(ECO_CHECKS)
+	$(MAKE) check_views lef_pins
 	git rev-parse HEAD > $(HANDOFF)/commit
 	@echo "release: built from commit $$(cat $(HANDOFF)/commit)"
 
 # ----------------------------------------------------------------------------
+# Own checks of the ECO
+# ----------------------------------------------------------------------------
+.PHONY: $(ECO_CHECKS) lef_pins
+ECO_VERIFY := build/verify_eco
+
+eco_vt_share: $(ECO)/final.def
+	LAYOUT_DEF=$< $(OPENROAD) scripts/vt_share.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+eco_utilisation: $(BUILD)/floorplan.def $(ECO)/final.def
+	FLOORPLAN_DEF=$(BUILD)/floorplan.def LAYOUT_DEF=$(ECO)/final.def \
+	    $(OPENROAD) scripts/utilisation.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+eco_north_pins: $(ECO)/final.def
+	python3 scripts/north_pins.py $< $(ECO)/north_pins.rst
+	cmp -s $(ECO)/north_pins.rst doc/north_pins.rst \
+	    || { echo "north_pins: doc/north_pins.rst differs from the ECO's layout"; exit 1; }
+
+eco_check_route: $(ECO)/final.def
+	ROUTE_DEF=$< ROUTE_SPEF=$(ECO)/final.spef ROUTE_DRC=$(ECO)/check_drc.rpt \
+	    $(OPENROAD) scripts/check_route.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+# Four-state run and scan shift on the ECO's netlist; the four-state run
+# takes the patched RTL
+eco_xcheck: $(ECO)/final.v $(ECO)/src.stamp
+	$(MAKE) xcheck VERIFY=$(ECO_VERIFY) XCHECK_NETLIST=$(ECO)/final.v \
+	    XCHECK_RTL="$(wildcard $(ECO_SRC)/rtl/*.v)"
+
+eco_scansim: $(ECO)/final.v
+	$(MAKE) scansim VERIFY=$(ECO_VERIFY) NETLIST=$(ECO)/final.v
+
+# The locked bench, unpatched, on the patched RTL
+eco_locked_bench: $(ECO)/src.stamp
+	sed -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' design.json > $(ECO)/design_locked.json
+	sed -e 's#^design  = .*#design  = "$(ECO)/design_locked.json"#' signoff/wpe_eco.toml > $(ECO)/locked_bench.toml
+	grep -q '^design  = "$(ECO)/design_locked.json"' $(ECO)/locked_bench.toml \
+	    || { echo "eco_locked_bench: the design line of signoff/wpe_eco.toml was not found"; exit 1; }
+	signoff run $(ECO)/locked_bench.toml --only bench --out build/signoff/eco-locked-bench
+
+# The base's abstract, for the pins of the ECO's
+$(BUILD)/handoff/wpe.lef: $(BUILD)/handoff.inputs
+	@mkdir -p $(@D)
+	$(call run,base_abstract,BUILD_DIR=$(BUILD) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_VIEW=abstract \
+	    $(LAYOUT) flow/handoff.tcl)
+
+$(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
+
+lef_pins: $(BUILD)/handoff/wpe.lef $(HANDOFF)/wpe.lef
+	python3 scripts/compare_lef_pins.py $^
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Every view of the routed block goes to $(HANDOFF). The SPEF files are the
-# sign-off run's own extraction, taken only when that run read this layout.
-HANDOFF     := $(BUILD)/handoff
-SIGNOFF_RUN := build/signoff/wpe
+# Every view of the released layout, the ECO's, goes to $(HANDOFF). The SPEF
+# files are the sign-off run's own extraction, taken only when that run read
+# this layout.
+VIEW_BUILD  := $(ECO)
+HANDOFF     := $(VIEW_BUILD)/handoff
+SIGNOFF_RUN := build/signoff/wpe_eco
 CORNERS     := SS TT FF
 MODES       := func shift
 
@@ -277,43 +403,43 @@ HANDOFF_VIEWS := $(HANDOFF)/wpe.gds $(HANDOFF)/wpe.lef $(HANDOFF)/wpe.v \
 
 handoff: $(HANDOFF_VIEWS)
 
-$(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
+$(VIEW_BUILD)/handoff.inputs: $(VIEW_BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
 
 # The route stage's GDS and netlist, without fill and tap cells, are the
 # views as they stand.
-$(HANDOFF)/wpe.gds: $(BUILD)/final.gds
+$(HANDOFF)/wpe.gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/wpe.v: $(BUILD)/final.v
+$(HANDOFF)/wpe.v: $(VIEW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Sign-off writes its own database from the DEF that it reads, with another
 # writer, so the two databases never match byte for byte. The DEF that it
 # writes back is compared instead, and must equal the route stage's.
-$(HANDOFF_SPEF) &: $(BUILD)/final.def \
+$(HANDOFF_SPEF) &: $(VIEW_BUILD)/final.def \
                    $(wildcard $(SIGNOFF_RUN)/layout/final.def $(SIGNOFF_RUN)/parasitics/*.spef)
 	@mkdir -p $(@D)
 	@for file in layout/final.odb layout/final.def $(CORNERS:%=parasitics/%.spef); do \
 	    test -s $(SIGNOFF_RUN)/$$file \
 	        || { echo "handoff: no $(SIGNOFF_RUN)/$$file, run signoff on this layout first"; exit 1; }; \
 	done
-	@cmp -s $(SIGNOFF_RUN)/layout/final.def $(BUILD)/final.def \
-	    || { echo "handoff: the sign-off run read another layout than $(BUILD)/final.def"; exit 1; }
+	@cmp -s $(SIGNOFF_RUN)/layout/final.def $(VIEW_BUILD)/final.def \
+	    || { echo "handoff: the sign-off run read another layout than $(VIEW_BUILD)/final.def"; exit 1; }
 	for corner in $(CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/wpe_$$corner.spef; done
 
-$(HANDOFF)/wpe.lef: $(BUILD)/handoff.inputs
+$(HANDOFF)/wpe.lef: $(VIEW_BUILD)/handoff.inputs
 	@mkdir -p $(@D)
-	$(call run,handoff_abstract,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
+	$(call run,handoff_abstract,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
 
 # One session a corner: with several corners loaded, the fast model would
 # take the slow corner's clock to output.
-$(HANDOFF)/wpe_%.lib: $(BUILD)/handoff.inputs $(HANDOFF)/wpe_%.spef
-	$(call run,handoff_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
+$(HANDOFF)/wpe_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/wpe_%.spef
+	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
 
-$(HANDOFF)/wpe_%.sdc: $(BUILD)/handoff.inputs $(HANDOFF_SPEF)
-	$(call run,handoff_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl)
+$(HANDOFF)/wpe_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
+	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl)
 
 # The views read back in a top of two instances
 check_views: handoff

@@ -39,6 +39,15 @@ step equivalence make equivalence
 step xcheck     make xcheck
 step scansim    make scansim
 
+# ECO on the routed base: patched sources and bench, mapping onto spares,
+# routing of the changed nets, and its layout's own checks
+step eco        make eco
+step ecobench   signoff run signoff/wpe_eco.toml --only design,bench --out build/signoff/ci-eco-function
+step ecolocked  make eco_locked_bench
+step ecoroute   make eco_check_route eco_north_pins
+step ecoxcheck  make eco_xcheck
+step ecoscan    make eco_scansim
+
 echo
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
