@@ -4,7 +4,7 @@
 set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # Views of the slow and fast corners
 read_lef $platform/lef/asap7_tech_1x_201209.lef
