@@ -46,7 +46,8 @@ $(BUILD)/synth.inputs:     $(RTL) $(SDC) $(SYNTH_INPUTS) tools/tools.mk
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/pdn.tcl
 $(BUILD)/place.inputs:     $(BUILD)/floorplan.odb $(SDC) tools/tools.mk \
-                           flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl
+                           flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl \
+                           flow/spares.tcl
 $(BUILD)/cts.inputs:       $(BUILD)/place.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/cts.tcl
 $(BUILD)/route.inputs:     $(BUILD)/cts.odb $(SDC) tools/tools.mk \

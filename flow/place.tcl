@@ -19,6 +19,7 @@ global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -p
 unset_dont_touch [get_nets scan_en]
 
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -1,0 +1,294 @@
+# ----------------------------------------------------------------------------
+# spares.tcl   Spare cell groups for metal-only changes
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Cells and mixes
+# ----------------------------------------------------------------------------
+# Gates are RVT, flops LVT DFFHQN, as synthesis maps them. Spare flops stay
+# plain flops: a scan flop with a tied clock could not be stitched.
+set masters {
+    inv   INVx1_ASAP7_75t_R
+    buf   BUFx2_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2  NOR2x1_ASAP7_75t_R
+    and2  AND2x2_ASAP7_75t_R
+    or2   OR2x2_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    oai21 OAI21x1_ASAP7_75t_R
+    xor2  XOR2x1_ASAP7_75t_R
+    dff   DFFHQNx1_ASAP7_75t_L
+}
+set tie_master TIELOx1_ASAP7_75t_R
+
+set mixes {
+    grid      {inv 2 buf 1 nand2 2 nor2 2 and2 1 or2 1 aoi21 1 oai21 1 xor2 1 dff 2}
+    control   {inv 4 buf 2 nand2 3 nor2 3 and2 1 or2 1 aoi21 2 oai21 2 xor2 1 dff 4}
+    registers {inv 7 buf 2 nand2 3 nor2 3 and2 1 or2 1 aoi21 1 oai21 1 xor2 1 dff 6}
+}
+
+# ----------------------------------------------------------------------------
+# Logic band
+# ----------------------------------------------------------------------------
+# The rows stand only above the SRAM row, so the band that they cover holds
+# every group, clear of the macros and their pin channels.
+set rows {}
+foreach row [$block getRows] {
+    lappend rows [list [[$row getBBox] yMin] $row]
+}
+set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
+set band_x0 [[[lindex $rows 0] getBBox] xMin]
+set band_x1 [[[lindex $rows 0] getBBox] xMax]
+set band_y0 [[[lindex $rows 0] getBBox] yMin]
+set band_y1 [[[lindex $rows end] getBBox] yMax]
+set row_height [expr {[[[lindex $rows 1] getBBox] yMin] - $band_y0}]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+# Centre and 5 to 95% box of the placed cells whose names match a pattern
+proc unit_box {pattern} {
+    global block
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { error "spares: no cell matches $pattern" }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set low  [expr {[llength $xs] / 20}]
+    set high [expr {[llength $xs] - 1 - $low}]
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    list $centre_x $centre_y [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
+}
+
+set registers_box [unit_box {^u_ahb_regs\.}]
+set control_units [list \
+    step    [unit_box {(^|\.)u_(fit_|ingest_|buffer_)?step\.}] \
+    buffers [unit_box {^u_buffer_manager\.}] \
+    stream  [unit_box {^u_stream_port\.}] \
+    record  [unit_box {^u_record\.}]]
+
+# ----------------------------------------------------------------------------
+# Group sites
+# ----------------------------------------------------------------------------
+# A grid of 10 by 3 cells over the band, a group at the centre of each. A
+# grid cell that holds a control unit's centre gets a control group at that
+# centre instead. The register file's cell gets three register groups along
+# the file's column in place of its grid group.
+set columns 10
+set levels  3
+set pitch_x [expr {double($band_x1 - $band_x0) / $columns}]
+set pitch_y [expr {double($band_y1 - $band_y0) / $levels}]
+
+proc grid_cell {x y} {
+    global band_x0 band_y0 pitch_x pitch_y columns levels
+    set column [expr {min($columns - 1, max(0, int(($x - $band_x0) / $pitch_x)))}]
+    set level  [expr {min($levels - 1, max(0, int(($y - $band_y0) / $pitch_y)))}]
+    return "$column,$level"
+}
+
+set sites {}
+for {set level 0} {$level < $levels} {incr level} {
+    for {set column 0} {$column < $columns} {incr column} {
+        dict set sites "$column,$level" [list grid \
+            [expr {round($band_x0 + ($column + 0.5) * $pitch_x)}] \
+            [expr {round($band_y0 + ($level + 0.5) * $pitch_y)}]]
+    }
+}
+foreach {unit box} $control_units {
+    lassign $box x y
+    dict set sites [grid_cell $x $y] [list control $x $y]
+}
+
+lassign $registers_box registers_x registers_y file_x0 file_y0 file_x1 file_y1
+dict unset sites [grid_cell $registers_x $registers_y]
+set groups {}
+for {set k 0} {$k < 3} {incr k} {
+    lappend groups [list registers $registers_x [expr {round($file_y0 + ($k + 0.5) * ($file_y1 - $file_y0) / 3.0)}]]
+}
+set groups [concat $groups [lsort -integer -index 1 [dict values $sites]]]
+
+# ----------------------------------------------------------------------------
+# Row space
+# ----------------------------------------------------------------------------
+# Taps and end caps are fixed. Spare cells are placed fixed on free sites,
+# one site apart for pin access, and the legaliser moves the logic off them.
+set taken {}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Left edge of the first free span of a width at or right of x in a row
+proc free_x {row x width} {
+    global taken site_width
+    set y [[$row getBBox] yMin]
+    set spans {}
+    if {[dict exists $taken $y]} { set spans [dict get $taken $y] }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x < $x1 + $site_width && $x0 < $x + $width + $site_width} {
+                set x [expr {$x1 + $site_width}]
+                set moved 1
+            }
+        }
+    }
+    if {$x + $width > [[$row getBBox] xMax]} { error "spares: row at $y has no room at [expr {$x / 1000.0}] um" }
+    return $x
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# Each group fills four rows around its site, widest cells first into the
+# shortest row. Every input joins the group's tie cell, outputs stay open.
+set group_rows 4
+set csv [open $build/spares.csv w]
+puts $csv "group,kind,x_um,y_um,[join [dict keys $masters] ,],tielo"
+
+set index 0
+set report {}
+foreach group $groups {
+    lassign $group kind centre_x centre_y
+    set name [format "g%02d" $index]
+    set mix [dict get $mixes $kind]
+
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] "spare_${name}_tielo"]
+    set low [odb::dbNet_create $block "spare_${name}_low"]
+    [$tie findITerm L] connect $low
+    set cells [list $tie]
+    dict for {cell count} $mix {
+        set master [$db findMaster [dict get $masters $cell]]
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block $master "spare_${name}_${cell}_$k"]
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal]} { $term connect $low }
+            }
+            lappend cells $inst
+        }
+    }
+
+    set first [expr {int(($centre_y - $band_y0) / $row_height) - $group_rows / 2}]
+    set first [expr {min(max($first, 0), [llength $rows] - $group_rows)}]
+    set lines {}
+    for {set k 0} {$k < $group_rows} {incr k} { lappend lines [list 0 {}] }
+    set cells [lsort -decreasing -command {apply {{a b} {
+        expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+    }}} $cells]
+    foreach inst $cells {
+        set shortest 0
+        for {set k 1} {$k < $group_rows} {incr k} {
+            if {[lindex $lines $k 0] < [lindex $lines $shortest 0]} { set shortest $k }
+        }
+        lassign [lindex $lines $shortest] width members
+        set width [expr {$width + [[$inst getMaster] getWidth] + $site_width}]
+        lset lines $shortest [list $width [concat $members [list $inst]]]
+    }
+
+    for {set k 0} {$k < $group_rows} {incr k} {
+        lassign [lindex $lines $k] width members
+        set row [lindex $rows [expr {$first + $k}]]
+        set row_x0 [[$row getBBox] xMin]
+        set y [[$row getBBox] yMin]
+        set x [expr {$centre_x - $width / 2}]
+        set x [expr {$row_x0 + max(0, round(double($x - $row_x0) / $site_width)) * $site_width}]
+        foreach inst $members {
+            set cell_width [[$inst getMaster] getWidth]
+            set x [free_x $row $x $cell_width]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            dict lappend taken $y [list $x [expr {$x + $cell_width}]]
+            set x [expr {$x + $cell_width + $site_width}]
+        }
+    }
+
+    set counts [lmap cell [dict keys $masters] { expr {[dict exists $mix $cell] ? [dict get $mix $cell] : 0} }]
+    puts $csv [format "%s,%s,%.2f,%.2f,%s,1" $name $kind [expr {double($centre_x) / $dbu}] \
+        [expr {double($centre_y) / $dbu}] [join $counts ,]]
+    lappend report [list $name $kind $centre_x $centre_y $mix]
+    incr index
+}
+close $csv
+global_connect
+
+# Gates and ties keep their size through repair. Repair would put a buffer
+# behind a tie cell that drives flop or XOR inputs, so the ties are held too.
+# Flops stay free for the tree builder, which stops on a flop marked
+# dont_touch.
+set spare_gates [get_cells -filter "ref_name != [dict get $masters dff]" spare_g*]
+set_dont_touch $spare_gates
+
+# ----------------------------------------------------------------------------
+# Reach and reserve
+# ----------------------------------------------------------------------------
+# Worst distance from a register to its nearest group, along x plus y, over
+# all registers and over the register file's
+set reach {all 0 registers 0}
+set worst {all "" registers ""}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach entry $report {
+        lassign $entry name kind group_x group_y
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set scopes all
+    if {[string match u_ahb_regs.* [$inst getName]]} { lappend scopes registers }
+    foreach scope $scopes {
+        if {$nearest > [dict get $reach $scope]} {
+            dict set reach $scope $nearest
+            dict set worst $scope [$inst getName]
+        }
+    }
+}
+
+# Groups within 15 um of the register file's box hold the spares for a
+# change to it: twice the error status change (8 flops, up to 10 inverters,
+# a NOR2, an OAI21, an AND2 and an OR2), and at least 16 two-input or
+# AOI/OAI gates in all.
+set reserve_needed {dff 16 inv 20 nor2 2 oai21 2 and2 2 or2 2 gates 16}
+set near_distance [expr {15 * $dbu}]
+set reserve [dict create gates 0]
+foreach entry $report {
+    lassign $entry name kind group_x group_y mix
+    set dx [expr {max(0, $file_x0 - $group_x, $group_x - $file_x1)}]
+    set dy [expr {max(0, $file_y0 - $group_y, $group_y - $file_y1)}]
+    if {hypot($dx, $dy) > $near_distance} continue
+    dict for {cell count} $mix {
+        dict incr reserve $cell $count
+        if {$cell ni {dff inv buf}} { dict incr reserve gates $count }
+    }
+}
+
+set spare_count [llength [get_cells spare_g*]]
+puts [format "spares: %d cells in %d groups, %d gates and ties dont_touch" \
+    $spare_count [llength $report] [llength $spare_gates]]
+puts [format "spares: register file box %.1f to %.1f by %.1f to %.1f um" [expr {double($file_x0) / $dbu}] \
+    [expr {double($file_x1) / $dbu}] [expr {double($file_y0) / $dbu}] [expr {double($file_y1) / $dbu}]]
+foreach {scope label} {all "every register" registers "the register file"} {
+    puts [format "spares: reach over %s %.1f um (%s)" $label \
+        [expr {double([dict get $reach $scope]) / $dbu}] [dict get $worst $scope]]
+}
+puts "spares: within 15 um of the register file: $reserve"
+dict for {cell count} $reserve_needed {
+    if {![dict exists $reserve $cell] || [dict get $reserve $cell] < $count} {
+        error "spares: the groups by the register file hold fewer than $count $cell"
+    }
+}
