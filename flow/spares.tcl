@@ -132,7 +132,7 @@ foreach inst [$block getInsts] {
 
 # Left edge of the first free span of a width at or right of x in a row
 proc free_x {row x width} {
-    global taken site_width
+    global taken site_width dbu
     set y [[$row getBBox] yMin]
     set spans {}
     if {[dict exists $taken $y]} { set spans [dict get $taken $y] }
@@ -147,7 +147,7 @@ proc free_x {row x width} {
             }
         }
     }
-    if {$x + $width > [[$row getBBox] xMax]} { error "spares: row at $y has no room at [expr {$x / 1000.0}] um" }
+    if {$x + $width > [[$row getBBox] xMax]} { error "spares: row at [expr {double($y) / $dbu}] um has no room" }
     return $x
 }
 
