@@ -189,7 +189,8 @@ module xcheck_tb;
   // ===========================================================================
 
   // One write in the first cycle after hresetn rises, then two reads. Inputs
-  // change at the falling edge of hclk.
+  // change at the falling edge of hclk, and a read's data is judged in the
+  // middle of its data phase.
   task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] data);
     @(negedge hclk);
     hsel   = 1'b1;
@@ -202,9 +203,9 @@ module xcheck_tb;
     hwrite = 1'b0;
     if (write)
       hwdata = data;
-    @(negedge hclk);
     if (!write && $isunknown(hrdata))
       unknown("hrdata", $sformatf("%h", hrdata), "hclk", hclk_checked);
+    @(negedge hclk);
   endtask
 
   // ===========================================================================
