@@ -199,10 +199,14 @@ ir_placements: $(BUILD)/final.def $(BUILD)/final.gds
 	bash scripts/ir_placements.sh
 
 # Which of the die's windows the sign-off DRC draws checked. DRC_RUNS lists
-# NAME=FOLDER for each draw's output folder.
-DRC_RUNS ?= full=build/signoff/wpe
-drc_windows: $(BUILD)/final.def
-	python3 scripts/drc_windows.py $< $(DRC_RUNS)
+# NAME=FOLDER for each draw's output folder, DRC_LAYOUT names the layout
+# that they read, and DRC_NETS a file of nets whose windows are listed with
+# the draws that picked them.
+DRC_RUNS   ?= full=build/signoff/wpe
+DRC_LAYOUT ?= $(BUILD)/final.def
+DRC_NETS   ?=
+drc_windows: $(DRC_LAYOUT)
+	python3 scripts/drc_windows.py $(if $(DRC_NETS),--nets $(DRC_NETS)) $< $(DRC_RUNS)
 
 # The locked bench with the kit's behavioural model of the SRAM macro
 kit_model_bench:

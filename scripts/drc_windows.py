@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # drc_windows.py   Which of the die's windows each sign-off DRC draw checked
 # ----------------------------------------------------------------------------
-"""Usage: drc_windows.py LAYOUT.def NAME=RUN_FOLDER [NAME=RUN_FOLDER ...]
+"""Usage: drc_windows.py [--nets NETS] LAYOUT.def NAME=RUN_FOLDER [NAME=RUN_FOLDER ...]
 
 The sign-off's DRC runs the kit's deck on a draw of the die's windows, one
 clipped GDS (drc/windowN.gds) for each. The GDS names no window, so each is
@@ -16,8 +16,11 @@ draw may fall on one tile.
 
 Prints a table of draws (windows, new windows, violations from the run's
 report.json) and the tiles that no draw covered, as reStructuredText, and
-writes build/drc_windows.csv (draw, column, row). Exits 1 when a file can't
-be read or placed, 2 on wrong arguments.
+writes build/drc_windows.csv (draw, column, row). With --nets, a file that
+names one net a line, it also lists every window that the wiring of those
+nets crosses in LAYOUT.def, the draws that picked it, and those that no
+draw picked. Exits 1 when a file can't be read or placed, or a listed net
+has no wiring, 2 on wrong arguments.
 """
 import csv
 import glob
@@ -74,7 +77,50 @@ def die_size(def_path):
     return x1, y1
 
 
+def net_tiles(def_path, nets_path, tile_w, tile_h):
+    """Tiles that the routed wiring of each listed net crosses."""
+    try:
+        names = [line.strip() for line in open(nets_path) if line.strip()]
+        text = open(def_path).read()
+    except OSError as error:
+        fail(f"cannot read: {error}")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not nets:
+        fail(f"{def_path} has no NETS section")
+    statements = {}
+    for statement in nets.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if match:
+            statements[match.group(1).replace("\\", "")] = statement
+    found = {}
+    for name in names:
+        if name not in statements:
+            fail(f"net {name} is not in {def_path}")
+        tiles = set()
+        wiring = re.sub(r"RECT\s*\([^)]*\)", "", statements[name])
+        for path in re.split(r"\+ ROUTED|\bNEW\b", wiring)[1:]:
+            x = y = None
+            points = []
+            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path):
+                x = x if px == "*" else int(px) / units
+                y = y if py == "*" else int(py) / units
+                points.append((x, y))
+            for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                for column in range(int(min(x0, x1) // tile_w), int(max(x0, x1) // tile_w) + 1):
+                    for row in range(int(min(y0, y1) // tile_h), int(max(y0, y1) // tile_h) + 1):
+                        tiles.add((column, row))
+        if not tiles:
+            fail(f"net {name} has no wiring in {def_path}")
+        found[name] = tiles
+    return found
+
+
 def main():
+    nets_path = None
+    if len(sys.argv) > 2 and sys.argv[1] == "--nets":
+        nets_path = sys.argv[2]
+        del sys.argv[1:3]
     if len(sys.argv) < 3 or any("=" not in a for a in sys.argv[2:]):
         print(__doc__)
         sys.exit(2)
@@ -136,6 +182,25 @@ def main():
     print()
     print(f"{len(covered)} of {total} windows covered; {len(missing)} not covered"
           + (": " + ", ".join(f"({c},{r})" for c, r in missing) if missing else ""))
+
+    if nets_path:
+        found = net_tiles(sys.argv[1], nets_path, tile_w, tile_h)
+        windows = {}
+        for name, tiles in found.items():
+            for tile in tiles:
+                windows.setdefault(tile, []).append(name)
+        print()
+        print(f"{len(windows)} windows hold the wiring of the {len(found)} listed nets")
+        unpicked = []
+        for tile in sorted(windows):
+            picked = [draw for draw, tiles, _ in draws if tile in tiles]
+            if not picked:
+                unpicked.append(tile)
+            print(f"window ({tile[0]},{tile[1]}): {len(windows[tile])} nets, "
+                  + ("drawn by " + ", ".join(picked) if picked else "not drawn"))
+        print(f"{len(windows) - len(unpicked)} of {len(windows)} windows with listed nets drawn; "
+              f"{len(unpicked)} unchecked"
+              + (": " + ", ".join(f"({c},{r})" for c, r in unpicked) if unpicked else ""))
 
     os.makedirs("build", exist_ok=True)
     with open("build/drc_windows.csv", "w", newline="") as handle:
