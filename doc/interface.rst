@@ -151,8 +151,8 @@ below. Positions 0 to 63 are luma, 64 to 79 Cb and 80 to 95 Cr.
   the same tag and reference index, and the next beat that differs normally ends that RR early.
 - Zero beats are real beats for the statistics, the histograms and the SATD.
 - A record's error flag is set when any beat of its RR had the wrong plane or the RR ended early. Each
-  record sent with the flag set increments ERRORS and sets STATUS.ERROR, except one sent just before a
-  compute reset (section 8.1).
+  record sent with the flag set sets STATUS.ERROR and increments ERRORS, although ERRORS can miss one
+  sent just before a compute reset (section 8.1).
 
 The table below shows what the producer sees for each kind of malformed stream.
 
@@ -245,7 +245,7 @@ error in the same ``hclk`` cycle
 Two error records less than 21 ns apart, a  ERROR may stay 0 after the reset. Only the first of the two is
 write of 1 to STATUS bit 0 after the first  held for ERROR, and the second reaches it only through ERRORS,
 has set ERROR, and ``rst_n`` falling within whose count the reset can clear (section 8.1).
-2 ns of the second
+about 2 ns of the second
 A write to T_FADE or T_FLASH while a        The register takes the new value at once and reads it back.
 threshold transfer is in flight             The current transfer completes with the values it carries, and
                                             the new value is sent in the next transfer.
@@ -337,8 +337,8 @@ within about one ``hclk`` period (2 ns) before ``rst_n`` falls, and to any recor
 
 STATUS.ERROR is not cleared by the compute reset, and every record with the error flag sent up to edge
 A+1 sets it, whether or not ERRORS counts it. The error flag of a sent record is held in a ``clk``
-register that only ``hresetn`` clears, and passes to ``hclk`` by a handshake of its own. ERROR is set
-within 10 ns of the record's edge, and no sample taken while the counts are cleared can set it.
+register that the compute reset does not clear, and passes to ``hclk`` by a handshake of its own. ERROR
+is set within 10 ns of the record's edge, and no sample taken while the counts are cleared can set it.
 
 T_FADE and T_FLASH keep their values, AHB accesses are taken as usual throughout, and a threshold
 write made during the compute reset is sent when the reset ends. The transfer of the
@@ -353,8 +353,10 @@ first beat. That RR is therefore classified with the register file's values.
 
 - T_FADE and T_FLASH return to 0x080 and 0x200, STATUS.ERROR clears and the values are marked for
   sending.
-- An error record sent less than three ``hclk`` periods before ``hresetn`` rises may set STATUS.ERROR
-  after the release. One sent at the third ``clk`` edge after the rise or later always sets it.
+- The held error flag of section 8.1 is cleared, and it takes no record until about 2 ns after the
+  release. Around a fabric reset ERROR is therefore set only through ERRORS, as the last item but one says, and
+  an error record sent less than about three ``hclk`` periods before ``hresetn`` rises may set it after
+  the release.
 - A transfer whose address phase or data phase ends at such an edge is dropped, so a write in that data
   phase is lost. ``hreadyout`` stays 1 and ``hresp`` stays 0.
 - A threshold transfer in flight completes with the values it carries, and a transfer of the defaults
@@ -368,8 +370,8 @@ An access whose address phase is the first cycle after ``hresetn`` rises is take
 ~~~~~~~~~~~~~~~
 
 At power-up both resets are asserted together with both clocks running. ``rst_n`` must then stay low
-as section 8.1 requires, and ``hresetn`` for at least five ``hclk`` periods (10 ns), so that the error
-flag register and its synchronisers, which only ``hresetn`` clears, hold known values when it rises.
+as section 8.1 requires, and ``hresetn`` for at least four ``hclk`` edges (8 ns), so that the held error
+flag and its handshake, which only ``hresetn`` brings to a known state, hold known values when it rises.
 After both have ended, the counters read 0, STATUS.ERROR reads 0, the thresholds hold their defaults,
 and SYNC_BUSY reads 1 until the defaults have been sent.
 
