@@ -269,17 +269,27 @@ foreach cell $order {
             $iterm disconnect
         }
         if {[dict exists $clock_ports $net_name]} {
+            # The flop joins the leaf of the nearest register of its clock.
+            # Some leaves sit higher in the tree and feed clock gates or a
+            # few early sinks; the nearest leaf buffer was one of them in a
+            # first run, 55 ps early, and its synchroniser missed hold by
+            # 24 ps at FF.
             set best {}
             set best_distance {}
             foreach leaf [dict get $clock_ports $net_name] {
-                set driver [$leaf getFirstOutput]
-                if {$driver eq "NULL"} { continue }
-                set d [distance [centre [$driver getInst]] [centre $spare]]
-                if {$best eq {} || $d < $best_distance} {
-                    set best $leaf
-                    set best_distance $d
+                foreach sink [$leaf getITerms] {
+                    if {[$sink isOutputSignal] || ![[$sink getInst] isPlaced]} { continue }
+                    set master [[[$sink getInst] getMaster] getName]
+                    if {![string match "SDFH*" $master] && ![string match "DFFH*" $master]} { continue }
+                    if {[string match "spare_*" [[$sink getInst] getName]]} { continue }
+                    set d [distance [centre [$sink getInst]] [centre $spare]]
+                    if {$best eq {} || $d < $best_distance} {
+                        set best $leaf
+                        set best_distance $d
+                    }
                 }
             }
+            if {$best eq {}} { error "eco: no register on a leaf of clock $net_name" }
             set net $best
         } elseif {[dict exists $port_net $net_name]} {
             set net [dict get $port_net $net_name]

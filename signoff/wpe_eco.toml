@@ -51,10 +51,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# A trial sign-off of the frozen check on this ECO rerouted 26 nets: the
-# patch's 16 new nets, 4 tie nets that lost pins, 3 clock leaf nets that
+# A trial sign-off of the frozen check on this ECO rerouted 25 nets: the
+# patch's 16 new nets, 4 tie nets that lost pins, 2 clock leaf nets that
 # gained flops, and the base nets of hresetn, the record's error flag and
 # error_flag's old next state, which gained or lost pins.
 [[goal]]
 figure = "nets_rerouted"
-max    = 26
+max    = 25
