@@ -4,7 +4,7 @@
 # pin INSTANCE PIN     the net at that pin of the base layout
 # moved INSTANCE PIN   the pin leaves its net and joins the port's net
 # buffered PORT        the net behind the port's input buffer
-# clock CLOCK          the nearest leaf net of that clock's tree, per flop
+# clock CLOCK          per flop, the leaf net of the nearest register of CLOCK
 set bindings {
     clk             {clock clk}
     hclk            {clock hclk}

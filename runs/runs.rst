@@ -145,6 +145,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,669
+   * - `r15 <r15_spare_cell_base.rst>`_
+     - 0fb9a10
+     - release 1.2 base with 552 spare cells, sign-off PASS, 78.0 mW
+     - +12.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,705
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart

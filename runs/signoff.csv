@@ -1,15 +1,15 @@
 name,figure,value
 wpe,bench_cycles_per_region_reference,192
-wpe,cell_area_um2,9669.24
+wpe,cell_area_um2,9704.59
 wpe,core_area_um2,15809.6
 wpe,die_area_um2,27703.2
 wpe,excepted_endpoints,240
 wpe,exceptions,8
-wpe,hold_slack_ns,0.008853
+wpe,hold_slack_ns,0.008248
 wpe,max_delays_ns,0.68
 wpe,period_ns,0.68
-wpe,power_mw,78.7948
-wpe,setup_slack_ns,0.01372
+wpe,power_mw,78.0138
+wpe,setup_slack_ns,0.01218
 wpe,synth_cells,54617
 wpe,timed_endpoints,47762
-wpe,wire_length_um,330440
+wpe,wire_length_um,330675
