@@ -224,11 +224,12 @@ ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_WRAPPER := eco/wpe_eco_patch.v
 
-.PHONY: eco eco_sources eco_synth
+.PHONY: eco eco_sources eco_synth eco_units
 
 eco:         $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.odb $(ECO)/final.v
 eco_sources: $(ECO)/src.stamp
 eco_synth:   $(ECO)/synth.v
+eco_units:   $(ECO)/units.png
 
 $(ECO)/src.inputs:   $(RTL) $(wildcard tb/*.sv tb/models/*.v model/*.py) design.json $(ECO_PATCHES)
 $(ECO)/synth.inputs: $(ECO)/src.stamp $(SDC) $(SYNTH_INPUTS) tools/tools.mk
@@ -292,6 +293,12 @@ $(ECO)/final.def: $(ECO)/route.inputs
 $(ECO)/final.inputs: $(ECO)/final.def $(SDC) tools/tools.mk flow/setup.tcl flow/timing.tcl flow/eco_final.tcl
 $(ECO)/final.odb $(ECO)/final.v &: $(ECO)/final.inputs
 	$(call run_in,$(ECO),final,ECO_DIR=$(ECO) $(LAYOUT) flow/eco_final.tcl)
+
+# The ECO's layout by unit, with the spares that it took, for the README
+$(ECO)/units.inputs: $(ECO)/final.def scripts/draw_units.py scripts/units.py
+$(ECO)/units.png $(ECO)/units.rpt &: $(ECO)/units.inputs
+	$(call run_in,$(ECO),units,klayout -b -r scripts/draw_units.py -rd def=$(ECO)/final.def \
+	    -rd platform=$(PLATFORM_DIR) -rd image=$(ECO)/units.png -rd report=$(ECO)/units.rpt)
 
 $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
 	$(call run_in,$(ECO),gds,klayout -b -r flow/stream_gds.py \

@@ -38,6 +38,8 @@ COLOURS = {
     "ahb":         0x17becf,
     "reset":       0x000000,
     units.TREES:      0xbdbdbd,
+    units.SPARES:     0x6b8e23,
+    units.TAKEN:      0xffff00,
     units.UNASSIGNED: 0x7f7f7f,
 }
 INK = 0x202020
@@ -108,6 +110,16 @@ for name, key in unit.items():
         boxes[key].insert(placed_box(macro, x, y, orient))
 for key, region in boxes.items():
     top.shapes(layer(key)).insert(region.merged())
+
+# Spares taken by an ECO are a few cells among thousands, so each is drawn
+# as an outlined square of 2.4 um about its centre.
+marker = round(1.2 * micron)
+for name, key in unit.items():
+    if key == units.TAKEN:
+        macro, x, y, orient = design["cells"][name]
+        centre = placed_box(macro, x, y, orient).center()
+        top.shapes(layer("taken_marker")).insert(
+            pya.Box(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -197,8 +209,8 @@ west_group("scan", r"scan_")
 # ----------------------------------------------------------------------------
 # Legend
 # ----------------------------------------------------------------------------
-entries = [key for key, _ in units.UNITS] + [units.TREES, units.UNASSIGNED]
-columns = [entries[0:4], entries[4:8], entries[8:12], entries[12:16]]
+entries = units.CLASSES
+columns = [entries[0:5], entries[5:10], entries[10:14], entries[14:18]]
 column_width = (die_x1 - die_x0) / 4
 row_pitch = 4.6 * micron
 swatch = 3.0 * micron
@@ -211,7 +223,7 @@ for column, keys in enumerate(columns):
         text("ink", units.LABELS[key], x + swatch + 1.2 * micron, y - swatch / 2, 2.8, 0, 1)
 
 # Last row: pin colours, the macro symbol and the die
-y = legend_top - 4 * row_pitch
+y = legend_top - 5 * row_pitch
 extras = [("pin_clock", "Clock and reset pins"), ("pin_scan", "Scan pins"), ("macro", "SRAM macro, pin edge")]
 for column, (key, label) in enumerate(extras):
     x = die_x0 + column * column_width
@@ -234,9 +246,10 @@ styles = {"die": (CORE_FILL, INK, 1), "macro": (MACRO_FILL, INK, 1), "macro_pins
           "pin_record": (COLOURS["record"], COLOURS["record"], 0),
           "pin_ahb": (COLOURS["ahb"], COLOURS["ahb"], 0),
           "pin_clock": (PIN_CLOCK, PIN_CLOCK, 0), "pin_scan": (PIN_SCAN, PIN_SCAN, 0),
-          "ink": (INK, INK, 1)}
+          "ink": (INK, INK, 1), "taken_marker": (COLOURS[units.TAKEN], INK, 1)}
 for key, colour in COLOURS.items():
     styles[key] = (colour, colour, 0)
+styles[units.TAKEN] = (COLOURS[units.TAKEN], INK, 1)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
@@ -245,8 +258,8 @@ for name, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
                     ("text-visible", "true"), ("text-lazy-rendering", "false")):
     view.set_config(name, value)
 view.clear_layers()
-order = ["die"] + list(COLOURS) + ["macro", "macro_pins", "pin_stream", "pin_record", "pin_ahb",
-                                   "pin_clock", "pin_scan", "ink"]
+order = ["die"] + list(COLOURS) + ["taken_marker", "macro", "macro_pins", "pin_stream", "pin_record",
+                                   "pin_ahb", "pin_clock", "pin_scan", "ink"]
 for name in order:
     if name not in layers:
         continue
@@ -261,7 +274,7 @@ for name in order:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 
-canvas = pya.DBox(-30.0, -33.0, die_x1 / micron + 3.0, die_y1 / micron + 14.0)
+canvas = pya.DBox(-30.0, -38.0, die_x1 / micron + 3.0, die_y1 / micron + 14.0)
 height_px = round(width_px * canvas.height() / canvas.width())
 view.save_image_with_options(image_file, width_px, height_px, 0, 3, 0, canvas, False)
 print(f"draw_units: {image_file} {width_px} x {height_px}")

@@ -35,9 +35,14 @@ UNITS = [
 ]
 TREES = "trees"
 UNASSIGNED = "unassigned"
+SPARES = "spares"
+TAKEN = "taken"
 LABELS = dict(UNITS)
 LABELS[TREES] = "Clock and scan_en trees"
 LABELS[UNASSIGNED] = "Unassigned"
+LABELS[SPARES] = "Spare cells"
+LABELS[TAKEN] = "Spares taken by the ECO"
+CLASSES = [key for key, _ in UNITS] + [TREES, SPARES, TAKEN, UNASSIGNED]
 
 # Name prefixes, first match wins. The histogram gates share their
 # histogram's prefix, and the fit's step copy and clock gate (u_fit_step,
@@ -287,6 +292,13 @@ def attribute(layout, macros):
         if net["use"] == "CLOCK":
             tree_nets.append(index)
 
+    # Spare cells, apart from the logic; a spare gate or flop whose output
+    # drives a load has been taken by an ECO. Tie cells stay spares.
+    for name in logic:
+        if name.startswith("spare_"):
+            taken = not name.endswith("_tielo") and any(loads[index] for index in outputs[name])
+            unit[name], rule[name] = (TAKEN if taken else SPARES), "spare"
+
     # Clock and scan_en trees: unnamed buffers and inverters hung on a
     # clock net or on a tree port, and all that they drive in turn.
     def is_repeater(instance):
@@ -316,7 +328,7 @@ def attribute(layout, macros):
             claims = defaultdict(Counter)
             for name in frontier:
                 for neighbour in step(name):
-                    if neighbour not in reached and rule.get(neighbour) != "tree":
+                    if neighbour not in reached and rule.get(neighbour) not in ("tree", "spare"):
                         claims[neighbour][reached[name]] += 1
             for name, votes in claims.items():
                 reached[name] = max(votes.items(), key=lambda item: (item[1], -order[item[0]]))[0]
@@ -379,7 +391,7 @@ def unit_rows(layout, macros, unit, rule):
         members[key].append((x / scale + width / 2, y / scale + height / 2, width * height,
                              rule[name] == "name"))
     rows = []
-    for key in [key for key, _ in UNITS] + [TREES, UNASSIGNED]:
+    for key in CLASSES:
         points = members.get(key, [])
         if not points:
             rows.append((key, 0, 0, 0.0, None, None, 0.0))
@@ -422,7 +434,7 @@ def report(layout, macros, unit, rule):
     lines += ["", f"{'Rule':<34}{'Cells':>7}{'Share':>8}"]
     for how, text in (("name", "Hierarchical name"), ("fan-out", "Nearest named cell in fan-out"),
                       ("fan-in", "Nearest named cell in fan-in"), ("tree", "Clock and scan_en trees"),
-                      ("none", "Unassigned")):
+                      ("spare", "Spare cells"), ("none", "Unassigned")):
         lines.append(f"{text:<34}{counts[how]:>7}{100 * counts[how] / standard:>7.1f}%")
     return "\n".join(lines) + "\n"
 
