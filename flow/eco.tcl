@@ -265,7 +265,7 @@ foreach cell $order {
         if {$iterm eq "NULL"} { error "eco: spare [$spare getName] has no pin $pin" }
         set old [$iterm getNet]
         if {$old ne "NULL"} {
-            dict set changed [$old getName] "lost [$spare getName]/$pin"
+            dict append changed [$old getName] " lost [$spare getName]/$pin"
             $iterm disconnect
         }
         if {[dict exists $clock_ports $net_name]} {
