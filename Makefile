@@ -382,16 +382,6 @@ eco_locked_bench: $(ECO)/src.stamp
 	    || { echo "eco_locked_bench: the design line of signoff/wpe_eco.toml was not found"; exit 1; }
 	signoff run $(ECO)/locked_bench.toml --only bench --out build/signoff/eco-locked-bench
 
-# The base's abstract, for the pins of the ECO's
-$(BUILD)/handoff/wpe.lef: $(BUILD)/handoff.inputs
-	@mkdir -p $(@D)
-	$(call run,base_abstract,BUILD_DIR=$(BUILD) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_VIEW=abstract \
-	    $(LAYOUT) flow/handoff.tcl)
-
-$(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
-
-lef_pins: $(BUILD)/handoff/wpe.lef $(HANDOFF)/wpe.lef
-	python3 scripts/compare_lef_pins.py $^
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -457,6 +447,17 @@ $(HANDOFF)/wpe_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
+# The base's abstract, for the pins of the ECO's
+$(BUILD)/handoff/wpe.lef: $(BUILD)/handoff.inputs
+	@mkdir -p $(@D)
+	$(call run,base_abstract,BUILD_DIR=$(BUILD) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_VIEW=abstract \
+	    $(LAYOUT) flow/handoff.tcl)
+
+$(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
+
+lef_pins: $(BUILD)/handoff/wpe.lef $(HANDOFF)/wpe.lef
+	python3 scripts/compare_lef_pins.py $^
 
 ci:
 	bash scripts/ci.sh

@@ -354,7 +354,7 @@ proc port_clock {name} {
 # ----------------------------------------------------------------------------
 # Arcs
 # ----------------------------------------------------------------------------
-# Ports that the sign-off configuration allows to be unread or constant have
+# Ports that the shared sign-off configuration allows to be unread or constant have
 # no arc, nor has scan_en, which func holds at 0. rst_n is asynchronous and
 # has no hold relation.
 proc allowed_names {path} {
@@ -367,7 +367,7 @@ proc allowed_names {path} {
     }
     return $names
 }
-set allowed [concat [allowed_names signoff/wpe.toml] scan_en]
+set allowed [concat [allowed_names signoff/wpe.common.toml] scan_en]
 
 proc needs {name direction} {
     global allowed
