@@ -8,9 +8,9 @@ Baddeck-WPE interface document, and the budgets in the Baddeck-WPE specification
 1 Hand-off views
 ----------------
 
-The views below are written by ``make handoff`` into ``build/wpe/handoff/`` from the signed-off routed
-database, once a full sign-off run has read that layout. None is committed. ``make signoff`` and
-``make release`` end by writing them and reading them back (section 8).
+The views below are written by ``make handoff`` into ``build/eco/handoff/`` from the signed-off routed
+database of the ECO, release 1.2's layout, once a full sign-off run has read that layout. None is
+committed. ``make signoff`` and ``make release`` end by writing them and reading them back (section 8).
 
 =========== ======================================= ================================================= ==========
 View        File                                    Content                                           Corners
@@ -25,7 +25,8 @@ Liberty     ``wpe_SS.lib``, ``wpe_TT.lib``,         Timing model of the routed b
                                                     synchronous input, clock-to-output arcs on
                                                     every output
 Netlist     ``wpe.v``                               Routed Verilog netlist with the eight scan
-                                                    chains stitched, without fill and tap cells
+                                                    chains stitched, without fill and tap cells,
+                                                    with the 552 spare cells
 SPEF        ``wpe_SS.spef``, ``wpe_TT.spef``,       The sign-off run's extraction of the routed       SS, TT, FF
             ``wpe_FF.spef``                         block, one RC set for all corners
 SDC         ``wpe_func.sdc``, ``wpe_shift.sdc``     Constraints of the block as the timer writes      ``func``,
@@ -57,34 +58,37 @@ Signal          What the top provides
 ``rst_n``       Active low, at any time, held low for at least five ``clk`` periods plus two
                 ``hclk`` periods (7.4 ns in ``func``) with both clocks running
 ``hresetn``     Active low, released synchronously to ``hclk`` by the fabric, within the 1.0 ns
-                AHB input budget
+                AHB input budget; at power-up low for at least four ``hclk`` edges (8 ns)
 ``scan_en``     0 in ``func`` and 1 in ``shift``, static within each mode
 =============== =================================================================================
 
-The clock insertion delays of the Liberty models of release 1.1 are listed below, from an ideal edge at
-the clock pin to the block's registers, with the model's minimum period (run record r12; release 1.0 in
-brackets, run record r09). The SS model's minimum period is the 680 ps period less the sign-off setup
-slack. Release 1.1 moved the ``clk`` tree about 10 ps earlier and the ``hclk`` tree about 14 to 22 ps
-later; the top must balance its clocks to the new figures.
+The clock insertion delays of the Liberty models of release 1.2 are listed below, from an ideal edge at
+the clock pin to the block's registers, with the model's minimum period (run record r16; release 1.1 in
+brackets, run record r12). The SS model's minimum period is the 680 ps period less the sign-off setup
+slack. Release 1.2's tree, built again with the spare cells in place, reaches the ``clk`` registers
+about 9 to 16 ps later than release 1.1's and the ``hclk`` registers about 1 ps later; the top must
+balance its clocks to the new figures.
 
 ======= ================================ ================================ ========================
 Corner  ``clk`` (ps)                     ``hclk`` (ps)                    ``clk`` minimum period
 ======= ================================ ================================ ========================
-SS      195.4 to 227.1 (208.7 to 236.2)  71.2 to 78.0 (48.5 to 56.4)      666.3 ps (669.1 ps)
-TT      149.1 to 172.3 (160.6 to 182.4)  54.2 to 59.6 (37.0 to 43.7)      477.3 ps (479.0 ps)
-FF      123.3 to 143.7 (133.5 to 153.2)  44.7 to 49.2 (30.5 to 36.8)      409.4 ps (399.9 ps)
+SS      208.8 to 243.5 (195.4 to 227.1)  72.1 to 79.5 (71.2 to 78.0)      667.9 ps (666.3 ps)
+TT      160.8 to 187.7 (149.1 to 172.3)  54.9 to 60.1 (54.2 to 59.6)      477.8 ps (477.3 ps)
+FF      132.6 to 156.8 (123.3 to 143.7)  45.2 to 49.7 (44.7 to 49.2)      412.0 ps (409.4 ps)
 ======= ================================ ================================ ========================
 
 The port budgets (Baddeck-WPE specification, section 10) count from the mean clock arrival at the
 block's port registers, not from the clock pin. Sign-off measures that arrival, with the BUFx2 that the
-constraints assume driving the clock pin, as 237.3 ps at SS, 177.0 ps at TT and 143.8 ps at FF for
-``clk``, and 88.9, 66.5 and 53.7 ps for ``hclk`` at release 1.1 (251.0, 188.4 and 154.2 ps, and 77.1,
-55.5 and 43.8 ps at release 1.0). The top balances the clocks of the motion-estimation
+constraints assume driving the clock pin, as 259.7 ps at SS, 193.6 ps at TT and 157.0 ps at FF for
+``clk``, and 89.8, 66.9 and 54.1 ps for ``hclk`` at release 1.2 (237.3, 177.0 and 143.8 ps, and 88.9,
+66.5 and 53.7 ps at release 1.1). The top balances the clocks of the motion-estimation
 partition and of the fabric to that arrival. The Liberty models give only the shortest and longest clock
 tree paths, and timed with the middle of those as the neighbours' clock they leave more margin than the
-block's own constraints do: +50.5 ps against +23.9 ps of setup on the pixel inputs at SS, and +14.4 ps
-against +8.4 ps of hold on the AHB inputs at FF at release 1.1 (``make port_margins``; +36.3 against
-+13.5 ps and +15.0 against +9.1 ps at release 1.0). The top should judge the ports by the budgets, which the
+block's own constraints do: +37.3 ps against +16.3 ps of setup on the pixel inputs at SS, and +10.3 ps
+against +2.9 ps of hold on the AHB inputs at FF at release 1.2 (``make port_margins`` on the ECO's
+layout; +50.5 against +23.9 ps and +14.4 against +8.4 ps at release 1.1). The AHB hold figure of 1.2 is
+the path from ``hresetn`` into the acknowledge flop of the error hold, a spare DFFHQNx1 whose hold time
+is twice the scan flop's. The top should judge the ports by the budgets, which the
 block meets in every mode and corner. The block's constraints assume that a BUFx2-class cell drives every
 input, clocks included, and that every output sees about 4 fF, so the top must keep to that or time the
 ports again with the actual drivers and loads.
@@ -103,11 +107,18 @@ Reset           Sequence
                 synchroniser, RECORDS and ERRORS read 0 from the second ``hclk`` edge after the
                 fall, and two edges after the rise the thresholds are sent again.
 ``hresetn``     Synchronous to ``hclk``, acting at every edge at which it is low. The thresholds
-                return to their defaults, STATUS.ERROR clears and the defaults are sent to the
-                compute side. The compute domain and both streams go on unchanged.
+                return to their defaults, STATUS.ERROR and the held error flag clear and the
+                defaults are sent to the compute side. The compute domain and both streams go on
+                unchanged.
 =============== =================================================================================
 
 At power-up both resets are asserted together with both clocks running.
+
+Release 1.2 changes one behaviour at the ports. Every record sent with its error flag up to edge A+1 of a
+compute reset now sets STATUS.ERROR, where release 1.1 could leave it at 0 for a record sent within about
+one ``hclk`` period before ``rst_n`` fell or at edge A or A+1. ERROR can now be set one ``hclk`` edge
+before ERRORS advances. Nothing else in the register map or the resets moves, except that ``hresetn`` must
+be low for four ``hclk`` edges at power-up (Baddeck-WPE interface, sections 6.2, 8.1 and 8.3).
 
 A reset of one domain alone leaves the other running. The two instances may share their clocks and
 resets or take them apart, since nothing in the block couples them.
@@ -161,10 +172,11 @@ or only at the block's edges must repeat the block's analysis with its own feed 
 along the straps depends on them.
 
 The power of the cells comes from the sign-off power analysis at TT with the activity of the workload
-run, and it counts twice on the chip. Release 1.1 draws 78.8 mW for each instance at TT on that
-workload, 157.6 mW for the two, with the requirements' 1.2 mW for each SRAM included (release 1.0: 110.9
-and 221.8 mW). Of the 32.1 mW saved, 32.9 mW is in the SRAM macros, whose clocks now stop between
-accesses. That clock energy is the kit model's, the SRAM's views being typical only, so the saving on
+run, and it counts twice on the chip. Release 1.2 draws 78.0 mW for each instance at TT on that
+workload, 156.1 mW for the two, with the requirements' 1.2 mW for each SRAM included (release 1.1: 78.8
+and 157.6 mW; release 1.0: 110.9 and 221.8 mW). Of the 32.1 mW that release 1.1 saved against 1.0,
+32.9 mW is in the SRAM macros, whose clocks stop between accesses. The spare cells of release 1.2 draw
+no measurable power. That clock energy is the kit model's, the SRAM's views being typical only, so the saving on
 the macros is a figure of that model and not of a measured memory (Baddeck-WPE specification, section
 9.7).
 
@@ -194,8 +206,9 @@ have in common only what the top gives both, such as the clocks, the resets and 
 ``make check_views`` reads the views back once in a top that exists only for the check: an outline of
 508.59 x 123.40 um holding both instances side by side, unmirrored, with every input driven by a BUFx2
 and every output loaded with 4 fF, at the budgets and uncertainties of the block's constraints. It found
-the items below on the views of run record r09 (release 1.0) and again on those of run record r12
-(release 1.1), whose LEF pins equal 1.0's, supplies included (``scripts/compare_lef_pins.py``).
+the items below on the views of run record r09 (release 1.0), again on those of run record r12
+(release 1.1), and on those of release 1.2's ECO layout (run record r16), whose LEF pins equal 1.1's and
+the base's, supplies included (``scripts/compare_lef_pins.py``, ``make lef_pins``).
 
 - The netlist links to the kit's LEF and Liberty, every scan chain meets a register at both ends, each
   SPEF annotates every net that has a load, and both SDC files load with their clock periods.
@@ -209,20 +222,20 @@ the items below on the views of run record r09 (release 1.0) and again on those 
 - No model is slower than its clock, and every interface keeps a positive margin within its budget at
   SS, TT and FF.
 
-The worst margins that the models of release 1.1 leave are listed below, setup at SS and hold at FF, the
-worse of the two instances (run record r12), with release 1.0's (run record r09).
+The worst margins that the models of release 1.2 leave are listed below, setup at SS and hold at FF, the
+worse of the two instances (run record r16), with release 1.1's (run record r12).
 
 =============================== ======= ======== ============ =========== ============ ===========
-Interface                       Clock   Budget   Setup at SS  Hold at FF  1.0 setup    1.0 hold
+Interface                       Clock   Budget   Setup at SS  Hold at FF  1.1 setup    1.1 hold
 =============================== ======= ======== ============ =========== ============ ===========
-Pixel stream inputs             clk     300 ps   +50.5 ps     +25.4 ps    +36.3 ps     +28.4 ps
-``px_ready``                    clk     300 ps   +179.5 ps    +63.8 ps    +195.0 ps    +59.9 ps
-``rec_ready``                   clk     270 ps   +211.4 ps    +36.5 ps    +176.0 ps    +36.0 ps
-``rec_valid``, ``rec_data``     clk     270 ps   +146.9 ps    +39.0 ps    +177.3 ps    +37.6 ps
-AHB inputs                      hclk    1.0 ns   +577.8 ps    +14.4 ps    +599.0 ps    +15.0 ps
-AHB outputs                     hclk    1.0 ns   +659.5 ps    +51.5 ps    +624.4 ps    +53.4 ps
-Scan chains 0 to 6, in and out  clk     300 ps   +164.8 ps    +28.0 ps    +121.5 ps    +37.0 ps
-Scan chain 7, in and out        hclk    1.0 ns   +805.6 ps    +23.9 ps    +770.3 ps    +27.9 ps
+Pixel stream inputs             clk     300 ps   +37.3 ps     +27.0 ps    +50.5 ps     +25.4 ps
+``px_ready``                    clk     300 ps   +172.8 ps    +61.2 ps    +179.5 ps    +63.8 ps
+``rec_ready``                   clk     270 ps   +195.4 ps    +41.3 ps    +211.4 ps    +36.5 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +146.4 ps    +37.6 ps    +146.9 ps    +39.0 ps
+AHB inputs                      hclk    1.0 ns   +571.0 ps    +10.3 ps    +577.8 ps    +14.4 ps
+AHB outputs                     hclk    1.0 ns   +658.0 ps    +50.5 ps    +659.5 ps    +51.5 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +155.6 ps    +38.4 ps    +164.8 ps    +28.0 ps
+Scan chain 7, in and out        hclk    1.0 ns   +797.7 ps    +23.5 ps    +805.6 ps    +23.9 ps
 =============================== ======= ======== ============ =========== ============ ===========
 
 Not checked on the views: the GDS beyond its presence, the lines of the SDC files other than their

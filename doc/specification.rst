@@ -365,6 +365,10 @@ first cycle after its release is therefore taken.
 cleared through the clear of the counters. The behaviour at the ports, edge by edge, is given in the
 Baddeck-WPE interface, section 8.
 
+At power-up ``hresetn`` must stay low for at least four ``hclk`` edges (8 ns), so that the held error
+flag of section 8.2 and its handshake, which the fabric reset brings to a known state, are known when it
+rises.
+
 A reset of one domain alone leaves the other running.
 
 - While ``rst_n`` is low, ``px_ready`` and ``rec_valid`` are low, and the FIFO, the datapath, the
@@ -374,8 +378,9 @@ A reset of one domain alone leaves the other running.
   file keeps its thresholds and sends them again when the compute reset ends, so the first RR after it
   is classified with them. AHB accesses go on as usual.
 - While ``hresetn`` is low, the thresholds return to their defaults, the error flag of the status
-  register clears and the bus state is dropped. The defaults are sent to the compute side after any
-  transfer in flight. The compute side, both streams and the record counts go on unchanged.
+  register clears, the held error flag of section 8.2 clears and the bus state is dropped. The defaults
+  are sent to the compute side after any transfer in flight. The compute side, both streams and the
+  record counts go on unchanged.
 
 8.2 Crossings
 ~~~~~~~~~~~~~
@@ -416,6 +421,61 @@ copy instead of loading it. An edge that meets the fall itself
 still samples the old, consistent count. The clear thus reaches the copies no later than any count that
 the compute reset disturbs.
 
+The count alone cannot carry every error to STATUS.ERROR. A record sent at edge A+1 advances the error
+count at A+2, and ``core_rst`` clears it at A+3, so the new count lives one ``clk`` period (680 ps)
+against an ``hclk`` period of 2 ns. In most phases no ``hclk`` edge samples it, the copy sees the old
+count and then 0, and nothing on the ``hclk`` side can tell that from a reset with no error in flight.
+From release 1.2 the error is therefore also held on the ``clk`` side, in ``wpe_error_hold``, a module
+of the register file whose six flops are listed below.
+
+====================================== ====== ==================================================
+Register                               Clock  Function
+====================================== ====== ==================================================
+``held``                               clk    Set by a sent record's error flag, cleared by the
+                                              seen acknowledge; ``core_rst`` leaves it alone
+``u_held_sync.stage1``, ``stage2``     hclk   ``held`` seen in ``hclk`` (``seen``)
+``acknowledge``                        hclk   ``seen`` delayed one edge, forced high while
+                                              ``hresetn`` is low
+``u_acknowledge_sync.stage1``,         clk    ``acknowledge`` seen in ``clk``
+``stage2``
+====================================== ====== ==================================================
+
+``held`` rises at the edge at which the error count advances, unless the acknowledge of an earlier
+record is still seen, and stays high until the acknowledge is seen. Its rise passes two ``hclk``
+stages, and ``seen`` and not ``acknowledge`` sets STATUS.ERROR for one edge, beside the count's own
+set term. Both terms start at one ``clk`` edge and pass two ``hclk`` stages, so ERROR is set at the edge
+at which ERRORS advances, or one edge earlier where the two synchronisers resolve apart. The handshake
+is four-phase and takes at most about 21 ns. A record sent while an acknowledge is still seen reaches
+ERROR through the count alone, which carries it unless a compute reset clears that count, so two error
+records less than 21 ns apart, a clear of ERROR between them and a compute reset at the second can still
+leave ERROR at 0 (Baddeck-WPE interface, section 7). Closing that case would take a ninth register.
+
+No sample taken while a compute reset clears the counts can set ERROR through the held flag. ``held``
+is set only by the record's error flag, which is high only in the cycle after a record was sent, and the
+ports close at edge A+1, so every rise of ``seen`` follows a real error record. The count's set term
+keeps the argument given above.
+
+A fabric reset holds ``acknowledge`` high, so the ``clk`` side clears ``held`` through the acknowledge
+synchroniser that it already has, and ``hresetn`` does not enter ``clk``. Its AHB input budget of 1.0 ns
+would otherwise need an exception against the 680 ps bound of the crossings. While ``acknowledge`` is
+high no edge of ``seen`` sets ERROR, so an error held before the fabric reset is dropped with the rest of
+ERROR, and around the reset ERROR is set through the count alone, as in release 1.1. A compute reset
+alone leaves ``held`` and ERROR as they are, and every error record sent up to edge A+1 sets ERROR within
+about 10 ns. The two crossings of the handshake are listed below. Both are timed as the other crossings
+(680 ps), and neither carries data that must be sampled together.
+
+=============== ================= ============================ =========================================
+Signal          From, to          Synchroniser                 Held until
+=============== ================= ============================ =========================================
+``held``        clk to hclk       ``u_held_sync``              The acknowledge is seen
+``acknowledge`` hclk to clk       ``u_acknowledge_sync``       ``held`` is seen low
+=============== ================= ============================ =========================================
+
+The minimum low time of ``rst_n`` is unchanged, since it comes from the count copies. ``hresetn`` alone
+still acts from one ``hclk`` edge, and it needs four edges at power-up (section 8.1). The change is
+delivered as a metal-only ECO on the layout of release 1.2's base (section 14), so the sign-off names
+the two synchronisers by their registers' output nets.
+
 8.3 Modes and scan
 ~~~~~~~~~~~~~~~~~~
 
@@ -425,6 +485,10 @@ shift. Scan uses eight chains. Chains 0 to 6 hold ``clk`` flops and chain 7 hold
 chain ends on a synchroniser's first stage. Flops are swapped to scan flops after the floorplan and
 stitched by location after global placement, so the RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unused.
+
+The 84 spare flops of section 9.8 are plain flops with their clock tied, and they stay outside the
+chains, as do the six flops that the ECO of section 14 takes from them. The chains hold the 11,402 scan
+flops.
 
 9 Floorplan and power
 ---------------------
@@ -604,6 +668,121 @@ macro's views are typical only, so the saving on the macros is a figure of that 
 that was measured. ``make power_breakdown`` gives the instances by class from the sign-off power run,
 by the rules written in ``scripts/power_breakdown.py``.
 
+9.8 Spare cells
+~~~~~~~~~~~~~~~
+
+The base layout carries groups of unused cells, so that a later change can be made in the metal
+layers alone by wiring new logic onto them. The stage ``flow/spares.tcl`` places them after global
+placement and scan stitching, before repair. Each group holds inverters, buffers, two-input gates,
+AOI21 and OAI21 gates, XOR2 gates (the kit has no MUX2) and flops, all of masters that synthesis may
+use, and one tie cell. Every input of a group is tied low through its tie cell and every output is
+left open.
+
+Spare cells are named so that a script can find them by name. ``NN`` is the group's index, from 00
+to 31, and ``k`` counts the cells of one kind within the group from 0.
+
+===================================== ===================== ===============================================
+Object                                Name                  Cell
+===================================== ===================== ===============================================
+Spare cell                            ``spare_gNN_KIND_k``  KIND is ``inv``, ``buf``, ``nand2``, ``nor2``,
+                                                            ``and2``, ``or2``, ``aoi21``, ``oai21``, ``xor2``
+                                                            or ``dff``
+Tie cell of the group                 ``spare_gNN_tielo``   TIELOx1_ASAP7_75t_R
+Tie net of the group                  ``spare_gNN_low``
+===================================== ===================== ===============================================
+
+The kinds map to the masters INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1 and
+XOR2x1 in RVT, and DFFHQNx1 in LVT for the flops. There are three mixes, listed below with the number
+of cells of each kind in one group.
+
+=========== ==== ==== ===== ==== ==== === ===== ===== ==== ==== ===== ============= ========
+Mix         inv  buf  nand2 nor2 and2 or2 aoi21 oai21 xor2 dff  Cells Area (um2)    Groups
+=========== ==== ==== ===== ==== ==== === ===== ===== ==== ==== ===== ============= ========
+Grid        2    1    2     2    1    1   1     1     1    2    15    1.72          25
+Control     4    2    3     3    1    1   2     2     1    4    24    2.87          4
+Registers   7    2    3     3    1    1   1     1     1    6    27    3.35          3
+=========== ==== ==== ===== ==== ==== === ===== ===== ==== ==== ===== ============= ========
+
+The cell counts include the tie cell. In all there are 552 spare cells in 32 groups (84 flops, 436
+gates and 32 tie cells), 64.6 um2, which is 1.0% of the 54,617 cells of the frozen netlist and 0.7%
+of the cell area of the routed layout. Every input is constant, so the spare cells draw no dynamic
+power, and their leakage at TT is about 0.25 uW.
+
+9.8.1 Grid and reach
+^^^^^^^^^^^^^^^^^^^^
+
+The groups cover the band of rows above the SRAM row, 239.98 x 65.88 um, and none stands over a macro
+or a pin channel. The band is divided into 10 columns and 3 levels, a pitch of 24.00 x 21.96 um, and a
+grid group stands at the centre of each cell of the grid (x = 14.16 + 24.00 i um, y = 56.34, 78.30 and
+100.26 um from the die's south-west corner). The reach, the longest way from a point of the band to
+the nearest group along x plus y, is therefore half of each pitch, 12.00 + 10.98 = 23.0 um. Over the
+11,402 registers of the base layout the reach is 23.4 um, a little more than the grid's,
+since a group fills four rows beside its centre.
+
+Each control unit gets a control group at the centre of its placed cells, which takes the place of
+the grid group of that cell of the grid. The step copies, the buffer manager, the stream port and the
+record unit have one each. The register file, a column of about 13 x 27 um at the west edge, gets
+three register groups spread along that column in place of the grid group of its cell. The groups
+other than grid groups are listed below, with the centre of each measured from the die's south-west
+corner in the base layout. The stage writes every group with its centre and its cells to
+``build/wpe/spares.csv``.
+
+====== ========== ================= ====================================
+Group  Mix        Centre (um)       Placed by
+====== ========== ================= ====================================
+g00    Registers  6.78, 50.83       Register file, lower third
+g01    Registers  6.78, 59.67       Register file, middle third
+g02    Registers  6.78, 68.52       Register file, upper third
+g11    Control    83.68, 106.17     Stream port
+g19    Control    134.71, 75.42     Step copies
+g22    Control    158.59, 82.77     Buffer manager
+g26    Control    205.18, 105.41    Record unit
+====== ========== ================= ====================================
+
+The register file's registers are at most 12.3 um from a group.
+
+9.8.2 Reserve at the register file
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change of release 1.2 (section 8.2), mapped onto the spare masters, takes 16 cells: 6 flops,
+5 inverters, 2 AND2, one each of NAND2, OR2 and AOI21. Its ``hclk`` half (3 flops, 2 inverters, both
+AND2, the NAND2 and the OR2) took spares of groups g00 and g01 by the register file, and its ``clk``
+half (3 flops, 3 inverters, the AOI21) spares of groups g12 and g13 by the record flop that gives the
+error flag (run record r16). The four groups within 15 um of the register file (g00 to g03) hold at least
+twice the whole change, as listed below, and the stage stops when they hold fewer than 16 flops, 20
+inverters, two each of NOR2, OAI21, AND2 and OR2, or 16 two-input and AOI/OAI gates in all.
+
+========================== ============== ============
+Kind                       Twice change   Held
+========================== ============== ============
+Flops                      12             20
+Inverters                  10             23
+AND2                       4              4
+NAND2                      2              11
+OR2                        2              4
+AOI21                      2              4
+========================== ============== ============
+
+9.8.3 Protection and checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each group fills four rows around its centre, one site between cells for pin access, and its cells
+are placed fixed, so the legaliser moves the logic off them and no later stage moves them. The gates
+and tie cells are dont_touch, so repair neither resizes nor removes them and puts no buffer behind a
+tie cell. The flops are not dont_touch, because the tree builder stops on a flop that is. Their
+clock and data pins are tied, so the tree and hold repair never reach them. From placement to the
+routed layout all 552 cells keep their master, place, orientation and connections.
+
+Spare flops are plain DFFHQN flops, not scan flops. A scan flop with a tied clock would stop the
+stitching, fail the chain check when left out of a chain, and never shift when put in one. The 84
+spare flops and the flops of a later change are therefore outside the eight scan chains, which hold
+the 11,402 scan flops as before.
+
+A tie net carries 27 inputs in a grid group and 44 or 45 in the larger groups, within about
+3.6 x 1.1 um. The kit's Liberty sets no fanout limit, the tie cell has no capacitance limit and no
+arc, and the constraints set no fanout limit. The sign-off electrical check passes on the base
+layout with them.
+
 10 Timing budgets
 -----------------
 
@@ -755,3 +934,97 @@ Release 1.1 changed the RTL once, for the power that the sign-off breakdown gave
 commit 0f47802 adds each macro's registered chip enable to the enable of its clock gate and the
 assertions of section 6. The bench, its coverage and mutants, the equivalence of the routed netlist with
 the RTL, the four-state run and the scan shift through every chain passed on it (run record r12).
+
+Release 1.2 leaves ``rtl/`` as release 1.1 froze it. Its one functional change, the held error flag of
+section 8.2, is the patch ``eco/rtl.patch``, which the ECO of section 14 applies to a copy.
+
+14 Metal-only ECO
+-----------------
+
+Release 1.2 is built in two steps. The base is release 1.1's RTL, pins, outline, floorplan, grid and
+targets with the spare cells of section 9.8 added, signed off by ``signoff/wpe.toml``. From its sign-off
+on, the base's RTL, flow scripts and configuration stay as they are, so ``make`` rebuilds its database.
+The ECO is a scripted stage, ``make eco``, on the base's routed database, and it changes the metal
+alone. It has its own sign-off configuration, ``signoff/wpe_eco.toml``, which includes the locked limits
+unchanged.
+
+14.1 Patch
+~~~~~~~~~~
+
+Every RTL and test change is a patch in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/``,
+``model/`` and ``design.json`` in ``build/eco/src``. The patches are listed below.
+
+======================== =====================================================================
+Patch                    Change
+======================== =====================================================================
+``eco/rtl.patch``        ``wpe_error_hold`` and its set term on STATUS.ERROR (section 8.2)
+``eco/tb.patch``         The bench run ``+test=error_reset``
+``eco/design.patch``     That run in the design file
+======================== =====================================================================
+
+``+test=error_reset`` sends a record with the error flag at every ``clk`` edge from A-6 to A+1 of a
+compute reset, at 25 phases of ``hclk`` against ``clk`` for each, and checks that STATUS.ERROR reads 1
+after the reset and 0 after a write of 1. 128 of its 200 resets have no ``hclk`` edge between A+2 and
+A+3. It also checks that a compute reset with no error record in flight leaves ERROR at 0 and at 1, and
+that a fabric reset clears it. The patch adds to the bench and weakens none of its checks, and the
+patched RTL also passes the locked bench unpatched.
+
+The patched design is synthesised whole, as the reference of the sign-off's equivalence check. The
+logic of the change is cut from it at base nets by ``eco/wpe_eco_patch.v``, which instantiates
+``wpe_error_hold`` and joins its set term to the base's next state of ``error_flag`` behind
+``hresetn``. That wrapper alone is synthesised onto the masters that the base's spare cells offer, read
+from the routed base.
+
+14.2 Mapping
+~~~~~~~~~~~~
+
+``flow/eco.tcl`` reads the base's routed database and binds each port of the wrapper to a base net by
+query, as ``eco/bindings.tcl`` lists: each taken flop's clock to the leaf net of the nearest register of
+that clock, since some leaves hang higher in the tree and reach their sinks earlier, ``hresetn`` to
+its input buffer's net, the record's error flag to the inverted output of its flop, and ``error_flag``'s
+data pin, which leaves its net for the wrapper's output. Each cell of the patch is drawn to the weighted
+mean of its bound ports and its neighbours. A net from a flop into logic of the other clock pulls at a
+hundredth of the weight, so each synchroniser stays in one place and the crossing takes the long wire.
+Flops are then assigned first, each to the nearest free spare of its master, and gates after them. The
+taken spares' pins leave their tie nets and join the patch's nets, which are named after the patched
+RTL's registers where a flop drives them. No cell is added, removed, moved or resized, and fill stays.
+
+14.3 Routing
+~~~~~~~~~~~~
+
+The router also moves neighbours and clock trunks in an incremental route, whatever their wire type, and
+a tie net left holding its old wiring gives a short at a pin that leaves it. The ECO therefore routes the
+changed nets alone, in a scratch session from the edited DEF, with every other net made special and its
+shapes turned into special wires, which the router keeps as obstacles. The changed nets are those that
+gained or lost a pin: the patch's own nets, the tie nets of the taken spares, the clock leaf nets that
+gained a flop, and the base nets at the bound ports. Their new wiring is spliced into the edited DEF, the
+router's rule check runs on the whole result, and a net-by-net comparison with the base fails on any
+other net or any cell that differs. The GDS is streamed from that DEF.
+
+14.4 Sign-off
+~~~~~~~~~~~~~
+
+``signoff/wpe_eco.toml`` shares the modes, ports, crossings and goals of the base
+(``signoff/wpe.common.toml``) and adds the items below.
+
+=========================== ==========================================================================
+Item                        Value
+=========================== ==========================================================================
+Design file                 ``build/eco/design.json``, the patched RTL and bench
+Reference netlist           The patched design synthesised whole
+``[frozen]`` start          The base's routed DEF
+``[frozen]`` keep           ``base_layers``, ``pins``, ``pin_order``, ``outline``
+``[frozen]`` layers         M8, M9, V7 and V8, the grid's; the ECO routes on M2 to M7
+Crossings                   ``held`` and ``acknowledge``, named by their output nets
+Goals                       No cell added, removed, moved or resized; ``nets_rerouted`` at most the
+                            trial run's count; the base's power goal
+=========================== ==========================================================================
+
+14.5 Result
+~~~~~~~~~~~
+
+The ECO took 16 spares and rerouted 25 nets, with no cell added, removed, moved or resized. Its sign-off
+passed with 29 checks (run record r16). Setup at SS is the base's +12.2 ps, and hold at FF is +3.5 ps
+against the base's +8.2 ps, on the path from ``hresetn`` into the acknowledge flop, since the spare
+DFFHQNx1 asks twice the scan flop's hold time. The power at TT is 78.0 mW, as for the base.
+
