@@ -314,7 +314,7 @@ OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
 # The own checks of the ECO's layout, and the pins of its views against the
 # base's
 ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
-              eco_xcheck eco_scansim eco_locked_bench
+              eco_critical_paths eco_xcheck eco_scansim eco_locked_bench
 
 # The whole sign-off: every stage to GDS and the ECO, the command and the
 # own checks on the base and then on the ECO, and the hand-off views from
@@ -360,6 +360,11 @@ eco_north_pins: $(ECO)/final.def
 	python3 scripts/north_pins.py $< $(ECO)/north_pins.rst
 	cmp -s $(ECO)/north_pins.rst doc/north_pins.rst \
 	    || { echo "north_pins: doc/north_pins.rst differs from the ECO's layout"; exit 1; }
+
+eco_critical_paths: $(ECO)/final.def
+	LAYOUT_DEF=$< LAYOUT_SPEF=$(firstword $(wildcard build/signoff/wpe_eco/parasitics/SS.spef) $(ECO)/final.spef) \
+	    REPORT=$(ECO)/critical_paths.rpt $(OPENROAD) scripts/critical_paths.tcl | grep '^critical_paths'; \
+	    exit $${PIPESTATUS[0]}
 
 eco_check_route: $(ECO)/final.def
 	ROUTE_DEF=$< ROUTE_SPEF=$(ECO)/final.spef ROUTE_DRC=$(ECO)/check_drc.rpt \

@@ -6,7 +6,8 @@ it. They worked concrete cases through it and recomputed its budgets, and each f
 failing case that they could show. Findings R1 to R11 came from the first review. R12 to R14 came from a
 review of the revised plan and changed the reset scheme and the fit's latency, so the fixes of R4 and R6
 stand as R12 and R13 left them. R15 to R21 came from a review of the revised plan after routing. P1 to P5
-came from a review of the plan of release 1.1's power recovery, before that work began.
+came from a review of the plan of release 1.1's power recovery, before that work began, and E1 to E5
+from a review of the plan of release 1.2's spare cells and metal-only ECO, before it was started.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
@@ -168,10 +169,13 @@ that the plan would have accepted or rejected a change on a figure or a test tha
        take the new count, so STATUS.ERROR is not set for that record, while the interface said that
        every error record sets it.
      - Medium
-     - Interface corrected to state the window. The RTL stays as R13 left it, because the clear must
-       reach the copies no later than any count that the compute reset disturbs.
-     - No test.
-     - Documented
+     - Interface corrected to state the window at release 1.0. Release 1.2 holds each sent error flag
+       on the ``clk`` side in a flag that the compute reset does not clear, passed to ``hclk`` by its own
+       handshake (E3), and the window is gone.
+     - ``+test=error_reset`` of the patched bench: an error record at every ``clk`` edge from A-6 to
+       A+1 at 25 phases of ``hclk``; it fails on the release 1.1 RTL and passes on the patched RTL and
+       on the ECO's netlist (sign-off bench and gatesim).
+     - Passed (r16)
    * - R17
      - The specification described the step enable only from the state-term copies to the clock gates.
        Each copy registers need, empty and pending next-state values that depend on step in the same
@@ -269,3 +273,54 @@ that the plan would have accepted or rejected a change on a figure or a test tha
        says that 1.1 is not signed off.
      - Not needed: the goal was met, and 1.1 was released under the release bars.
      - Passed (r14)
+   * - E1
+     - The frozen check holds every wire and via of the layers that ``[frozen] layers`` names. Listing
+       the metal that the ECO routes on (M2 to M7) makes every rerouted net a change on a frozen layer,
+       so the check fails whatever the ECO does.
+     - High
+     - ``layers`` names only the grid's M8 and M9 and their vias V7 and V8. Rerouting is bounded by a
+       goal on ``nets_rerouted``.
+     - The ECO's sign-off frozen check: 8 of 8 items, no change on M8, M9, V7 or V8.
+     - Passed (r16)
+   * - E2
+     - An incremental route also moves neighbours and clock trunks, whatever their wire type or
+       dont_touch, and can stop on pins of nets that it never touched, so a bound on ``nets_rerouted``
+       taken from the patch's nets fails.
+     - High
+     - The ECO routes the changed nets in a scratch session with every other net made special and its
+       shapes turned into special wires, splices their wiring into the edited DEF, and compares the
+       result with the base net by net. The bound comes from a trial run.
+     - The net-by-net comparison in ``make eco`` (26 nets changed, all listed) and the
+       ``nets_rerouted`` goal (26, at most 26); the run record lists every rerouted net.
+     - Passed (r16)
+   * - E3
+     - A record sent at edge A+1 advances the error count at A+2 and ``core_rst`` clears it at A+3. The
+       new count lives 680 ps against a 2 ns ``hclk`` period, and in about two thirds of phases no
+       ``hclk`` edge samples it, so no scheme on the ``hclk`` side of the counter crossing can close R16.
+     - High
+     - The error is held on the ``clk`` side in a flag that ``core_rst`` leaves alone, cleared by its
+       own four-phase handshake. A fabric reset holds the acknowledge high, which clears the flag, so
+       it needs no reset of its own and ``hresetn`` does not enter ``clk``. The register-file groups
+       hold the change's cells twice over.
+     - ``+test=error_reset`` at phases where no ``hclk`` edge falls between A+2 and A+3 (128 of its 200
+       resets): fails on release 1.1, passes on the ECO. The four-state check fails on a netlist whose
+       acknowledge lost its reset.
+     - Passed (r16)
+   * - E4
+     - The base's flops are all scan flops, stitched after global placement. A scan flop with a tied
+       clock stops the stitching, fails the chain check if left out of a chain, and never shifts in one.
+     - Medium
+     - Spare flops are plain DFFHQN flops outside the eight chains (84 in the base, 6 of them taken by
+       the ECO), as the specification states.
+     - The floorplan and chain check and the scan shift through all eight chains on the base (r15) and
+       on the ECO (r16).
+     - Passed (r16)
+   * - E5
+     - Each DRC draw picks 60 of the 300 windows, weighted by their signal wire, and only the seed can be
+       chosen. Thirteen draws on release 1.1 never picked some windows in the register file's lowest
+       rows, so drawing until every window with a rerouted net is checked may never end.
+     - Medium
+     - At most twelve further draws on the ECO's layout, three at a time. Windows holding rerouted nets
+       that no draw picked are listed as unchecked.
+     - ``make drc_windows`` with the rerouted nets (``DRC_NETS``) over the ECO's draws.
+     - Passed (r17)
