@@ -154,6 +154,24 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,705
+   * - `r16 <r16_metal_only_eco.rst>`_
+     - 91b1e89
+     - release 1.2 ECO, first sign-off: hold missed at a synchroniser
+     - +12.2
+     - 0
+     - -24.3
+     - 0
+     - 0
+     - 9,705
+   * - `r16 <r16_metal_only_eco.rst>`_
+     - 3300591
+     - release 1.2 ECO, 16 spares, 25 nets rerouted, sign-off PASS
+     - +12.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 9,705
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
