@@ -322,5 +322,6 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - Medium
      - At most twelve further draws on the ECO's layout, three at a time. Windows holding rerouted nets
        that no draw picked are listed as unchecked.
-     - ``make drc_windows`` with the rerouted nets (``DRC_NETS``) over the ECO's draws.
-     - Passed (r17)
+     - ``make drc_windows`` with the rerouted nets (``DRC_NETS``) over the ECO's thirteen draws: 35 of
+       the 37 windows that they cross drawn, the other two listed as unchecked.
+     - Done (r17)

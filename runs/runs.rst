@@ -172,6 +172,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,705
+   * - `r17 <r17_eco_drc_draws.rst>`_
+     - 3300591
+     - DRC draws on the ECO, seeds 1 to 12, 210 of 300 windows, 35 of 37 with rerouted nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,705
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
