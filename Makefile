@@ -226,7 +226,7 @@ ECO_WRAPPER := eco/wpe_eco_patch.v
 
 .PHONY: eco eco_sources eco_synth eco_units
 
-eco:         $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.odb $(ECO)/final.v
+eco:         $(ECO)/synth.v $(ECO)/final.def $(ECO)/final.gds $(ECO)/final.odb $(ECO)/final.v
 eco_sources: $(ECO)/src.stamp
 eco_synth:   $(ECO)/synth.v
 eco_units:   $(ECO)/units.png
