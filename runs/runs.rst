@@ -181,6 +181,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - n/a
      - 0
      - 9,705
+   * - `r18 <r18_release_1_2.rst>`_
+     - 538a871
+     - make release, base and ECO sign-off PASS, release bars (release 1.2)
+     - +12.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 9,705
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
