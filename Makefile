@@ -145,11 +145,16 @@ pin_order: $(BUILD)/final.def
 	python3 scripts/pin_order.py $< doc/interface.rst
 
 # Stall-enable and weight-broadcast paths at SS, with sign-off's parasitics
-# where a sign-off run has left them
-CRITICAL_SPEF ?= $(firstword $(wildcard build/signoff/wpe/parasitics/SS.spef) $(BUILD)/final.spef)
+# where a sign-off run has left them: $(1) the layout's folder, $(2) the
+# sign-off run's folder
+define critical_report
+	LAYOUT_DEF=$(1)/final.def LAYOUT_SPEF=$(firstword $(wildcard $(2)/parasitics/SS.spef) $(1)/final.spef) \
+	    REPORT=$(1)/critical_paths.rpt $(OPENROAD) scripts/critical_paths.tcl | grep '^critical_paths'; \
+	    exit $${PIPESTATUS[0]}
+endef
+
 critical_paths: $(BUILD)/final.def
-	LAYOUT_DEF=$< LAYOUT_SPEF=$(CRITICAL_SPEF) REPORT=$(BUILD)/critical_paths.rpt \
-	    $(OPENROAD) scripts/critical_paths.tcl | grep '^critical_paths'; exit $${PIPESTATUS[0]}
+	$(call critical_report,$(BUILD),build/signoff/wpe)
 
 # The sign-off configuration's feed points follow the routed grid.
 feed_points: $(BUILD)/final.def
@@ -362,9 +367,7 @@ eco_north_pins: $(ECO)/final.def
 	    || { echo "north_pins: doc/north_pins.rst differs from the ECO's layout"; exit 1; }
 
 eco_critical_paths: $(ECO)/final.def
-	LAYOUT_DEF=$< LAYOUT_SPEF=$(firstword $(wildcard build/signoff/wpe_eco/parasitics/SS.spef) $(ECO)/final.spef) \
-	    REPORT=$(ECO)/critical_paths.rpt $(OPENROAD) scripts/critical_paths.tcl | grep '^critical_paths'; \
-	    exit $${PIPESTATUS[0]}
+	$(call critical_report,$(ECO),build/signoff/wpe_eco)
 
 eco_check_route: $(ECO)/final.def
 	ROUTE_DEF=$< ROUTE_SPEF=$(ECO)/final.spef ROUTE_DRC=$(ECO)/check_drc.rpt \

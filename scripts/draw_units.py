@@ -103,23 +103,23 @@ top.shapes(layer("die")).insert(pya.Box(die_x0, die_y0, die_x1, die_y1))
 # ----------------------------------------------------------------------------
 # Standard cells by unit
 # ----------------------------------------------------------------------------
-boxes = {key: pya.Region() for key in COLOURS}
-for name, key in unit.items():
-    macro, x, y, orient = design["cells"][name]
-    if macros[macro]["class"] != "BLOCK":
-        boxes[key].insert(placed_box(macro, x, y, orient))
-for key, region in boxes.items():
-    top.shapes(layer(key)).insert(region.merged())
-
 # Spares taken by an ECO are a few cells among thousands, so each is drawn
 # as an outlined square of 2.4 um about its centre.
 marker = round(1.2 * micron)
+boxes = {key: pya.Region() for key in COLOURS}
 for name, key in unit.items():
+    macro, x, y, orient = design["cells"][name]
+    if macros[macro]["class"] == "BLOCK":
+        continue
+    box = placed_box(macro, x, y, orient)
     if key == units.TAKEN:
-        macro, x, y, orient = design["cells"][name]
-        centre = placed_box(macro, x, y, orient).center()
-        top.shapes(layer("taken_marker")).insert(
+        centre = box.center()
+        top.shapes(layer(key)).insert(
             pya.Box(centre.x - marker, centre.y - marker, centre.x + marker, centre.y + marker))
+    else:
+        boxes[key].insert(box)
+for key, region in boxes.items():
+    top.shapes(layer(key)).insert(region.merged())
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -246,7 +246,7 @@ styles = {"die": (CORE_FILL, INK, 1), "macro": (MACRO_FILL, INK, 1), "macro_pins
           "pin_record": (COLOURS["record"], COLOURS["record"], 0),
           "pin_ahb": (COLOURS["ahb"], COLOURS["ahb"], 0),
           "pin_clock": (PIN_CLOCK, PIN_CLOCK, 0), "pin_scan": (PIN_SCAN, PIN_SCAN, 0),
-          "ink": (INK, INK, 1), "taken_marker": (COLOURS[units.TAKEN], INK, 1)}
+          "ink": (INK, INK, 1)}
 for key, colour in COLOURS.items():
     styles[key] = (colour, colour, 0)
 styles[units.TAKEN] = (COLOURS[units.TAKEN], INK, 1)
@@ -258,8 +258,8 @@ for name, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
                     ("text-visible", "true"), ("text-lazy-rendering", "false")):
     view.set_config(name, value)
 view.clear_layers()
-order = ["die"] + list(COLOURS) + ["taken_marker", "macro", "macro_pins", "pin_stream", "pin_record",
-                                   "pin_ahb", "pin_clock", "pin_scan", "ink"]
+order = ["die"] + list(COLOURS) + ["macro", "macro_pins", "pin_stream", "pin_record", "pin_ahb",
+                                   "pin_clock", "pin_scan", "ink"]
 for name in order:
     if name not in layers:
         continue

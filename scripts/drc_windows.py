@@ -74,17 +74,16 @@ def die_size(def_path):
     x0, y0, x1, y1 = (int(v) / int(units.group(1)) for v in area.groups())
     if x0 != 0 or y0 != 0:
         fail(f"{def_path}: the die does not start at the origin")
-    return x1, y1
+    return x1, y1, int(units.group(1))
 
 
-def net_tiles(def_path, nets_path, tile_w, tile_h):
+def net_tiles(def_path, units, nets_path, tile_w, tile_h):
     """Tiles that the routed wiring of each listed net crosses."""
     try:
         names = [line.strip() for line in open(nets_path) if line.strip()]
         text = open(def_path).read()
     except OSError as error:
         fail(f"cannot read: {error}")
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     if not nets:
         fail(f"{def_path} has no NETS section")
@@ -124,7 +123,7 @@ def main():
     if len(sys.argv) < 3 or any("=" not in a for a in sys.argv[2:]):
         print(__doc__)
         sys.exit(2)
-    die_w, die_h = die_size(sys.argv[1])
+    die_w, die_h, units = die_size(sys.argv[1])
     columns, rows = math.ceil(die_w / 10.0), math.ceil(die_h / 10.0)
     tile_w, tile_h = die_w / columns, die_h / rows
 
@@ -184,7 +183,7 @@ def main():
           + (": " + ", ".join(f"({c},{r})" for c, r in missing) if missing else ""))
 
     if nets_path:
-        found = net_tiles(sys.argv[1], nets_path, tile_w, tile_h)
+        found = net_tiles(sys.argv[1], units, nets_path, tile_w, tile_h)
         windows = {}
         for name, tiles in found.items():
             for tile in tiles:
