@@ -220,10 +220,12 @@ kit_model_bench:
 # ----------------------------------------------------------------------------
 # ECO on the routed base
 # ----------------------------------------------------------------------------
-# The base above is frozen. The ECO applies the patches of eco/ to a copy of
-# the sources, synthesises the patched design for the sign-off's equivalence
-# check, synthesises the patch's own logic onto the spare masters, maps it
-# onto spare cells of the routed base and routes only the nets it changed.
+# For a change after release: the ECO applies the patches of eco/ to a copy
+# of the sources, synthesises the patched design for the sign-off's
+# equivalence check, synthesises the patch's own logic (ECO_WRAPPER) onto
+# the spare masters, maps it onto spare cells of the routed base with the
+# port bindings of eco/bindings.tcl and routes only the nets it changed.
+# The current release carries no ECO, so eco/ holds no patch.
 ECO         := build/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -316,20 +318,18 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
 OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
               equivalence xcheck scansim kit_model_bench
 
-# The own checks of the ECO's layout, and the pins of its views against the
+# The own checks of an ECO's layout, and the pins of its views against the
 # base's
 ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
               eco_critical_paths eco_xcheck eco_scansim eco_locked_bench
 
-# The whole sign-off: every stage to GDS and the ECO, the command and the
-# own checks on the base and then on the ECO, and the hand-off views from
-# the ECO's layout, read back once.
-signoff: gds route eco
+# The whole sign-off: every stage to GDS, the command under both grades'
+# configurations, the own checks, and the hand-off views, read back once.
+signoff: gds route
+	signoff run signoff/wpe_1g6.toml -j 8 --out build/signoff/wpe_1g6
 	signoff run signoff/wpe.toml -j 8
 	$(MAKE) $(OWN_CHECKS)
-	signoff run signoff/wpe_eco.toml -j 8
-	$(MAKE) $(ECO_CHECKS)
-	$(MAKE) check_views lef_pins
+	$(MAKE) check_views
 
 # A release: the same steps from a committed checkout with nothing changed,
 # the sign-off runs under the release bars, which fail on any open item and
@@ -339,12 +339,11 @@ signoff: gds route eco
 release:
 	@test -z "$$(git status --porcelain)" \
 	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
-	$(MAKE) gds route eco
+	$(MAKE) gds route
+	signoff run signoff/wpe_1g6.toml -j 8 --release --out build/signoff/wpe_1g6
 	signoff run signoff/wpe.toml -j 8 --release
 	$(MAKE) $(OWN_CHECKS)
-	signoff run signoff/wpe_eco.toml -j 8 --release
-	$(MAKE) $(ECO_CHECKS)
-	$(MAKE) check_views lef_pins
+	$(MAKE) check_views
 	git rev-parse HEAD > $(HANDOFF)/commit
 	@echo "release: built from commit $$(cat $(HANDOFF)/commit)"
 
@@ -394,12 +393,12 @@ eco_locked_bench: $(ECO)/src.stamp
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Every view of the released layout, the ECO's, goes to $(HANDOFF). The SPEF
-# files are the sign-off run's own extraction, taken only when that run read
-# this layout.
-VIEW_BUILD  := $(ECO)
+# Every view of the released layout goes to $(HANDOFF). The SPEF files are
+# the sign-off run's own extraction, taken only when that run read this
+# layout.
+VIEW_BUILD  := $(BUILD)
 HANDOFF     := $(VIEW_BUILD)/handoff
-SIGNOFF_RUN := build/signoff/wpe_eco
+SIGNOFF_RUN := build/signoff/wpe
 CORNERS     := SS TT FF
 MODES       := func shift
 
@@ -456,16 +455,11 @@ check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 
-# The base's abstract, for the pins of the ECO's
-$(BUILD)/handoff/wpe.lef: $(BUILD)/handoff.inputs
-	@mkdir -p $(@D)
-	$(call run,base_abstract,BUILD_DIR=$(BUILD) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_VIEW=abstract \
-	    $(LAYOUT) flow/handoff.tcl)
-
-$(BUILD)/handoff.inputs: $(BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
-
-lef_pins: $(BUILD)/handoff/wpe.lef $(HANDOFF)/wpe.lef
-	python3 scripts/compare_lef_pins.py $^
+# The LEF's pins against another release's LEF, LEF_REFERENCE
+LEF_REFERENCE ?=
+lef_pins: $(HANDOFF)/wpe.lef
+	@test -n "$(LEF_REFERENCE)" || { echo "lef_pins: name the earlier release's LEF in LEF_REFERENCE"; exit 1; }
+	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $<
 
 ci:
 	bash scripts/ci.sh

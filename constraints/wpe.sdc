@@ -14,11 +14,19 @@ if {$mode ni {func shift layout}} { error "wpe.sdc: unknown mode $mode" }
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# The compute clock's functional period is the grade's: 625 ps at 1.6 GHz,
+# 680 ps at 1.47 GHz. Sign-off passes it as CLK_PERIOD_PS. Without it,
+# synthesis, the layout and the own checks work at 625 ps, the tighter.
+set grade_period 625
+if {[info exists ::env(CLK_PERIOD_PS)]} { set grade_period $::env(CLK_PERIOD_PS) }
+if {[info exists ::CLK_PERIOD_PS]} { set grade_period $::CLK_PERIOD_PS }
+if {$grade_period ni {680 625}} { error "wpe.sdc: no grade has a $grade_period ps clock" }
+
 if {$mode eq "shift"} {
     set clk_period  5000
     set hclk_period 5000
 } else {
-    set clk_period  680
+    set clk_period  $grade_period
     set hclk_period 2000
 }
 
@@ -105,9 +113,10 @@ set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[7]}]
 # clk and hclk are asynchronous. Thresholds cross on held data behind a
 # handshake and counters cross Gray-coded through two-flop synchronisers, so
 # no hold relation exists, while the delay stays bounded by one clk period to
-# keep the Gray bits within one count of each other.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 680 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# keep the Gray bits within one count of each other. The bound is the
+# grade's period in shift mode too.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between the asynchronous clocks has no meaning (see above).
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
@@ -115,5 +124,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # rst_n is asynchronous to both clocks and enters each domain only through a
 # two-flop reset synchroniser, so it is bounded to one clk period and has
 # no hold relation.
-set_max_delay 680 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -300,13 +300,22 @@ module wpe_ahb_regs #(
     // -------------------------------------------------------------------------
 
     wire error_event = compute_active & (errors_value != errors_count);
+    wire error_set;
     reg  error_flag;
+
+    wpe_error_hold u_error_hold (
+        .clk          (clk),
+        .hclk         (hclk),
+        .hresetn      (hresetn),
+        .record_error (record_error),
+        .error_set    (error_set)
+    );
 
     // Set wins over a clear on the same edge
     always @(posedge hclk) begin
         if (!hresetn)
             error_flag <= 1'b0;
-        else if (error_event)
+        else if (error_event | error_set)
             error_flag <= 1'b1;
         else if (write_status & hwdata[0])
             error_flag <= 1'b0;

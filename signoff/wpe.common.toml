@@ -1,17 +1,6 @@
 # ============================================================================
-# wpe.common.toml   Modes, ports and crossings shared by base and ECO
+# wpe.common.toml   Ports, crossings and goals of both grades
 # ============================================================================
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/wpe.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/wpe.sdc"]
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -102,8 +91,9 @@ reason = "the compute reset pin enters clk and hclk only through two-flop synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_regs.request", "u_ahb_regs.acknowledge", "u_ahb_regs.records_gray", "u_ahb_regs.errors_gray"]
-reason = "threshold handshake request and acknowledge; Gray-coded record and error counters"
+from   = ["u_ahb_regs.request", "u_ahb_regs.acknowledge", "u_ahb_regs.records_gray", "u_ahb_regs.errors_gray",
+          "u_ahb_regs.u_error_hold.held", "u_ahb_regs.u_error_hold.acknowledge"]
+reason = "threshold handshake request and acknowledge; Gray-coded record and error counters; error hold handshake, the held flag into hclk and its acknowledge into clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,5 +1,5 @@
 # ============================================================================
-# wpe.toml   Sign-off configuration of the wpe level
+# wpe.toml   Sign-off configuration of wpe at 1.47 GHz
 # ============================================================================
 include = ["signoff/wpe.limits.toml", "signoff/wpe.feed.toml", "signoff/wpe.common.toml"]
 design  = "design.json"
@@ -8,3 +8,17 @@ design  = "design.json"
 synth = "build/wpe/synth.v"
 def   = "build/wpe/final.def"
 gds   = "build/wpe/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The SDC takes the compute clock's period from CLK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/wpe.sdc"]
+vars = { CLK_PERIOD_PS = "680" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wpe.sdc"]
+vars = { CLK_PERIOD_PS = "680" }

@@ -1,0 +1,24 @@
+# ============================================================================
+# wpe_1g6.toml   Sign-off configuration of wpe at 1.6 GHz
+# ============================================================================
+include = ["signoff/wpe_1g6.limits.toml", "signoff/wpe.feed.toml", "signoff/wpe.common.toml"]
+design  = "design_1g6.json"
+
+[files]
+synth = "build/wpe/synth.v"
+def   = "build/wpe/final.def"
+gds   = "build/wpe/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The SDC takes the compute clock's period from CLK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/wpe.sdc"]
+vars = { CLK_PERIOD_PS = "625" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wpe.sdc"]
+vars = { CLK_PERIOD_PS = "625" }
