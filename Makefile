@@ -18,7 +18,7 @@ export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
-        sram_clock port_margins power_breakdown kit_model_bench ir_placements drc_windows signoff ci clean FORCE
+        sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -155,6 +155,12 @@ endef
 
 critical_paths: $(BUILD)/final.def
 	$(call critical_report,$(BUILD),build/signoff/wpe)
+
+# The workload run's exact cycles per region-reference, from the 1.6 GHz
+# sign-off bench, at most 192.23 for 17 channels
+THROUGHPUT_LOG ?= build/signoff/wpe_1g6/bench/run.test=workload.log
+throughput:
+	python3 scripts/throughput.py $(THROUGHPUT_LOG)
 
 # The sign-off configuration's feed points follow the routed grid.
 feed_points: $(BUILD)/final.def
@@ -316,7 +322,7 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
 # ----------------------------------------------------------------------------
 # The own checks that follow a sign-off run, on its layout
 OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
-              equivalence xcheck scansim kit_model_bench
+              equivalence xcheck scansim kit_model_bench throughput
 
 # The own checks of an ECO's layout, and the pins of its views against the
 # base's
@@ -400,7 +406,7 @@ VIEW_BUILD  := $(BUILD)
 HANDOFF     := $(VIEW_BUILD)/handoff
 SIGNOFF_RUN := build/signoff/wpe
 CORNERS     := SS TT FF
-MODES       := func shift
+MODES       := func shift 1g6_func 1g6_shift
 
 HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/wpe_%.spef)
 HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/wpe_%.lib)
@@ -447,8 +453,12 @@ $(HANDOFF)/wpe.lef: $(VIEW_BUILD)/handoff.inputs
 $(HANDOFF)/wpe_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/wpe_%.spef
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
 
+# SDC of each grade: 1g6_ names the 1.6 GHz grade's (625 ps), the plain
+# name the 1.47 GHz grade's (680 ps).
 $(HANDOFF)/wpe_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
-	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(LAYOUT) flow/handoff.tcl)
+	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
+	    HANDOFF_MODE=$(patsubst 1g6_%,%,$*) HANDOFF_PERIOD=$(if $(filter 1g6_%,$*),625,680) \
+	    $(LAYOUT) flow/handoff.tcl)
 
 # The views read back in a top of two instances
 check_views: handoff

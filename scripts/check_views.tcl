@@ -22,8 +22,14 @@ suppress_message STA 1111
 suppress_message STA 1140
 
 set corners {SS TT FF}
-set modes   {func shift}
-set periods {func {clk 680 hclk 2000} shift {clk 5000 hclk 5000}}
+# SDC views by grade and mode, with their clock periods. The top is timed at
+# the 1.6 GHz grade.
+set sdc_views {1g6_func  {clk 625  hclk 2000}
+               1g6_shift {clk 5000 hclk 5000}
+               func      {clk 680  hclk 2000}
+               shift     {clk 5000 hclk 5000}}
+set modes   [dict keys $sdc_views]
+set periods [dict get $sdc_views 1g6_func]
 set failures 0
 
 proc verdict {name ok text} {
@@ -130,7 +136,7 @@ if {[info exists ::env(VIEWS_MODE)]} {
     }
     set ok 1
     set found {}
-    dict for {clock period} [dict get $periods $mode] {
+    dict for {clock period} [dict get $sdc_views $mode] {
         set clocks [get_clocks -quiet $clock]
         if {![llength $clocks]} {
             set ok 0
@@ -509,8 +515,8 @@ verdict top [expr {$ok && !$unconnected}] [format "wpe_pair %.2f x %.2f um, wpe_
 # the timer take the model's clock tree out again. The neighbours' registers
 # are clocked at the mean arrival at the block's registers, taken as the
 # middle of the model's clock tree paths, so each budget is moved by it.
-create_clock -name clk  -period [dict get $periods func clk]  [get_ports clk]
-create_clock -name hclk -period [dict get $periods func hclk] [get_ports hclk]
+create_clock -name clk  -period [dict get $periods clk]  [get_ports clk]
+create_clock -name hclk -period [dict get $periods hclk] [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -570,7 +576,7 @@ proc worst_slack {ends corner side} {
 # Margins
 # ----------------------------------------------------------------------------
 puts [format "check_views: clk %d ps and hclk %d ps in func, uncertainty %d ps setup and %d ps hold" \
-    [dict get $periods func clk] [dict get $periods func hclk] 20 8]
+    [dict get $periods clk] [dict get $periods hclk] 20 8]
 foreach corner $corners {
     set line {}
     set over {}
@@ -580,7 +586,7 @@ foreach corner $corners {
         set least [clock_figure $handoff/wpe_$corner.lib $clock minimum_period]
         set latency($clock) [expr {($low + $high) / 2.0}]
         lappend line [format "%s %.1f to %.1f ps, middle %.1f ps, minimum period %.1f ps" $clock $low $high $latency($clock) $least]
-        if {$least > [dict get $periods func $clock]} { lappend over $clock }
+        if {$least > [dict get $periods $clock]} { lappend over $clock }
     }
     verdict clock_$corner [expr {![llength $over]}] "wpe_$corner.lib: [join $line {; }]"
 

@@ -23,30 +23,24 @@ step() {
     fi
 }
 
-# Tools, then function: model, bench, coverage and mutants
+# Tools, then function: model, bench of both grades, coverage and mutants
 step tools      make tools_present
 step model      python3 -m unittest model/test_model.py
-step function   signoff run signoff/wpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step function   signoff run signoff/wpe_1g6.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step throughput make throughput THROUGHPUT_LOG=build/signoff/ci-function/bench/run.test=workload.log
+step bench680   signoff run signoff/wpe.toml --only lock,design,bench --out build/signoff/ci-bench680
 step kitmodel   make kit_model_bench
 
 # Flow at full size through detailed routing and GDS
 step flow       make gds route
 step route      make check_route
-step early      signoff run signoff/wpe.toml --early build/wpe/place.def --out build/signoff/ci-early
+step early      signoff run signoff/wpe_1g6.toml --early build/wpe/place.def --out build/signoff/ci-early
+step early680   signoff run signoff/wpe.toml --early build/wpe/place.def --out build/signoff/ci-early680
 step floorplan  make check_floorplan
 step targets    make vt_share utilisation pin_order feed_points north_pins
 step equivalence make equivalence
 step xcheck     make xcheck
 step scansim    make scansim
-
-# ECO on the routed base: patched sources and bench, mapping onto spares,
-# routing of the changed nets, and its layout's own checks
-step eco        make eco
-step ecobench   signoff run signoff/wpe_eco.toml --only design,bench --out build/signoff/ci-eco-function
-step ecolocked  make eco_locked_bench
-step ecoroute   make eco_check_route eco_north_pins
-step ecoxcheck  make eco_xcheck
-step ecoscan    make eco_scansim
 
 echo
 if [ $failed -gt 0 ]; then

@@ -74,7 +74,7 @@ lappend lines [summarise "weight broadcast, group registers to rows" $group_copi
 lappend lines [summarise "weight copies into the multipliers" $row_copies]
 
 set file [open $report w]
-puts $file "Stall-enable and weight-broadcast paths at SS (0.63 V, 100 C), func mode, 680 ps"
+puts $file [format "Stall-enable and weight-broadcast paths at SS (0.63 V, 100 C), func mode, %g ps" [get_property [get_clocks clk] period]]
 puts $file "Layout: $::env(LAYOUT_DEF)"
 puts $file "Parasitics: $::env(LAYOUT_SPEF)"
 puts $file ""
