@@ -231,7 +231,8 @@ kit_model_bench:
 # equivalence check, synthesises the patch's own logic (ECO_WRAPPER) onto
 # the spare masters, maps it onto spare cells of the routed base with the
 # port bindings of eco/bindings.tcl and routes only the nets it changed.
-# The current release carries no ECO, so eco/ holds no patch.
+# Its sign-off configuration is signoff/wpe_eco.toml, written with the
+# change. The current release carries no ECO, so eco/ holds no patch.
 ECO         := build/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

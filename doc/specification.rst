@@ -2,9 +2,10 @@ Baddeck-WPE specification
 =========================
 
 Baddeck-WPE estimates weighted-prediction parameters and detects fades and flashes for the lookahead
-chip of a broadcast encoder. It is one hard macro in the ASAP7 kit, closed at 1.47 GHz on its compute
-clock, and the chip carries two instances. Each instance serves 15 channels of 2160p60, analysed at half
-resolution (1920x1080) against four references. Ports, protocols, the record layout and the registers
+chip of a broadcast encoder. It is one hard macro in the ASAP7 kit, and the chip carries two instances.
+One layout is signed off at two grades of its compute clock (section 2.1). At 1.6 GHz each instance
+serves 17 channels of 2160p60, and at 1.47 GHz 15 channels, analysed at half resolution (1920x1080)
+against four references. Ports, protocols, the record layout and the registers
 are specified in the Baddeck-WPE interface document.
 
 1 Function
@@ -31,7 +32,7 @@ The main figures of the block are listed below. The cell count is the synthesize
 =================== ======================================================
 Figure              Value
 =================== ======================================================
-Compute clock       1.47 GHz (680 ps) at SS, 0.63 V, 100 C
+Compute clock       1.6 GHz (625 ps) or 1.47 GHz (680 ps) at SS, 0.63 V, 100 C
 Fabric clock        500 MHz, asynchronous to the compute clock
 Throughput          one RR every 384/G cycles, 192 at G = 2
 Lane groups (G)     2 in the build, 1 to 3 in the RTL
@@ -47,25 +48,54 @@ SLVT cells          at most 32% of cells
 ------------
 
 A picture at half resolution is 60 regions wide and 34 high, since the partial last row (1080/32 =
-33.75) counts whole, which gives 2040 regions. One instance therefore receives 2040 x 60 x 15 x 4 =
-7,344,000 RRs per second, and at 1.47 GHz it has at most 200.2 cycles for each.
+33.75) counts whole, which gives 2040 regions. An instance serving N channels of 2160p60 against four
+references therefore receives 2040 x 60 x N x 4 RRs per second, and the compute clock sets how many
+cycles it has for each (section 2.1).
 
 An RR is 1536 sample pairs (1024 luma and 2 x 256 chroma), carried as 96 beats of 16 pairs. A lane
 group presents one row of four pairs per cycle, so a beat occupies it for four cycles and a whole RR for
 384 cycles. With G lane groups an RR takes 384/G cycles, and the stream must deliver G beats every four
 cycles. The table below gives the figures for each G.
 
-=== ============= ===================== ============== ===========
-G   Cycles per RR Margin against 200.2  Beats a cycle  SRAM macros
-=== ============= ===================== ============== ===========
-1   384           none (misses)         0.25           6
-2   192           4.1%                  0.5            12
-3   128           36%                   0.75           18
-=== ============= ===================== ============== ===========
+=== ============= ======================== ======================== ============== ===========
+G   Cycles per RR Margin at 1.6 GHz (192.2) Margin at 1.47 GHz (200.2) Beats a cycle  SRAM macros
+=== ============= ======================== ======================== ============== ===========
+1   384           none (misses)            none (misses)            0.25           6
+2   192           0.1%                     4.1%                     0.5            12
+3   128           33%                      36%                      0.75           18
+=== ============= ======================== ======================== ============== ===========
 
 ``LANE_GROUPS`` (G) is 2. The workload run of the testbench prints the sustained figure as
 ``FIGURE cycles_per_region_reference N``, the cycles between the first and the last record divided by
-the number of records less one, without back-pressure. The specification's limit for it is 200.
+the number of records less one, without back-pressure, rounded to whole cycles. A figure of 192.3 would
+read 192 and still miss 17 channels, so ``make throughput`` reads the run's record count and cycle span
+and holds the exact ratio to 192.23.
+
+2.1 Grades
+~~~~~~~~~~
+
+The block has one RTL, one netlist and one layout, signed off at the two grades listed below. The
+chip runs an instance at either grade at both of its sites, and nothing but the compute clock's
+period differs between them.
+
+============================== ============================= =============================
+Figure                         1.6 GHz grade                 1.47 GHz grade
+============================== ============================= =============================
+``clk`` period                 625 ps                        680 ps
+Channels of 2160p60            17                            15
+RRs per second                 8,323,200                     7,344,000
+Cycles available per RR        192.2                         200.2
+Limit on the bench figure      192, and 192.23 exact         200
+Sign-off configuration         ``signoff/wpe_1g6.toml``      ``signoff/wpe.toml``
+Design file                    ``design_1g6.json``           ``design.json``
+============================== ============================= =============================
+
+Each channel count is the largest that the clock carries at G = 2: 1.6e9 / 8,323,200 = 192.23 cycles
+and 1.47e9 / 7,344,000 = 200.2 cycles, against 192 used. Eighteen channels at 1.6 GHz would leave 181.6
+cycles. Every other limit (uncertainty, shift at 5 ns, port budgets in ns, IR drop, layers, cells, SRAM
+power, die) is the same at both grades, and power is held to 88.7 mW at TT at each. Synthesis, the layout
+flow and the own checks work at 625 ps, the tighter period. Hold, IR drop, area and the physical
+checks do not depend on the grade. Setup, power and the clock-crossing bounds are given per grade.
 
 3 Units and data flow
 ---------------------
@@ -789,12 +819,14 @@ layout with them.
 10.1 Clocks
 ~~~~~~~~~~~
 
-The clocks of each mode are listed below. ``clk`` and ``hclk`` are asynchronous in both modes.
+The clocks of each mode at the 1.6 GHz grade are listed below. At the 1.47 GHz grade ``clk`` has
+680 ps in ``func``, and everything else is the same. ``clk`` and ``hclk`` are asynchronous in both
+modes. The SDC takes the grade's period from ``CLK_PERIOD_PS``, which each sign-off configuration sets.
 
 ========== ============ ============= ===================== ====================
 Clock      ``func``     ``shift``     Setup uncertainty     Hold uncertainty
 ========== ============ ============= ===================== ====================
-``clk``    680 ps       5 ns          20 ps                 8 ps
+``clk``    625 ps       5 ns          20 ps                 8 ps
 ``hclk``   2 ns         5 ns          20 ps                 8 ps
 ========== ============ ============= ===================== ====================
 
@@ -802,22 +834,23 @@ Clock      ``func``     ``shift``     Setup uncertainty     Hold uncertainty
 ~~~~~~~~~~
 
 The port budgets are listed below. They count from the mean clock arrival at the block's registers,
-the minimum delays are 0, and the last column gives what is left inside the block in ``func`` after the
-setup uncertainty.
+the minimum delays are 0, and the last two columns give what is left inside the block in ``func`` after
+the setup uncertainty at each grade. The budgets are fixed in ns by the chip, so the 1.6 GHz grade
+leaves 55 ps less inside the block on every ``clk`` port.
 
-============================================== ========== ================ ==================
-Ports                                          Clock      Budget           Left in the block
-============================================== ========== ================ ==================
-``px_data``, ``px_region``, ``px_plane``,      ``clk``    300 ps input     360 ps
+============================================== ========== ================ ============ ============
+Ports                                          Clock      Budget           Left, 625 ps Left, 680 ps
+============================================== ========== ================ ============ ============
+``px_data``, ``px_region``, ``px_plane``,      ``clk``    300 ps input     305 ps       360 ps
 ``px_ref``, ``px_valid``
-``px_ready``                                   ``clk``    300 ps output    360 ps
-``rec_ready``                                  ``clk``    270 ps input     390 ps
-``rec_data``, ``rec_valid``                    ``clk``    270 ps output    390 ps
-AHB inputs and ``hresetn``                     ``hclk``   1.0 ns input     980 ps
-AHB outputs                                    ``hclk``   1.0 ns output    980 ps
-``scan_in[6:0]``, ``scan_out[6:0]``            ``clk``    300 ps           360 ps
-``scan_in[7]``, ``scan_out[7]``                ``hclk``   1.0 ns           980 ps
-============================================== ========== ================ ==================
+``px_ready``                                   ``clk``    300 ps output    305 ps       360 ps
+``rec_ready``                                  ``clk``    270 ps input     335 ps       390 ps
+``rec_data``, ``rec_valid``                    ``clk``    270 ps output    335 ps       390 ps
+AHB inputs and ``hresetn``                     ``hclk``   1.0 ns input     980 ps       980 ps
+AHB outputs                                    ``hclk``   1.0 ns output    980 ps       980 ps
+``scan_in[6:0]``, ``scan_out[6:0]``            ``clk``    300 ps           305 ps       360 ps
+``scan_in[7]``, ``scan_out[7]``                ``hclk``   1.0 ns           980 ps       980 ps
+============================================== ========== ================ ============ ============
 
 ``rst_n`` is asynchronous and has no budget. ``scan_en`` is static in each mode.
 
@@ -834,7 +867,7 @@ with the derate, which leaves about 400 ps to the read-data register. These figu
 
 All paths between the two clocks (the Gray count bits, the request, the acknowledge and the held
 thresholds) and from ``rst_n`` to its synchronisers are bounded by a maximum delay of one
-``clk`` period, 680 ps, and has no hold check. The bound keeps the bits of a Gray count within one count
+``clk`` period of the grade (625 ps or 680 ps), and has no hold check. The bound keeps the bits of a Gray count within one count
 of each other and the held thresholds settled before the compute side samples them. There is no
 multicycle path. The step enable and the weight broadcast are single-cycle paths.
 
@@ -940,6 +973,12 @@ section 8.2, is the patch ``eco/rtl.patch``, which the ECO of section 14 applies
 
 14 Metal-only ECO
 -----------------
+
+Release 2.0 carries no ECO. Release 1.2's change, the held error flag of section 8.2, is part of
+``rtl/`` from release 2.0 on, and ``eco/`` holds no patch. The ECO stage (``make eco`` and its scripts
+in ``flow/`` and ``scripts/``) stays in the Makefile for a later change, which brings its patches, its
+wrapper and port bindings in ``eco/`` and its own sign-off configuration ``signoff/wpe_eco.toml``. The
+stage last ran at release 1.2 (commit 538a871), as described below, and that commit holds its inputs.
 
 Release 1.2 is built in two steps. The base is release 1.1's RTL, pins, outline, floorplan, grid and
 targets with the spare cells of section 9.8 added, signed off by ``signoff/wpe.toml``. From its sign-off
