@@ -130,63 +130,131 @@ module wpe_stream_port #(
     );
 
     // -------------------------------------------------------------------------
-    // Beat queue
+    // Port register
+    // -------------------------------------------------------------------------
+
+    // The pixel inputs drive flop D pins with no logic between, because their
+    // budget leaves none. Each bank is clocked only while px_ready is high and
+    // holds its beat otherwise. port_moved marks that beat as taken by the
+    // head, since the gated valid flop cannot clear.
+    wire [255:0] port_data;
+    wire [4:0]   port_clk;
+    reg  [11:0]  port_region;
+    reg  [1:0]   port_plane;
+    reg  [1:0]   port_ref;
+    reg          port_valid;
+    reg          port_moved;
+
+    genvar b;
+    generate
+        for (b = 0; b < 5; b = b + 1) begin : port_gate
+            wpe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (px_ready),
+                .test_enable (scan_en),
+                .gated_clk   (port_clk[b])
+            );
+        end
+
+        for (b = 0; b < 4; b = b + 1) begin : port_bank
+            reg [63:0] word;
+
+            always @(posedge port_clk[b]) begin
+                word <= px_data[64*b +: 64];
+            end
+
+            assign port_data[64*b +: 64] = word;
+        end
+    endgenerate
+
+    always @(posedge port_clk[4]) begin
+        port_valid  <= px_valid;
+        port_region <= px_region;
+        port_plane  <= px_plane;
+        port_ref    <= px_ref;
+    end
+
+    // -------------------------------------------------------------------------
+    // Head
     // -------------------------------------------------------------------------
 
     // Entry: new region-reference flag, ref, plane, region, data
-    localparam ENTRY_W = 1 + 2 + 2 + 12 + 256;
+    localparam SIDEBAND_W = 1 + 2 + 2 + 12;
+    localparam ENTRY_W    = SIDEBAND_W + 256;
 
     reg                head_valid;
-    reg                tail_valid;
-    reg [ENTRY_W-1:0]  head;
-    reg [ENTRY_W-1:0]  tail;
-    reg [13:0]         last_id;
     reg                px_ready_q;
+    wire [ENTRY_W-1:0] head;
+    wire [4:0]         head_clk;
 
     wire pop;
-    wire push = px_valid && px_ready;
 
-    wire               new_id   = {px_region, px_ref} != last_id;
-    wire [ENTRY_W-1:0] incoming = {new_id, px_ref, px_plane, px_region, px_data};
+    wire port_full = port_valid && !port_moved;
+    wire head_load = port_full && (!head_valid || pop);
 
-    wire head_valid_next = push || tail_valid || (head_valid && !pop);
-    wire tail_valid_next = (tail_valid || (head_valid && push)) && !pop;
-    wire head_load       = (push && (!head_valid || (pop && !tail_valid))) || (pop && tail_valid);
-
-    always @(posedge clk) begin
-        if (core_rst) begin
-            head_valid <= 1'b0;
-            tail_valid <= 1'b0;
-            px_ready_q <= 1'b0;
-        end else begin
-            head_valid <= head_valid_next;
-            tail_valid <= tail_valid_next;
-            px_ready_q <= !tail_valid_next;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (head_load)
-            head <= (pop && tail_valid) ? tail : incoming;
-    end
-
-    always @(posedge clk) begin
-        if (push && head_valid)
-            tail <= incoming;
-    end
-
-    always @(posedge clk) begin
-        if (push)
-            last_id <= {px_region, px_ref};
-    end
-
-    assign px_ready   = px_ready_q && ports_open;
-    assign empty_next = !head_valid_next;
-
+    // The head keeps the last beat that it took, popped or not, so its id is
+    // the one that the next beat is compared with.
     wire         head_new_id = head[ENTRY_W-1];
     wire [1:0]   head_ref    = head[ENTRY_W-2 -: 2];
     wire [1:0]   head_plane  = head[ENTRY_W-4 -: 2];
     wire [11:0]  head_region = head[ENTRY_W-6 -: 12];
+
+    wire               new_id   = {port_region, port_ref} != {head_region, head_ref};
+    wire [ENTRY_W-1:0] incoming = {new_id, port_ref, port_plane, port_region, port_data};
+
+    generate
+        for (b = 0; b < 5; b = b + 1) begin : head_gate
+            wpe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (head_load),
+                .test_enable (scan_en),
+                .gated_clk   (head_clk[b])
+            );
+        end
+
+        for (b = 0; b < 4; b = b + 1) begin : head_bank
+            reg [63:0] word;
+
+            always @(posedge head_clk[b]) begin
+                word <= incoming[64*b +: 64];
+            end
+
+            assign head[64*b +: 64] = word;
+        end
+    endgenerate
+
+    reg [SIDEBAND_W-1:0] head_sideband;
+
+    always @(posedge head_clk[4]) begin
+        head_sideband <= incoming[ENTRY_W-1:256];
+    end
+
+    assign head[ENTRY_W-1:256] = head_sideband;
+
+    // -------------------------------------------------------------------------
+    // Queue state and px_ready
+    // -------------------------------------------------------------------------
+
+    // Every open cycle counts as a transfer, because px_valid must not feed
+    // logic. An open cycle without a beat can hold px_ready low for one
+    // cycle more than needed.
+    wire head_valid_next = head_load || (head_valid && !pop);
+    wire port_full_next  = px_ready || (port_full && !head_load);
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            port_moved <= 1'b1;
+            head_valid <= 1'b0;
+            px_ready_q <= 1'b0;
+        end else begin
+            port_moved <= !px_ready && (port_moved || head_load);
+            head_valid <= head_valid_next;
+            px_ready_q <= !(port_full_next && head_valid_next);
+        end
+    end
+
+    assign px_ready   = px_ready_q && ports_open;
+    assign empty_next = !head_valid_next;
 
     assign beat_data = head[255:0];
 
