@@ -7,7 +7,8 @@ failing case that they could show. Findings R1 to R11 came from the first review
 review of the revised plan and changed the reset scheme and the fit's latency, so the fixes of R4 and R6
 stand as R12 and R13 left them. R15 to R21 came from a review of the revised plan after routing. P1 to P5
 came from a review of the plan of release 1.1's power recovery, before that work began, and E1 to E5
-from a review of the plan of release 1.2's spare cells and metal-only ECO, before it was started.
+from a review of the plan of release 1.2's spare cells and metal-only ECO, before it was started. G1 to
+G4 came from a review of the plan of release 2.0's 1.6 GHz grade, before it was started.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
@@ -325,3 +326,45 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - ``make drc_windows`` with the rerouted nets (``DRC_NETS``) over the ECO's thirteen draws: 35 of
        the 37 windows that they cross drawn, the other two listed as unchecked.
      - Done (r17)
+   * - G1
+     - The pixel inputs keep +16.3 ps at 680 ps under the block's own constraints and +37.3 ps in the
+       Liberty read-back (release 1.2). Their 300 ps input delay is fixed in ns, so at 625 ps they
+       fall to -38.7 and -17.7 ps. ``px_valid`` forms the push that enables the 271-bit beat queue,
+       and ``px_region`` and ``px_ref`` pass a 14-bit compare before it. No layout setting recovers a
+       port whose budget the chip fixes.
+     - High
+     - The inputs join the retiming list. They are captured in registers with no logic in front of
+       them, and ``px_ready`` stays a flop output.
+     - The 1.6 GHz grade's port budgets in sign-off, ``make port_margins`` at 625 ps and the
+       read-back of the views at 625 ps.
+     - Open
+   * - G2
+     - The fixed core is 26,176.6 um2, and at 62.88% the cells take 8,033 um2. The floorplan stage
+       and its check hold 63% +/- 0.5, which leaves about 160 um2. One register in each candidate
+       row's magnitude adder is about 700 flops, 205 um2, which gives 63.66%, and the floorplan stage
+       stops.
+     - High
+     - The window stays. Logic moves across the existing registers before a stage is added, flops
+       are added only where no neighbour has slack, and synthesis takes back area where paths have
+       slack. An overfill after that is a listed miss with its figure.
+     - The floorplan stage and ``make check_floorplan`` in CI.
+     - Open
+   * - G3
+     - A 625 ps miss listed as pending makes the release bars fail the 1.6 GHz configuration, so a
+       fallback to the 1.47 GHz grade could not be rebuilt by ``make release``. A locked bench check
+       on a latency that the retiming changes would be open in both configurations, which share the
+       RTL and the bench, so neither grade could be released.
+     - High
+     - In the fallback ``make release`` applies the bars to ``signoff/wpe.toml`` only and records the
+       1.6 GHz verdict. The retiming keeps every latency that the locked bench checks.
+     - The release run record.
+     - Open
+   * - G4
+     - The bench's cycles-per-RR figure is rounded to whole cycles. 48 records at 192.3 cycles give
+       192 and pass the limit of 192, yet 1.6 GHz / 192.3 is 8.320 M RRs per second, below the
+       8,323,200 that 17 channels need.
+     - Medium
+     - ``make throughput`` holds the workload run's exact ratio of cycles to records at or below
+       192.23. It fails on a copy of the run's log with 9036 cycles (192.255).
+     - ``make throughput`` in CI and at release.
+     - Open

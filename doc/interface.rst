@@ -49,12 +49,19 @@ layout.
 --------------
 
 A beat transfers in every ``clk`` cycle in which ``px_valid`` and ``px_ready`` are both high. The port
-holds a two-entry FIFO, and ``px_ready`` is the AND of two flops. The first loads 0 at every edge at
-which ``core_rst``, the synchronised compute reset, is high, and at any other edge it loads "the FIFO
-holds fewer than two beats after this edge". The second is ``ports_open`` (section 8.1). ``px_ready``
-thus changes only just after ``clk`` edges, the port takes one beat per cycle while there is room, and
-the FIFO cannot overflow. ``px_ready`` does not rise before the FIFO and the logic behind it are out of
-reset.
+holds a two-entry queue. Its second entry is the port register, whose flops take ``px_data``,
+``px_region``, ``px_plane``, ``px_ref`` and ``px_valid`` at every edge at which ``px_ready`` is high, with
+no logic in front of them, and the first entry (the head) loads only from the port register. A beat that
+transfers at edge t is in the head after edge t+1 at the earliest and reaches a lane group at t+2, one
+cycle later than at release 1.2.
+
+``px_ready`` is the AND of two flops. The first loads 0 at every edge at which ``core_rst``, the
+synchronised compute reset, is high, and at any other edge it loads "the head or the port register will
+be free after this edge". Since ``px_valid`` feeds no logic, every cycle in which ``px_ready`` is high
+counts as a transfer for this rule, so after such a cycle without a beat ``px_ready`` can stay low one
+cycle longer than the queue needs. The second flop is ``ports_open`` (section 8.1). ``px_ready`` thus
+changes only just after ``clk`` edges, and the queue cannot overflow. ``px_ready`` does not rise before the
+queue and the logic behind it are out of reset.
 
 ``px_valid`` may rise and fall in any cycle, and the data and sideband need to be valid only while
 ``px_valid`` is high. A beat offered while ``px_ready`` is low is not taken, and the source may hold it
@@ -160,7 +167,7 @@ The table below shows what the producer sees for each kind of malformed stream.
 Stream                          Records
 =============================== ============================================================================
 Short RR, next RR follows       A record of the short RR with the error flag, then the next RR as usual.
-                                ``px_ready`` falls once the FIFO fills while zero beats are fed.
+                                ``px_ready`` falls once the queue fills while zero beats are fed.
 Long RR (97 beats)              A record of the first 96 beats, then a record with the same tag and reference
                                 index and the error flag for the RR that beat 97 starts.
 Beat with the wrong plane       The RR's record with the error flag, computed from the data as received.
@@ -268,7 +275,7 @@ Record: the next record completes while     The datapath stalls until the pendin
 the pending one waits for ``rec_ready``     no record is overwritten.
 Descriptor entry written by ingest (tag,    Both writes take effect. An error of an RR's first beat leaves
 reference, error) and by the fit            the error flag set.
-``px_valid`` high while the FIFO is full    ``px_ready`` is low, no beat is taken, and the FIFO does not
+``px_valid`` high while the queue is full   ``px_ready`` is low, no beat is taken, and the queue does not
                                             overflow.
 ``rst_n`` falls during an AHB access        The access completes as usual. A counter read returns the old
                                             count or 0. A threshold write is kept and sent after the
@@ -302,7 +309,7 @@ A+1             ``px_ready`` and ``rec_valid`` fall. A beat or a record whose tr
                 at this edge is the last one taken.
 A+2             ``core_rst`` rises.
 A+3             The ``clk`` registers are cleared and stay cleared while ``core_rst`` is
-                high. This covers the FIFO, the framing position, the lanes and histograms,
+                high. This covers the queue, the framing position, the lanes and histograms,
                 the fit, the descriptor table, the candidate rows, the pending record, the
                 counters, and the compute-side thresholds, which return to their defaults.
 B+2             ``core_rst`` falls.

@@ -57,13 +57,13 @@ group presents one row of four pairs per cycle, so a beat occupies it for four c
 384 cycles. With G lane groups an RR takes 384/G cycles, and the stream must deliver G beats every four
 cycles. The table below gives the figures for each G.
 
-=== ============= ======================== ======================== ============== ===========
-G   Cycles per RR Margin at 1.6 GHz (192.2) Margin at 1.47 GHz (200.2) Beats a cycle  SRAM macros
-=== ============= ======================== ======================== ============== ===========
-1   384           none (misses)            none (misses)            0.25           6
-2   192           0.1%                     4.1%                     0.5            12
-3   128           33%                      36%                      0.75           18
-=== ============= ======================== ======================== ============== ===========
+=== ============= ========================== ========================== ============== ===========
+G   Cycles per RR Margin at 1.6 GHz (192.2)  Margin at 1.47 GHz (200.2) Beats a cycle  SRAM macros
+=== ============= ========================== ========================== ============== ===========
+1   384           none (misses)              none (misses)              0.25           6
+2   192           0.1%                       4.1%                       0.5            12
+3   128           33%                        36%                        0.75           18
+=== ============= ========================== ========================== ============== ===========
 
 ``LANE_GROUPS`` (G) is 2. The workload run of the testbench prints the sustained figure as
 ``FIGURE cycles_per_region_reference N``, the cycles between the first and the last record divided by
@@ -137,7 +137,8 @@ Wrappers               ``wpe_sram_256x64``,       SRAM with step clock gate, int
 The units add up to 69,500 cells at G = 2, and the wrappers, clock gates and buffering bring the
 estimate to about 71,000.
 
-Beats enter a two-entry FIFO at the port. The beat at position k of an RR (k = 0 to 95) is dealt to lane
+Beats enter a two-entry FIFO at the port, whose second entry is the port register that takes the
+pixel inputs with no logic in front of it (Baddeck-WPE interface, section 2). The beat at position k of an RR (k = 0 to 95) is dealt to lane
 group k mod G, which holds it in a 256-bit register and presents one row of four pairs (64 bits) per
 cycle, rows 0 to 3 of the 4x4 block in turn. Each row feeds the group's four statistics lanes, its two
 histograms and the write port of its SRAMs. A group's share of an RR is 384/G rows.
@@ -550,9 +551,10 @@ The placement follows the data flow from the north-edge ports down to the SRAM r
   macros block M1 to M4 only, so their nets leave the channels on M5 to M7, also over the macros.
 - The macros fill 42 um of the 109 um height, and the standard cells the band of about 240 x 66 um
   above them.
-- Port registers stand under their pins on the north edge. The ``rec_ready`` and empty registers of the
-  step copies (section 10.5) stand at their loads by design, and they are held to the port budgets and
-  the port-register skew check like the other port registers.
+- Port registers stand under their pins on the north edge. The ``rec_ready`` registers of the step
+  copies (section 10.5) stand at their loads by design, and they are held to the port budgets and the
+  port-register skew check like the other port registers. From release 2.0 on, the empty registers of
+  the step copies follow the port register, not ``px_valid``, and are no longer port registers.
 - The standard cells are placed by the placer, not held in regions. Holding each group over its own
   half of the SRAM row shortened group 0's read data by 3.4 mm of wire, but the two 704-bit histograms,
   the lane sums and both copies of the beat bus then crossed the die, which added about 120 mm of wire
@@ -882,9 +884,10 @@ registers the need, empty and pending terms from next-state values that depend o
 cycle. The pending value follows the record load, which the step of the record unit's copy enables, and
 the empty value follows the FIFO pop, which the step of the stream port's copy enables. The need term
 takes its own copy's step as its enable. The ``rec_ready`` term is registered straight from the
-``rec_ready`` pin, and the empty value also depends on ``px_valid`` through the FIFO's next state, so the
-``rec_ready`` and empty registers of every copy are port registers (section 9.2). The legs of the step
-enable are listed below with the checks that hold them.
+``rec_ready`` pin, so the ``rec_ready`` registers of every copy are port registers (section 9.2). At
+release 1.2 the empty value also depended on ``px_valid`` through the FIFO's next state. From release
+2.0 on it follows the port register, so that leg starts at a register. The legs of the step enable are
+listed below with the checks that hold them.
 
 ================================ ============================================== ==============================
 Leg                              Path                                           Held by
@@ -899,9 +902,9 @@ Step copies to their own terms   From the term registers of a copy, through its 
 ``rec_ready`` to the copies      From the ``rec_ready`` pin to the              Input budget (section 10.2),
                                  ``rec_ready`` register of every copy           port-register skew check,
                                                                                 sign-off timing
-``px_valid`` to the empty terms  From the ``px_valid`` pin, through the FIFO's  Input budget (section 10.2),
-                                 next state, to the empty register of every     port-register skew check,
-                                 copy                                           sign-off timing
+Port register to the empty terms From the port register's valid and moved     ``make critical_paths`` (step
+                                 flops, through the FIFO's next state, to the   copies to their own terms),
+                                 empty register of every copy                   sign-off timing
 ================================ ============================================== ==============================
 
 The sign-off run times every leg with the rest of the block, and its worst setup slack at SS over the
