@@ -902,7 +902,7 @@ Step copies to their own terms   From the term registers of a copy, through its 
 ``rec_ready`` to the copies      From the ``rec_ready`` pin to the              Input budget (section 10.2),
                                  ``rec_ready`` register of every copy           port-register skew check,
                                                                                 sign-off timing
-Port register to the empty terms From the port register's valid and moved     ``make critical_paths`` (step
+Port register to the empty terms From the port register's valid and moved       ``make critical_paths`` (step
                                  flops, through the FIFO's next state, to the   copies to their own terms),
                                  empty register of every copy                   sign-off timing
 ================================ ============================================== ==============================
