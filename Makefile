@@ -18,7 +18,8 @@ export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
-        sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows signoff ci clean FORCE
+        sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows \
+        repair_buffers signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -191,6 +192,18 @@ endef
 SRAM_PARASITICS ?=
 sram_clock: $(BUILD)/final.def
 	$(call per_corner,scripts/sram_clock.tcl,$(if $(SRAM_PARASITICS),$(SRAM_PARASITICS)/$$corner.spef,$(BUILD)/final.spef))
+
+# The buffers that the flow inserted, by what they serve, in one table: the
+# routed layout REPAIR_DEF against its synthesized netlist REPAIR_NETLIST,
+# with one line a buffer in REPAIR_REPORT. A report: it fails only when a
+# buffer cannot be classed or the layout cannot be read.
+REPAIR_DEF     ?= $(BUILD)/final.def
+REPAIR_NETLIST ?= $(dir $(REPAIR_DEF))synth.v
+REPAIR_REPORT  ?= $(BUILD)/repair_buffers.rpt
+repair_buffers: $(filter $(BUILD)/final.def,$(REPAIR_DEF))
+	@mkdir -p $(dir $(REPAIR_REPORT))
+	@LAYOUT_DEF=$(REPAIR_DEF) SYNTH_NETLIST=$(REPAIR_NETLIST) REPORT=$(REPAIR_REPORT) \
+	    $(OPENROAD) scripts/repair_buffers.tcl | grep '^repair_buffers'; exit $${PIPESTATUS[0]}
 
 # Worst setup and hold from the pixel and AHB inputs under the block's own
 # SDC, with a sign-off run's extraction (PORT_PARASITICS), at SS and FF
