@@ -50,7 +50,7 @@ $(BUILD)/place.inputs:     $(BUILD)/floorplan.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl \
                            flow/spares.tcl
 $(BUILD)/cts.inputs:       $(BUILD)/place.odb $(SDC) tools/tools.mk \
-                           flow/setup.tcl flow/timing.tcl flow/cts.tcl
+                           flow/setup.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl
 $(BUILD)/route.inputs:     $(BUILD)/cts.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/route.tcl
 $(BUILD)/gds.inputs:       $(BUILD)/final.def flow/stream_gds.py

@@ -24,6 +24,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+# The chains were stitched by place before the tree; they now follow its
+# leaves.
+source flow/scan_reorder.tcl
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints find once the tree stands.
 set ::clock_tree_built 1
