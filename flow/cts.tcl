@@ -40,17 +40,15 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup is repaired at SS and hold at FF. The hold margin covers the step
-# from placement estimates to extracted wires and the 5% derates.
+# Setup is repaired at SS. Hold is repaired once, at FF on global routes in
+# the route stage: on placement estimates the repair padded paths that the
+# extracted wires then showed to need less, and a buffer once placed stays.
 # -few_cells: where any end fails, the repair otherwise sizes every cell
 # together. A 2 ps miss at two ends after the tree then resized 4,670 cells,
 # 3,775 of them to another threshold, and doubled the SLVT share; only the
 # cells of failing paths are changed now.
-set hold_margin 10
-
 estimate_parasitics -placement
 repair_timing -setup -few_cells
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
