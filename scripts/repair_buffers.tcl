@@ -261,8 +261,10 @@ proc served_class {inst} {
 # ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
+set dbu     [$block getDefUnits]
 set table   [dict create]
 set totals  [dict create]
+set areas   [dict create hold 0.0 setup 0.0 port 0.0 design 0.0]
 set others  [dict create]
 set failed  {}
 set details {}
@@ -280,6 +282,8 @@ foreach inst [dict keys $kind_of] {
     }
     dict incr table "$class|$kind"
     dict incr totals $kind
+    set master [$inst getMaster]
+    dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     lappend details [format "%-14s %-8s %-24s %s" [$inst getName] $kind [[$inst getMaster] getName] $class]
 }
 if {[llength $failed]} {
@@ -316,6 +320,8 @@ foreach class $classes {
 }
 set row [lmap column $columns { expr {[dict exists $totals $column] ? [dict get $totals $column] : 0} }]
 puts [format "repair_buffers: %-28s %7d %7d %7d %9d %7d" total {*}$row $grand]
+set row [lmap column $columns { dict get $areas $column }]
+puts [format "repair_buffers: %-28s %7.1f %7.1f %7.1f %9.1f %7.1f" "area um2" {*}$row [tcl::mathop::+ {*}$row]]
 
 set placed [expr {$synthesized_placed + [dict size $kind_of]}]
 set removed [expr {[dict size $synthesized] - $synthesized_placed}]
