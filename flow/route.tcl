@@ -33,11 +33,18 @@ if {[llength $sram_clock_pins] != 12} {
 }
 set sram_hold_uncertainty 23
 
+# Hold delay is built from the kit's delay cells as well as its buffers.
+# The dont_use list bars every xp cell; HB1xp67 gives the delay of a BUFx2
+# in four fifths of its area, and HB4xp67 two and a half times that delay
+# in 1.4 times the area, so paths that need 20 to 50 ps take fewer cells.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 estimate_parasitics -global_routing
 # Setup repair changes only the cells of failing paths (see cts.tcl).
 repair_design
 repair_timing -setup -few_cells
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers come after the repair of slew. One that drove the write data
@@ -46,6 +53,7 @@ repair_timing -hold -hold_margin $hold_margin
 # for what that resizing took.
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 unset_clock_uncertainty -hold $sram_clock_pins
 
 global_route -start_incremental
