@@ -20,18 +20,18 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 set hold_margin 10
 
 # The SRAMs' data pins ask about 50 ps of hold, and the step from global
-# route estimates to extracted wires took up to 9 ps from the paths into
-# them (write data to wd_in, whose flops sit close to the macros). For the
-# hold repair alone their clock pins carry 15 ps more hold uncertainty than
-# the constraints' 8 ps; the pin value replaces the clock's. It is removed
-# before the views and reports, so sign-off and the reports below see the
-# constraints as written.
+# route estimates to extracted wires took up to 11 ps from the paths into
+# them (write data to wd_in, each net reaching six macros), 1 ps more than
+# the hold margin. For the hold repair alone their clock pins carry 5 ps
+# more hold uncertainty than the constraints' 8 ps; the pin value replaces
+# the clock's. It is removed before the views and reports, so sign-off and
+# the reports below see the constraints as written.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] \
                          -filter "lib_pin_name == clk"]
 if {[llength $sram_clock_pins] != 12} {
     error "route: [llength $sram_clock_pins] SRAM clock pins, not 12"
 }
-set sram_hold_uncertainty 23
+set sram_hold_uncertainty 13
 
 # Hold delay is built from the kit's delay cells as well as its buffers.
 # The dont_use list bars every xp cell; HB1xp67 gives the delay of a BUFx2
