@@ -13,8 +13,13 @@ source flow/scan.tcl
 # ----------------------------------------------------------------------------
 # The placer's own buffering would take the scan_en net, which gets its tree
 # by place once the chains are stitched.
+# Timing weights the nets, but the buffers and sizes that the placer tries
+# under ideal clocks on a placement still spreading are taken back: kept,
+# 1,741 of them stood in the final layout, 876 on paths with over 100 ps of
+# setup slack. The repairs below buffer the placement as it ends.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1 \
+    -keep_resize_below_overflow 0
 
 unset_dont_touch [get_nets scan_en]
 
