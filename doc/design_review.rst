@@ -335,9 +335,9 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - High
      - The inputs join the retiming list. They are captured in registers with no logic in front of
        them, and ``px_ready`` stays a flop output.
-     - The 1.6 GHz grade's port budgets in sign-off, ``make port_margins`` at 625 ps and the
-       read-back of the views at 625 ps.
-     - Open
+     - The 1.6 GHz grade's port budgets in sign-off, ``make port_margins`` at 625 ps (pixel inputs
+       +43.0 ps setup at SS) and the read-back of the views at 625 ps (+68.0 ps).
+     - Passed (r19)
    * - G2
      - The fixed core is 26,176.6 um2, and at 62.88% the cells take 8,033 um2. The floorplan stage
        and its check hold 63% +/- 0.5, which leaves about 160 um2. One register in each candidate
@@ -347,8 +347,10 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - The window stays. Logic moves across the existing registers before a stage is added, flops
        are added only where no neighbour has slack, and synthesis takes back area where paths have
        slack. An overfill after that is a listed miss with its figure.
-     - The floorplan stage and ``make check_floorplan`` in CI.
-     - Open
+     - The floorplan stage and ``make check_floorplan`` in CI: 63.11% with the port register, which
+       took out the queue's tail entry. A retiming of the candidate rows and lanes that saved 266 um2
+       would have given 62.03%, below the window, and was not taken.
+     - Passed (r19)
    * - G3
      - A 625 ps miss listed as pending makes the release bars fail the 1.6 GHz configuration, so a
        fallback to the 1.47 GHz grade could not be rebuilt by ``make release``. A locked bench check
@@ -367,4 +369,4 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - ``make throughput`` holds the workload run's exact ratio of cycles to records at or below
        192.23. It fails on a copy of the run's log with 9036 cycles (192.255).
      - ``make throughput`` in CI and at release.
-     - Open
+     - Passed (r19)

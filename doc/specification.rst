@@ -971,8 +971,18 @@ commit 0f47802 adds each macro's registered chip enable to the enable of its clo
 assertions of section 6. The bench, its coverage and mutants, the equivalence of the routed netlist with
 the RTL, the four-state run and the scan shift through every chain passed on it (run record r12).
 
-Release 1.2 leaves ``rtl/`` as release 1.1 froze it. Its one functional change, the held error flag of
-section 8.2, is the patch ``eco/rtl.patch``, which the ECO of section 14 applies to a copy.
+Release 1.2 left ``rtl/`` as release 1.1 froze it. Its one functional change, the held error flag of
+section 8.2, was the patch ``eco/rtl.patch``, which the ECO of section 14 applied to a copy.
+
+Release 2.0 is a full-layer revision and changes the RTL twice. The held error flag
+(``wpe_error_hold`` and its set term on STATUS.ERROR) moves from the patch into ``rtl/``, and the bench's
+``error_reset`` run joins the design files. The pixel inputs are captured in a port register with no
+logic in front of it, which becomes the beat queue's second entry (section 3 and the Baddeck-WPE
+interface, section 2), because their 300 ps budget leaves 305 ps at 625 ps and the push and identifier
+compare behind them did not fit. Every other path class closed at 625 ps once synthesis worked at that
+period, and a retiming of the candidate rows and the lanes that saved 266 um2 was not taken, since it
+moved the starting utilisation below the window of section 9.1 without gaining setup margin at
+sign-off (run record r19).
 
 14 Metal-only ECO
 -----------------

@@ -190,6 +190,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,705
+   * - `r19 <r19_1g6_grade.rst>`_
+     - 1c99f6d
+     - release 2.0, sign-off PASS at 625 ps (``wpe_1g6``) and 680 ps (``wpe``)
+     - +16.0 (625), +71.0 (680)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,395
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
