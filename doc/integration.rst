@@ -8,9 +8,9 @@ Baddeck-WPE interface document, and the budgets in the Baddeck-WPE specification
 1 Hand-off views
 ----------------
 
-The views below are written by ``make handoff`` into ``build/eco/handoff/`` from the signed-off routed
-database of the ECO, release 1.2's layout, once a full sign-off run has read that layout. None is
-committed. ``make signoff`` and ``make release`` end by writing them and reading them back (section 8).
+The views below are written by ``make handoff`` into ``build/wpe/handoff/`` from the signed-off routed
+database of release 2.0, once a full sign-off run has read that layout. None is committed. One set of
+views serves both grades of the compute clock, and only the SDC differs between them. ``make signoff`` and ``make release`` end by writing them and reading them back (section 8).
 
 =========== ======================================= ================================================= ==========
 View        File                                    Content                                           Corners
@@ -29,8 +29,9 @@ Netlist     ``wpe.v``                               Routed Verilog netlist with 
                                                     with the 552 spare cells
 SPEF        ``wpe_SS.spef``, ``wpe_TT.spef``,       The sign-off run's extraction of the routed       SS, TT, FF
             ``wpe_FF.spef``                         block, one RC set for all corners
-SDC         ``wpe_func.sdc``, ``wpe_shift.sdc``     Constraints of the block as the timer writes      ``func``,
-                                                    them                                              ``shift``
+SDC         ``wpe_1g6_func.sdc``,                   Constraints of the block as the timer writes      ``func``,
+            ``wpe_1g6_shift.sdc``,                  them, at 625 ps for the 1.6 GHz grade and at      ``shift``
+            ``wpe_func.sdc``, ``wpe_shift.sdc``     680 ps for the 1.47 GHz grade
 =========== ======================================= ================================================= ==========
 
 Each timing model is written in a session of its own, because with several corners loaded the fast model
@@ -52,8 +53,8 @@ The top provides the clocks and resets below.
 =============== =================================================================================
 Signal          What the top provides
 =============== =================================================================================
-``clk``         680 ps (1.47 GHz) in ``func`` and 5 ns in ``shift``, within 20 ps setup and 8 ps
-                hold uncertainty
+``clk``         625 ps (1.6 GHz) or 680 ps (1.47 GHz) in ``func``, by the grade, and 5 ns in
+                ``shift``, within 20 ps setup and 8 ps hold uncertainty
 ``hclk``        2 ns (500 MHz) in ``func`` and 5 ns in ``shift``, asynchronous to ``clk``
 ``rst_n``       Active low, at any time, held low for at least five ``clk`` periods plus two
                 ``hclk`` periods (7.4 ns in ``func``) with both clocks running
@@ -62,36 +63,37 @@ Signal          What the top provides
 ``scan_en``     0 in ``func`` and 1 in ``shift``, static within each mode
 =============== =================================================================================
 
-The clock insertion delays of the Liberty models of release 1.2 are listed below, from an ideal edge at
-the clock pin to the block's registers, with the model's minimum period (run record r16; release 1.1 in
-brackets, run record r12). The SS model's minimum period is the 680 ps period less the sign-off setup
-slack. Release 1.2's tree, built again with the spare cells in place, reaches the ``clk`` registers
-about 9 to 16 ps later than release 1.1's and the ``hclk`` registers about 1 ps later; the top must
-balance its clocks to the new figures.
+The Liberty models, written from the 2.0 layout with the SDC at 625 ps, are the same for both grades
+except for the period that they are read at. Their clock insertion delays are listed below, from an
+ideal edge at the clock pin to the block's registers, with the model's minimum period (run record r19;
+release 1.2 in brackets, run record r16). Release 2.0's tree reaches the ``clk`` registers 8 to 12 ps
+earlier than release 1.2's and the ``hclk`` registers about 1 to 2 ps earlier; the top must balance its
+clocks to the new figures.
 
 ======= ================================ ================================ ========================
 Corner  ``clk`` (ps)                     ``hclk`` (ps)                    ``clk`` minimum period
 ======= ================================ ================================ ========================
-SS      208.8 to 243.5 (195.4 to 227.1)  72.1 to 79.5 (71.2 to 78.0)      667.9 ps (666.3 ps)
-TT      160.8 to 187.7 (149.1 to 172.3)  54.9 to 60.1 (54.2 to 59.6)      477.8 ps (477.3 ps)
-FF      132.6 to 156.8 (123.3 to 143.7)  45.2 to 49.7 (44.7 to 49.2)      412.0 ps (409.4 ps)
+SS      198.0 to 231.4 (208.8 to 243.5)  70.6 to 77.7 (72.1 to 79.5)      609.0 ps (667.9 ps)
+TT      151.4 to 178.1 (160.8 to 187.7)  53.8 to 59.2 (54.9 to 60.1)      447.0 ps (477.8 ps)
+FF      124.9 to 148.8 (132.6 to 156.8)  44.2 to 49.0 (45.2 to 49.7)      399.3 ps (412.0 ps)
 ======= ================================ ================================ ========================
 
 The port budgets (Baddeck-WPE specification, section 10) count from the mean clock arrival at the
 block's port registers, not from the clock pin. Sign-off measures that arrival, with the BUFx2 that the
-constraints assume driving the clock pin, as 259.7 ps at SS, 193.6 ps at TT and 157.0 ps at FF for
-``clk``, and 89.8, 66.9 and 54.1 ps for ``hclk`` at release 1.2 (237.3, 177.0 and 143.8 ps, and 88.9,
-66.5 and 53.7 ps at release 1.1). The top balances the clocks of the motion-estimation
-partition and of the fabric to that arrival. The Liberty models give only the shortest and longest clock
-tree paths, and timed with the middle of those as the neighbours' clock they leave more margin than the
-block's own constraints do: +37.3 ps against +16.3 ps of setup on the pixel inputs at SS, and +10.3 ps
-against +2.9 ps of hold on the AHB inputs at FF at release 1.2 (``make port_margins`` on the ECO's
-layout; +50.5 against +23.9 ps and +14.4 against +8.4 ps at release 1.1). The AHB hold figure of 1.2 is
-the path from ``hresetn`` into the acknowledge flop of the error hold, a spare DFFHQNx1 whose hold time
-is twice the scan flop's. The top should judge the ports by the budgets, which the
-block meets in every mode and corner. The block's constraints assume that a BUFx2-class cell drives every
-input, clocks included, and that every output sees about 4 fF, so the top must keep to that or time the
-ports again with the actual drivers and loads.
+constraints assume driving the clock pin, as 245.6 ps at SS, 183.2 ps at TT and 149.0 ps at FF for
+``clk``, and 88.3, 65.8 and 53.2 ps for ``hclk`` at release 2.0 (259.7, 193.6 and 157.0 ps, and 89.8,
+66.9 and 54.1 ps at release 1.2). The top balances the clocks of the motion-estimation partition and of
+the fabric to that arrival. The budgets are fixed in ns, so at 625 ps the block keeps 55 ps less inside
+it on every ``clk`` port, and the pixel inputs now go straight into flops. The Liberty models give only
+the shortest and longest clock tree paths, and timed with the middle of those as the neighbours' clock
+they leave more margin than the block's own constraints do: +68.0 ps against +43.0 ps of setup on the
+pixel inputs at SS at 625 ps (+98.0 ps under the block's constraints at 680 ps), and +17.5 ps against
++12.4 ps of hold on the AHB inputs at FF (``make port_margins`` and ``make check_views``, run record
+r19; release 1.2 gave +37.3 against +16.3 ps and +10.3 against +2.9 ps at 680 ps). The top should judge
+the ports by the budgets, which the block meets in every mode and corner at both grades. The block's
+constraints assume that a BUFx2-class cell drives every input, clocks included, and that every output
+sees about 4 fF, so the top must keep to that or time the ports again with the actual drivers and
+loads.
 
 The reset of each domain runs as the Baddeck-WPE interface, section 8, describes, and is summarised
 below.
@@ -114,11 +116,14 @@ Reset           Sequence
 
 At power-up both resets are asserted together with both clocks running.
 
-Release 1.2 changes one behaviour at the ports. Every record sent with its error flag up to edge A+1 of a
-compute reset now sets STATUS.ERROR, where release 1.1 could leave it at 0 for a record sent within about
-one ``hclk`` period before ``rst_n`` fell or at edge A or A+1. ERROR can now be set one ``hclk`` edge
-before ERRORS advances. Nothing else in the register map or the resets moves, except that ``hresetn`` must
-be low for four ``hclk`` edges at power-up (Baddeck-WPE interface, sections 6.2, 8.1 and 8.3).
+Release 2.0 changes the pixel port's timing by one cycle and nothing else at the ports. A beat that
+transfers at edge t reaches the beat queue's head after edge t+1, one cycle later than before, so every
+record follows its beats one cycle later. Since ``px_valid`` feeds no logic, ``px_ready`` can stay low
+for one cycle more after a cycle in which the port was ready and no beat was offered. The protocol, the
+record order and content, the register map and the resets are release 1.2's (Baddeck-WPE interface,
+section 2). Release 1.2's change stays: every record sent with its error flag up to edge A+1 of a compute
+reset sets STATUS.ERROR, and ``hresetn`` must be low for four ``hclk`` edges at power-up (sections 6.2,
+8.1 and 8.3 of the interface).
 
 A reset of one domain alone leaves the other running. The two instances may share their clocks and
 resets or take them apart, since nothing in the block couples them.
@@ -172,11 +177,13 @@ or only at the block's edges must repeat the block's analysis with its own feed 
 along the straps depends on them.
 
 The power of the cells comes from the sign-off power analysis at TT with the activity of the workload
-run, and it counts twice on the chip. Release 1.2 draws 78.0 mW for each instance at TT on that
-workload, 156.1 mW for the two, with the requirements' 1.2 mW for each SRAM included (release 1.1: 78.8
-and 157.6 mW; release 1.0: 110.9 and 221.8 mW). Of the 32.1 mW that release 1.1 saved against 1.0,
-32.9 mW is in the SRAM macros, whose clocks stop between accesses. The spare cells of release 1.2 draw
-no measurable power. That clock energy is the kit model's, the SRAM's views being typical only, so the saving on
+run, and it counts twice on the chip. Release 2.0 draws 81.9 mW for each instance at 1.6 GHz and
+76.7 mW at 1.47 GHz at TT on that workload, 163.8 and 153.4 mW for the two, with the requirements'
+1.2 mW for each SRAM included (release 1.2: 78.0 and 156.1 mW at 1.47 GHz; release 1.1: 78.8 mW; release
+1.0: 110.9 mW). The same work takes 513.7 nJ at 1.6 GHz and 522.1 nJ at 1.47 GHz (release 1.2: 531.0
+nJ), since the run is 8% shorter at 625 ps. IR drop at the 1.6 GHz grade is 1.35% on VDD and 0.59% on
+VSS (run record r19). Of the 32.1 mW that release 1.1 saved against 1.0,
+32.9 mW is in the SRAM macros, whose clocks stop between accesses. The spare cells draw no measurable power. That clock energy is the kit model's, the SRAM's views being typical only, so the saving on
 the macros is a figure of that model and not of a measured memory (Baddeck-WPE specification, section
 9.7).
 
@@ -187,8 +194,9 @@ Each instance has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Cha
 ``clk`` and chain 7 on ``hclk``, both at 5 ns with ``scan_en`` high. The scan ports take the budget of
 their chain's clock, 300 ps for chains 0 to 6 and 1.0 ns for chain 7. Inside the block ``scan_en`` reaches
 every scan flop and the test enable of every clock gate through a buffer tree, so the top drives
-it from one pin. The chains are stitched by location in the layout. Chains 0 to 6 hold 1,606 flops each and chain 7
-holds 160, as the hand-off netlist gives them. The kit's scan flop has an inverting output only,
+it from one pin. The chains are stitched by location in the layout and ordered along the clock tree once it is
+built. Chains 0 to 6 hold 1,604 or 1,605 flops and chain 7 holds 163, as the hand-off netlist gives
+them. The kit's scan flop has an inverting output only,
 so whether a chain returns its input true or inverted follows from the stitched netlist. The chains of the two instances are independent, and the top may join them or
 bring them out apart.
 
@@ -206,12 +214,12 @@ have in common only what the top gives both, such as the clocks, the resets and 
 ``make check_views`` reads the views back once in a top that exists only for the check: an outline of
 508.59 x 123.40 um holding both instances side by side, unmirrored, with every input driven by a BUFx2
 and every output loaded with 4 fF, at the budgets and uncertainties of the block's constraints. It found
-the items below on the views of run record r09 (release 1.0), again on those of run record r12
-(release 1.1), and on those of release 1.2's ECO layout (run record r16), whose LEF pins equal 1.1's and
-the base's, supplies included (``scripts/compare_lef_pins.py``, ``make lef_pins``).
+the items below on the views of run record r09 (release 1.0), again on those of run records r12
+(release 1.1) and r16 (release 1.2), and on those of release 2.0 at 625 ps (run record r19), whose LEF
+pins equal release 1.2's, supplies included (``make lef_pins`` with 1.2's LEF as ``LEF_REFERENCE``).
 
 - The netlist links to the kit's LEF and Liberty, every scan chain meets a register at both ends, each
-  SPEF annotates every net that has a load, and both SDC files load with their clock periods.
+  SPEF annotates every net that has a load, and the four SDC files load with their clock periods.
 - The LEF, the netlist and the three models name the same 575 ports in the same directions. The LEF
   holds 107 pins on M4 on the west edge and 468 on M5 on the north edge, VDD and VSS on their M9
   straps, and obstructions over M1 to M8 across the whole die.
@@ -222,20 +230,21 @@ the base's, supplies included (``scripts/compare_lef_pins.py``, ``make lef_pins`
 - No model is slower than its clock, and every interface keeps a positive margin within its budget at
   SS, TT and FF.
 
-The worst margins that the models of release 1.2 leave are listed below, setup at SS and hold at FF, the
-worse of the two instances (run record r16), with release 1.1's (run record r12).
+The worst margins that the models of release 2.0 leave at 625 ps are listed below, setup at SS and
+hold at FF, the worse of the two instances (run record r19), with release 1.2's at 680 ps (run record
+r16).
 
 =============================== ======= ======== ============ =========== ============ ===========
-Interface                       Clock   Budget   Setup at SS  Hold at FF  1.1 setup    1.1 hold
+Interface                       Clock   Budget   Setup at SS  Hold at FF  1.2 setup    1.2 hold
 =============================== ======= ======== ============ =========== ============ ===========
-Pixel stream inputs             clk     300 ps   +37.3 ps     +27.0 ps    +50.5 ps     +25.4 ps
-``px_ready``                    clk     300 ps   +172.8 ps    +61.2 ps    +179.5 ps    +63.8 ps
-``rec_ready``                   clk     270 ps   +195.4 ps    +41.3 ps    +211.4 ps    +36.5 ps
-``rec_valid``, ``rec_data``     clk     270 ps   +146.4 ps    +37.6 ps    +146.9 ps    +39.0 ps
-AHB inputs                      hclk    1.0 ns   +571.0 ps    +10.3 ps    +577.8 ps    +14.4 ps
-AHB outputs                     hclk    1.0 ns   +658.0 ps    +50.5 ps    +659.5 ps    +51.5 ps
-Scan chains 0 to 6, in and out  clk     300 ps   +155.6 ps    +38.4 ps    +164.8 ps    +28.0 ps
-Scan chain 7, in and out        hclk    1.0 ns   +797.7 ps    +23.5 ps    +805.6 ps    +23.9 ps
+Pixel stream inputs             clk     300 ps   +68.0 ps     +26.7 ps    +37.3 ps     +27.0 ps
+``px_ready``                    clk     300 ps   +81.7 ps     +76.9 ps    +172.8 ps    +61.2 ps
+``rec_ready``                   clk     270 ps   +140.4 ps    +39.2 ps    +195.4 ps    +41.3 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +122.5 ps    +35.7 ps    +146.4 ps    +37.6 ps
+AHB inputs                      hclk    1.0 ns   +655.4 ps    +17.5 ps    +571.0 ps    +10.3 ps
+AHB outputs                     hclk    1.0 ns   +654.9 ps    +51.0 ps    +658.0 ps    +50.5 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +87.7 ps     +26.7 ps    +155.6 ps    +38.4 ps
+Scan chain 7, in and out        hclk    1.0 ns   +801.8 ps    +15.2 ps    +797.7 ps    +23.5 ps
 =============================== ======= ======== ============ =========== ============ ===========
 
 Not checked on the views: the GDS beyond its presence, the lines of the SDC files other than their

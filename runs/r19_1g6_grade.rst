@@ -185,11 +185,15 @@ The causes and fixes, in the order that they went in:
   end of placement buffer the placement as it ends. Setup buffers 1,738 to
   346, slew and load buffers 8 to 411.
 
-The pixel inputs hold 646 buffers, mostly hold buffers on 273 port
-register inputs, whose minimum input delay is 0 at the mean clock arrival
-while the gated port banks are clocked later than the mean. Clocking those
-banks earlier within the 30 ps port window could take them back. That was
-not tried.
+The pixel inputs hold 646 buffers, mostly hold buffers on the 273 port
+register inputs. Their minimum input delay is 0 at the mean clock arrival,
+and the 5% derate falls on a capture clock path that the port shares with
+nothing. Clocking the port registers earlier would cost the same inputs
+setup, so they stay. Two other suspects did not hold: the SRAMs are
+clocked 2 to 5 ps earlier than the registers that feed them, and taking
+out the clock buffer in front of each SRAM clocked it later and doubled
+its hold buffers, so it was put back. The port buffers stay, since
+sign-off asks a buffer at every port.
 
 4 Sign-off at 1.6 GHz
 =====================
@@ -349,8 +353,14 @@ scansim kit_model_bench feed_points north_pins check_floorplan``,
 =================
 
 - The pixel inputs carry 646 repair buffers, most of them hold buffers
-  in front of the port register (section 3). Clocking its gated banks
-  earlier was not tried.
+  in front of the port register (section 3).
+- A further scan-order change that lets a clock gate's group spread four
+  times as far as a leaf's gave 2,624 repair buffers against 2,743 in a
+  trial at four threads, with 4 mm more shift wire. It came after this
+  layout was signed off and was not taken.
+- ``make power_breakdown`` files the kit's delay cells and the slew
+  buffers under other logic, so its repair-buffer line reads low on this
+  layout. It was not run for 2.0.
 - The clock skew rose from 14.7 ps (1.2 base) to 18.8 ps, and the step
   copies' own terms lost 149 ps of their 1.2 slack; neither was traced.
 - The retiming branch of section 2 is not in the design. A later change
