@@ -199,6 +199,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,395
+   * - `r20 <r20_drc_draws.rst>`_
+     - 1c99f6d
+     - DRC draws on release 2.0, seeds 1 to 12, 209 of 300 windows; earlier releases' lock check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,395
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
