@@ -312,6 +312,13 @@ The SS timing model of the hand-off views gives a minimum period of
 625 ps. The LEF's 577 pins equal release 1.2's (``make lef_pins`` with
 1.2's LEF as ``LEF_REFERENCE``).
 
+The spare-cell stage ran on the new placement with the same derivation:
+552 cells in 32 groups, the farthest register 26.2 um from its nearest
+group (1.2: 23.4 um), and within 15 um of the register file 20 flops and
+42 gates (23 inverters, 4 AND2, 11 NAND2, 4 OR2, 4 AOI21 among them),
+more than twice the 6 flops and 10 gates of release 1.2's change
+(``spares:`` lines of the place stage's log).
+
 The stall-enable and weight-broadcast report at SS at 625 ps is below,
 beside release 1.2's at 680 ps (r16).
 
