@@ -359,8 +359,9 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - High
      - In the fallback ``make release`` applies the bars to ``signoff/wpe.toml`` only and records the
        1.6 GHz verdict. The retiming keeps every latency that the locked bench checks.
-     - The release run record.
-     - Open
+     - The release run record: both grades signed off under the release bars, so no fallback was
+       needed.
+     - Passed (r21)
    * - G4
      - The bench's cycles-per-RR figure is rounded to whole cycles. 48 records at 192.3 cycles give
        192 and pass the limit of 192, yet 1.6 GHz / 192.3 is 8.320 M RRs per second, below the

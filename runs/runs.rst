@@ -208,6 +208,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - n/a
      - 0
      - 9,395
+   * - `r21 <r21_release_2_0.rst>`_
+     - 6e11b46
+     - make release, sign-off PASS at both grades under the release bars (release 2.0)
+     - +16.0 (625), +71.0 (680)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,395
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
