@@ -200,7 +200,7 @@ sign-off asks a buffer at every port.
 
 ``signoff run signoff/wpe_1g6.toml -j 8 --record`` ended in SIGNOFF PASS
 with 28 checks passed and 6 not applicable (frozen, antenna, rebuilt,
-levels, faults, record), in 1,180 s. The verdict lines are in
+levels, faults, record), its last check ending at 960 s. The verdict lines are in
 ``runs/signoff/r19_summary_1g6.txt``.
 
 ::
@@ -221,7 +221,7 @@ and ``make equivalence`` (20 s) passed on the same netlist.
 
 ``signoff run signoff/wpe.toml -j 8 --record`` read the same synthesis,
 DEF and GDS at 680 ps and ended in SIGNOFF PASS with 28 checks passed and
-the same 6 not applicable, in 1,258 s (``runs/signoff/r19_summary_680.txt``).
+the same 6 not applicable, its last check ending at 1,258 s (``runs/signoff/r19_summary_680.txt``).
 
 ::
 

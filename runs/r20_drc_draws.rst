@@ -33,7 +33,7 @@ draw by column and row from the south-west corner.
      - 60
      - 0
      - 89,840
-     - in the 1,180 s run
+     - in the 960 s run
    * - Seed 1
      - 60
      - 43
