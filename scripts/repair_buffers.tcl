@@ -159,70 +159,45 @@ proc port_group {name} {
 # Tracing
 # ----------------------------------------------------------------------------
 # Sets of end kinds forward and source kinds backward, one per net, kept
-# once found. Each kind is one word of a sorted list.
-set forward_of  [dict create]
-set backward_of [dict create]
+# once found. Each kind is one word of a sorted list. Forward, a net's
+# loads end in a pin kind or lead on through all of the cell's outputs;
+# backward, its drivers start at a source kind or lead back through all of
+# the cell's inputs.
+set traced [dict create forward {} backward {}]
 
-proc forward {net} {
-    global forward_of
+proc trace {direction net} {
+    global traced
     if {$net eq "NULL"} { return {} }
-    if {[dict exists $forward_of $net]} { return [dict get $forward_of $net] }
-    dict set forward_of $net {}
+    if {[dict exists $traced $direction $net]} { return [dict get $traced $direction $net] }
+    dict set traced $direction $net {}
+    set forward [expr {$direction eq "forward"}]
     set kinds {}
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend kinds "output:[port_group [$bterm getName]]" }
+        if {$forward && [$bterm getIoType] eq "OUTPUT"} { lappend kinds "output:[port_group [$bterm getName]]" }
+        if {!$forward && [$bterm getIoType] eq "INPUT"} { lappend kinds "port" }
     }
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set kind [load_kind $iterm]
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set kind [expr {$forward ? [load_kind $iterm] : [driver_kind $iterm]}]
         if {$kind ne ""} {
             lappend kinds $kind
             continue
         }
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} { lappend kinds {*}[forward [$output getNet]] }
+        foreach next [[$iterm getInst] getITerms] {
+            if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+                lappend kinds {*}[trace $direction [$next getNet]]
+            }
         }
     }
     set kinds [lsort -unique $kinds]
-    dict set forward_of $net $kinds
+    dict set traced $direction $net $kinds
     return $kinds
 }
 
-proc backward {net} {
-    global backward_of
-    if {$net eq "NULL"} { return {} }
-    if {[dict exists $backward_of $net]} { return [dict get $backward_of $net] }
-    dict set backward_of $net {}
-    set kinds {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { lappend kinds "port" }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set kind [driver_kind $iterm]
-        if {$kind ne ""} {
-            lappend kinds $kind
-            continue
-        }
-        foreach input [[$iterm getInst] getITerms] {
-            if {[$input isInputSignal]} { lappend kinds {*}[backward [$input getNet]] }
-        }
-    }
-    set kinds [lsort -unique $kinds]
-    dict set backward_of $net $kinds
-    return $kinds
-}
-
-proc output_net {inst} {
+# The net on a repair buffer's output or on its input
+proc pin_net {inst side} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return NULL
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+        if {$side eq "output" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { return [$iterm getNet] }
     }
     return NULL
 }
@@ -237,8 +212,8 @@ set precedence {
 
 proc served_class {inst} {
     global precedence
-    set ends [forward [output_net $inst]]
-    set sources [backward [input_net $inst]]
+    set ends [trace forward [pin_net $inst output]]
+    set sources [trace backward [pin_net $inst input]]
     if {"tie" in $sources} { return "tie cells" }
     foreach kind $precedence {
         if {$kind ni $ends} continue
@@ -277,7 +252,7 @@ foreach inst [dict keys $kind_of] {
     }
     set class [served_class $inst]
     if {$class eq ""} {
-        lappend failed "[$inst getName] ([$inst getMaster] ends [forward [output_net $inst]])"
+        lappend failed "[$inst getName] ([$inst getMaster] ends [trace forward [pin_net $inst output]])"
         continue
     }
     dict incr table "$class|$kind"
