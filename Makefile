@@ -472,7 +472,7 @@ $(HANDOFF)/wpe_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/wpe_%.spef
 $(HANDOFF)/wpe_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
 	    HANDOFF_MODE=$(patsubst 1g6_%,%,$*) HANDOFF_PERIOD=$(if $(filter 1g6_%,$*),625,680) \
-	    $(LAYOUT) flow/handoff.tcl)
+	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
 
 # The views read back in a top of two instances
 check_views: handoff

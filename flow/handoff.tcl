@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # HANDOFF_VIEW selects the views of one session: abstract (LEF),
 # liberty (timing model of HANDOFF_CORNER) or sdc (constraints of
-# HANDOFF_MODE at the grade of HANDOFF_PERIOD). The SPEF copies in HANDOFF_DIR must be there beforehand.
+# HANDOFF_MODE at the period HANDOFF_PERIOD, written to HANDOFF_SDC). The
+# SPEF copies in HANDOFF_DIR must be there beforehand.
 set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
 set handoff  $::env(HANDOFF_DIR)
@@ -84,8 +85,7 @@ if {$view eq "abstract"} {
 # The port budgets refer to the register nearest the mean clock arrival at
 # all three corners, so every corner's parasitics are read first.
 } elseif {$view eq "sdc"} {
-    set mode   $::env(HANDOFF_MODE)
-    set prefix [expr {$::env(HANDOFF_PERIOD) == 625 ? "1g6_" : ""}]
+    set mode $::env(HANDOFF_MODE)
     read_kit_liberty $platform {SS TT FF}
     read_db $build/final.odb
     foreach corner {SS TT FF} {
@@ -97,7 +97,7 @@ if {$view eq "abstract"} {
     set CLK_PERIOD_PS $::env(HANDOFF_PERIOD)
     read_sdc constraints/wpe.sdc
     set_propagated_clock [all_clocks]
-    write_sdc $handoff/wpe_$prefix$mode.sdc
+    write_sdc $::env(HANDOFF_SDC)
 
 } else {
     error "handoff: HANDOFF_VIEW must be abstract, liberty or sdc, not $view"
