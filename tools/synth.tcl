@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl   gatesyn script for wpe at the slow corner
+# synth.tcl   gatesyn script for wpe and wpe_g3 at the slow corner
 # ----------------------------------------------------------------------------
 set platform $env(PLATFORM_DIR)
 set out      $env(SYNTH_DIR)
@@ -57,7 +57,7 @@ set_design_rules -same_polarity
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top wpe {*}$env(RTL_FILES)
+read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
 link_design
 
 set ::SIGNOFF_MODE func
