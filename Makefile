@@ -8,10 +8,21 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/verify.mk
 
-BUILD := build/wpe
+# The block to build: wpe (two lane groups) or its derivative wpe_g3
+TOP   ?= wpe
+BUILD := build/$(TOP)
 RTL   := $(sort $(wildcard rtl/*.v))
 SDC   := constraints/wpe.sdc
 
+# wpe is built at the tighter of its two grades (the SDC's default of
+# 625 ps), wpe_g3 at its own 680 ps.
+ifeq ($(TOP),wpe_g3)
+export CLK_PERIOD_PS := 680
+else ifneq ($(TOP),wpe)
+$(error TOP must be wpe or wpe_g3, not $(TOP))
+endif
+
+export DESIGN_TOP := $(TOP)
 export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
