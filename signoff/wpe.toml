@@ -1,7 +1,7 @@
 # ============================================================================
 # wpe.toml   Sign-off configuration of wpe at 1.47 GHz
 # ============================================================================
-include = ["signoff/wpe.limits.toml", "signoff/wpe.feed.toml", "signoff/wpe.common.toml"]
+include = ["signoff/wpe.limits.toml", "signoff/wpe.feed.toml", "signoff/wpe.common.toml", "signoff/wpe.power.toml"]
 design  = "design.json"
 
 [files]

@@ -1,7 +1,7 @@
 # ============================================================================
 # wpe_1g6.toml   Sign-off configuration of wpe at 1.6 GHz
 # ============================================================================
-include = ["signoff/wpe_1g6.limits.toml", "signoff/wpe.feed.toml", "signoff/wpe.common.toml"]
+include = ["signoff/wpe_1g6.limits.toml", "signoff/wpe.feed.toml", "signoff/wpe.common.toml", "signoff/wpe.power.toml"]
 design  = "design_1g6.json"
 
 [files]
