@@ -69,16 +69,16 @@ equivalence:
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@cp -r $(VERIFY)/synth/stages $(EQ_DIR)/in/stages
-	@gatesyn ref --top wpe $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/in/ref.v $(VERIFY_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/ref.log; echo "eqcheck: FAIL  no reference written from the RTL"; exit 1; }
-	@python3 scripts/remove_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top wpe --port scan_out \
+	@python3 scripts/remove_ports.py $(NETLIST) $(EQ_DIR)/in/net.v --top $(DESIGN_TOP) --port scan_out \
 	    || { echo "eqcheck: FAIL  no copy of $(NETLIST) without scan_out"; exit 1; }
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: 'wpe'"; \
-	   echo "verilog_design2_top: 'wpe'"; \
+	   echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	   echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	   echo "liberty_files: [$$(printf "'%s', " $(EQ_LIBS) | sed 's/, $$//')]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
@@ -110,7 +110,7 @@ equivalence:
 XCHECK_RTL     ?= $(VERIFY_RTL)
 XCHECK_NETLIST ?= $(NETLIST)
 XCHECK_DIR     := $(VERIFY)/xcheck
-SIMULATE        = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --seed 1
+SIMULATE        = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --seed 1 -D DUT=$(DESIGN_TOP)
 
 xcheck:
 	@$(MAKE) -s --no-print-directory $(XCHECK_NETLIST) $(VERIFY)/cells.v \
@@ -150,7 +150,7 @@ scansim:
 	@printf '%s\n' tests/scan_shift_tb.sv $(NETLIST) $(VERIFY)/cells.v \
 	    tb/models/fakeram_256x64.v > $(SCAN_DIR)/shift.f
 	@start=$$(date +%s); failed=""; \
-	python3 scripts/scan_chains.py $(NETLIST) --top wpe --table $(SCAN_DIR)/chains.hex \
+	python3 scripts/scan_chains.py $(NETLIST) --top $(DESIGN_TOP) --table $(SCAN_DIR)/chains.hex \
 	    > $(SCAN_DIR)/chains.log 2>&1 || failed="trace"; \
 	$(SIMULATE) -f $(SCAN_DIR)/shift.f -nospecify --top scan_shift_tb +chains=$(SCAN_DIR)/chains.hex \
 	    > $(SCAN_DIR)/shift.log 2>&1 && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log \
