@@ -21,15 +21,21 @@ suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
 
+set top $::env(DESIGN_TOP)
 set corners {SS TT FF}
-# SDC views by grade and mode, with their clock periods. The top is timed at
-# the 1.6 GHz grade.
-set sdc_views {1g6_func  {clk 625  hclk 2000}
-               1g6_shift {clk 5000 hclk 5000}
-               func      {clk 680  hclk 2000}
-               shift     {clk 5000 hclk 5000}}
+# SDC views by grade and mode, with their clock periods. wpe's top is timed
+# at the 1.6 GHz grade, wpe_g3's at its only grade.
+if {$top eq "wpe"} {
+    set sdc_views {1g6_func  {clk 625  hclk 2000}
+                   1g6_shift {clk 5000 hclk 5000}
+                   func      {clk 680  hclk 2000}
+                   shift     {clk 5000 hclk 5000}}
+} else {
+    set sdc_views {func      {clk 680  hclk 2000}
+                   shift     {clk 5000 hclk 5000}}
+}
 set modes   [dict keys $sdc_views]
-set periods [dict get $sdc_views 1g6_func]
+set periods [dict get $sdc_views [lindex $modes 0]]
 set failures 0
 
 proc verdict {name ok text} {
@@ -63,10 +69,10 @@ if {[info exists ::env(VIEWS_MODE)]} {
     if {[catch {
         read_kit_lefs $platform
         read_kit_liberty $platform SS
-        read_verilog $handoff/wpe.v
-        link_design wpe
+        read_verilog $handoff/$top.v
+        link_design $top
     } message]} {
-        give_up netlist "wpe.v does not link to the kit: $message"
+        give_up netlist "$top.v does not link to the kit: $message"
     }
     set block [ord::get_db_block]
     set file [open $work/netlist_ports_$mode.txt w]
@@ -81,7 +87,7 @@ if {[info exists ::env(VIEWS_MODE)]} {
         if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { incr physical }
     }
     verdict netlist_$mode [expr {$physical == 0}] \
-        "wpe.v links to the kit's LEF and SS Liberty: $cells instances, $physical fill or tap cells"
+        "$top.v links to the kit's LEF and SS Liberty: $cells instances, $physical fill or tap cells"
 
     # Stitched chains: each scan_in reaches a register, each scan_out comes
     # from one. The RTL ties scan_out low before stitching.
@@ -104,14 +110,14 @@ if {[info exists ::env(VIEWS_MODE)]} {
     # the unused outputs of adders drive nets without wires.
     if {$mode eq "func"} {
         foreach corner $corners {
-            if {[catch { read_spef $handoff/wpe_$corner.spef } message]} {
-                give_up spef "wpe_$corner.spef does not load: $message"
+            if {[catch { read_spef $handoff/${top}_$corner.spef } message]} {
+                give_up spef "${top}_$corner.spef does not load: $message"
             }
             sta::redirect_string_begin
             report_parasitic_annotation -report_unannotated
             set text [sta::redirect_string_end]
             if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
-                give_up spef "no annotation report for wpe_$corner.spef: [string trim $text]"
+                give_up spef "no annotation report for ${top}_$corner.spef: [string trim $text]"
             }
             set missing {}
             foreach name [lrange [split [string trim $text] "\n"] 1 end] {
@@ -126,13 +132,13 @@ if {[info exists ::env(VIEWS_MODE)]} {
                                   [get_ports -quiet -of_objects $net -filter "direction == output"]]
                 if {[llength $loads]} { lappend missing $name }
             }
-            verdict spef_$corner [expr {![llength $missing]}] [format "wpe_%s.spef annotates every loaded net, %d drivers without a load left out%s" \
+            verdict spef_$corner [expr {![llength $missing]}] [format "${top}_%s.spef annotates every loaded net, %d drivers without a load left out%s" \
                 $corner [expr {$count - [llength $missing]}] [expr {[llength $missing] ? "; missing [llength $missing]: [lrange $missing 0 4]" : ""}]]
         }
     }
 
-    if {[catch { read_sdc $handoff/wpe_$mode.sdc } message]} {
-        give_up sdc_$mode "wpe_$mode.sdc does not load: $message"
+    if {[catch { read_sdc $handoff/${top}_$mode.sdc } message]} {
+        give_up sdc_$mode "${top}_$mode.sdc does not load: $message"
     }
     set ok 1
     set found {}
@@ -147,16 +153,16 @@ if {[info exists ::env(VIEWS_MODE)]} {
         if {abs($read - $period) > 0.01} { set ok 0 }
         lappend found [format "%s %g ps" $clock $read]
     }
-    verdict sdc_$mode $ok "wpe_$mode.sdc loads on the netlist: [join $found {, }]"
+    verdict sdc_$mode $ok "${top}_$mode.sdc loads on the netlist: [join $found {, }]"
     exit [expr {$failures > 0}]
 }
 
 # ----------------------------------------------------------------------------
 # Views present
 # ----------------------------------------------------------------------------
-set views {wpe.lef wpe.v wpe.gds}
-foreach corner $corners { lappend views wpe_$corner.lib wpe_$corner.spef }
-foreach mode $modes { lappend views wpe_$mode.sdc }
+set views [list $top.lef $top.v $top.gds]
+foreach corner $corners { lappend views ${top}_$corner.lib ${top}_$corner.spef }
+foreach mode $modes { lappend views ${top}_$mode.sdc }
 set missing {}
 foreach view $views {
     if {![file isfile $handoff/$view] || [file size $handoff/$view] == 0} { lappend missing $view }
@@ -182,12 +188,12 @@ foreach mode $modes {
 # ----------------------------------------------------------------------------
 if {[catch {
     read_kit_lefs $platform
-    read_lef $handoff/wpe.lef
+    read_lef $handoff/$top.lef
 } message]} {
-    give_up lef "wpe.lef does not load: $message"
+    give_up lef "$top.lef does not load: $message"
 }
-set master [[ord::get_db] findMaster wpe]
-if {$master eq "NULL"} { give_up lef "wpe.lef holds no macro wpe" }
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL"} { give_up lef "$top.lef holds no macro $top" }
 set unit   [[ord::get_db_tech] getDbUnitsPerMicron]
 set width  [$master getWidth]
 set height [$master getHeight]
@@ -258,18 +264,19 @@ define_corners {*}$corners
 foreach corner $corners {
     if {[catch {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $handoff/wpe_$corner.lib
+        read_liberty -corner $corner $handoff/${top}_$corner.lib
     } message]} {
-        give_up liberty "wpe_$corner.lib does not load: $message"
+        give_up liberty "${top}_$corner.lib does not load: $message"
     }
-    if {![llength [get_lib_cells -quiet wpe_$corner/wpe]]} { give_up liberty "wpe_$corner.lib holds no cell wpe" }
+    if {![llength [get_lib_cells -quiet ${top}_$corner/$top]]} { give_up liberty "${top}_$corner.lib holds no cell $top" }
 }
 
 # {port {{role clock} ...}} of one corner's model; setup and hold sit on the
 # data pin, clock to output on the output and the clock tree paths on the
 # clock.
 proc liberty_arcs {corner} {
-    set cell [get_lib_cells wpe_$corner/wpe]
+    global top
+    set cell [get_lib_cells ${top}_$corner/$top]
     set arcs {}
     foreach set [$cell timing_arc_sets] {
         set from [$set from]
@@ -279,8 +286,9 @@ proc liberty_arcs {corner} {
 }
 
 proc liberty_ports {corner} {
+    global top
     set ports {}
-    foreach pin [get_lib_pins wpe_$corner/wpe/*] {
+    foreach pin [get_lib_pins ${top}_$corner/$top/*] {
         if {[$pin is_bus] || [$pin is_pwr_gnd]} continue
         dict set ports [get_property $pin name] [get_property $pin direction]
     }
@@ -407,7 +415,7 @@ foreach corner $corners {
         }
     }
     set summary [lmap {role count} $counts { format "%s %d" $role $count }]
-    verdict arcs_$corner [expr {![llength $lacking]}] [format "wpe_%s.lib: %s; %d ports without arcs as allowed%s" \
+    verdict arcs_$corner [expr {![llength $lacking]}] [format "${top}_%s.lib: %s; %d ports without arcs as allowed%s" \
         $corner [join $summary {, }] $excused \
         [expr {[llength $lacking] ? "; lacking [llength $lacking]: [join [lrange $lacking 0 5] {, }]" : ""}]]
 }
@@ -423,7 +431,7 @@ if {$failures} {
 # Both instances share the clocks, the resets and the scan enable, and each
 # has the rest of its ports on ports of its own.
 set shared {clk hclk rst_n hresetn scan_en}
-set instances {wpe_0 wpe_1}
+set instances [list ${top}_0 ${top}_1]
 
 set widths {}
 dict for {name direction} $netlist {
@@ -455,18 +463,18 @@ foreach inst $instances {
             lappend pins ".$name\(${inst}_$name\)"
         }
     }
-    lappend connections "  wpe $inst ([join $pins {, }]);"
+    lappend connections "  $top $inst ([join $pins {, }]);"
 }
-set file [open $work/wpe_pair.v w]
-puts $file "module wpe_pair ([join $names {, }]);"
+set file [open $work/${top}_pair.v w]
+puts $file "module ${top}_pair ([join $names {, }]);"
 puts $file [join $declarations "\n"]
 puts $file [join $connections "\n"]
 puts $file "endmodule"
 close $file
 
 if {[catch {
-    read_verilog $work/wpe_pair.v
-    link_design wpe_pair
+    read_verilog $work/${top}_pair.v
+    link_design ${top}_pair
 } message]} {
     give_up top "the two-instance top does not link: $message"
 }
@@ -504,7 +512,7 @@ foreach name $instances {
 }
 lassign $boxes first second
 if {[lindex $first 2] > [lindex $second 0]} { set ok 0 }
-verdict top [expr {$ok && !$unconnected}] [format "wpe_pair %.2f x %.2f um, wpe_0 and wpe_1 R0 side by side, %d pins unconnected" \
+verdict top [expr {$ok && !$unconnected}] [format "${top}_pair %.2f x %.2f um, ${top}_0 and ${top}_1 R0 side by side, %d pins unconnected" \
     [expr {double($die_x) / $unit}] [expr {double($die_y) / $unit}] $unconnected]
 
 # ----------------------------------------------------------------------------
@@ -581,14 +589,14 @@ foreach corner $corners {
     set line {}
     set over {}
     foreach clock {clk hclk} {
-        set low  [clock_figure $handoff/wpe_$corner.lib $clock min_clock_tree_path]
-        set high [clock_figure $handoff/wpe_$corner.lib $clock max_clock_tree_path]
-        set least [clock_figure $handoff/wpe_$corner.lib $clock minimum_period]
+        set low  [clock_figure $handoff/${top}_$corner.lib $clock min_clock_tree_path]
+        set high [clock_figure $handoff/${top}_$corner.lib $clock max_clock_tree_path]
+        set least [clock_figure $handoff/${top}_$corner.lib $clock minimum_period]
         set latency($clock) [expr {($low + $high) / 2.0}]
         lappend line [format "%s %.1f to %.1f ps, middle %.1f ps, minimum period %.1f ps" $clock $low $high $latency($clock) $least]
         if {$least > [dict get $periods $clock]} { lappend over $clock }
     }
-    verdict clock_$corner [expr {![llength $over]}] "wpe_$corner.lib: [join $line {; }]"
+    verdict clock_$corner [expr {![llength $over]}] "${top}_$corner.lib: [join $line {; }]"
 
     foreach {title patterns clock budget} $interfaces {
         lassign [interface_objects $patterns] ports ends
@@ -607,7 +615,7 @@ foreach corner $corners {
         if {[get_property [lindex $ports 0] direction] eq "output"} { set ends $ports }
         set expected 0
         foreach object $ends {
-            set name [regsub {^wpe_\d_} [get_property $object [expr {[string match */* [get_full_name $object]] ? "lib_pin_name" : "name"}]] {}]
+            set name [regsub "^${top}_\\d_" [get_property $object [expr {[string match */* [get_full_name $object]] ? "lib_pin_name" : "name"}]] {}]
             if {[llength [needs $name input]]} { incr expected }
         }
         lassign [worst_slack $ends $corner max] setup_count setup

@@ -5,6 +5,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT wpe
+`endif
+
 module scan_shift_tb;
 
   localparam int  CHAINS       = 8;
@@ -29,7 +33,7 @@ module scan_shift_tb;
   wire              hresp;
 
   // Functional inputs are held at 0, with both resets released.
-  wpe dut (
+  `DUT dut (
     .clk       (clk),
     .rst_n     (1'b1),
     .hclk      (hclk),

@@ -5,6 +5,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT wpe
+`endif
+
 module xcheck_tb;
 
   localparam real CLK_HALF      = 0.34;
@@ -46,7 +50,7 @@ module xcheck_tb;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
 
-  wpe dut (
+  `DUT dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .hclk      (hclk),
