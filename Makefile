@@ -343,6 +343,23 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
 	    -rd def=$(ECO)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR))
 
 # ----------------------------------------------------------------------------
+# Bench of wpe_g3
+# ----------------------------------------------------------------------------
+# The derivative is verified by the locked bench with one patch, applied to a
+# copy that design_g3.json names. The patch must apply exactly.
+BENCH_G3       := build/wpe_g3/tb
+BENCH_G3_PATCH := tb/wpe_g3.patch
+
+.PHONY: bench_g3
+bench_g3: $(BENCH_G3)/wpe_tb.sv
+
+$(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_G3_PATCH)
+	@rm -rf $(BENCH_G3)
+	@mkdir -p $(BENCH_G3)
+	cp tb/wpe_tb.sv $(BENCH_G3)/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_G3_PATCH)
+
+# ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
 # The own checks that follow a sign-off run, on its layout
