@@ -383,38 +383,54 @@ $(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_G3_PATCH)
 # ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
-# The own checks that follow a sign-off run, on its layout
-OWN_CHECKS := targets feed_points north_pins check_floorplan check_route \
-              equivalence xcheck scansim kit_model_bench throughput
+# The own checks that follow a sign-off run, on its layout. The bench with
+# the kit's SRAM model runs once, with wpe's bench.
+OWN_CHECKS_wpe    := targets feed_points north_pins check_floorplan check_route \
+                     equivalence xcheck scansim kit_model_bench throughput
+OWN_CHECKS_wpe_g3 := targets feed_points north_pins check_floorplan check_route \
+                     equivalence xcheck scansim throughput
+OWN_CHECKS        := $(OWN_CHECKS_$(TOP))
 
 # The own checks of an ECO's layout, and the pins of its views against the
 # base's
 ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
               eco_critical_paths eco_xcheck eco_scansim eco_locked_bench
 
-# The whole sign-off: every stage to GDS, the command under both grades'
-# configurations, the own checks, and the hand-off views, read back once.
-signoff: gds route
-	signoff run signoff/wpe_1g6.toml -j 8 --out build/signoff/wpe_1g6
-	signoff run signoff/wpe.toml -j 8
+# The sign-off configurations of each block: wpe at both grades, the 1.6 GHz
+# grade first, and wpe_g3 at 680 ps
+CONFIGS_wpe    := wpe_1g6 wpe
+CONFIGS_wpe_g3 := wpe_g3
+BENCH_wpe_g3   := bench_g3
+
+# One block's sign-off: every stage to GDS, the command under each of its
+# configurations (SIGNOFF_BARS adds the release bars), the own checks and
+# the hand-off views, read back once.
+.PHONY: block_signoff release
+SIGNOFF_BARS ?=
+block_signoff: gds route $(BENCH_$(TOP))
+	@for config in $(CONFIGS_$(TOP)); do \
+	    echo "signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config"; \
+	    signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config || exit 1; \
+	done
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
+
+# The whole sign-off of both blocks
+signoff:
+	$(MAKE) TOP=wpe block_signoff
+	$(MAKE) TOP=wpe_g3 block_signoff
 
 # A release: the same steps from a committed checkout with nothing changed,
 # the sign-off runs under the release bars, which fail on any open item and
 # compare the figures with those recorded in runs/signoff.csv. The commit it
-# was built from is written beside the views.
-.PHONY: release
+# was built from is written beside each block's views.
 release:
 	@test -z "$$(git status --porcelain)" \
 	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
-	$(MAKE) gds route
-	signoff run signoff/wpe_1g6.toml -j 8 --release --out build/signoff/wpe_1g6
-	signoff run signoff/wpe.toml -j 8 --release
-	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) check_views
-	git rev-parse HEAD > $(HANDOFF)/commit
-	@echo "release: built from commit $$(cat $(HANDOFF)/commit)"
+	$(MAKE) TOP=wpe block_signoff SIGNOFF_BARS=--release
+	$(MAKE) TOP=wpe_g3 block_signoff SIGNOFF_BARS=--release
+	for top in wpe wpe_g3; do git rev-parse HEAD > build/$$top/handoff/commit; done
+	@echo "release: built from commit $$(git rev-parse HEAD)"
 
 # ----------------------------------------------------------------------------
 # Own checks of the ECO
