@@ -23,6 +23,7 @@ module wpe_buffer_manager #(
     input  [1:0]              record_slot,
 
     output reg                slot_free,
+    output                    slot_free_next,
     output reg [1:0]          ingest_slot,
 
     output reg                read_valid,
@@ -216,6 +217,8 @@ module wpe_buffer_manager #(
                           (ingest_next == 2'd1) ? state_next[1] :
                           (ingest_next == 2'd2) ? state_next[2] : FILL;
 
+    assign slot_free_next = ingest_state == FREE;
+
     always @(posedge manager_clk) begin
         if (core_rst) begin
             slot_state[0] <= FREE;
@@ -228,7 +231,7 @@ module wpe_buffer_manager #(
             slot_state[1] <= state_next[1];
             slot_state[2] <= state_next[2];
             ingest_slot   <= ingest_next;
-            slot_free     <= ingest_state == FREE;
+            slot_free     <= slot_free_next;
         end
     end
 

@@ -26,6 +26,7 @@ module wpe_stream_port #(
     output                  empty_next,
 
     input                   slot_free,
+    input                   slot_free_next,
     input  [1:0]            ingest_slot,
 
     output [255:0]          beat_data,
@@ -188,6 +189,7 @@ module wpe_stream_port #(
     wire [4:0]         head_clk;
 
     wire pop;
+    wire pop_ahead;
 
     wire port_full = port_valid && !port_moved;
     wire head_load = port_full && (!head_valid || pop);
@@ -249,7 +251,7 @@ module wpe_stream_port #(
         end else begin
             port_moved <= !px_ready && (port_moved || head_load);
             head_valid <= head_valid_next;
-            px_ready_q <= !(port_full_next && head_valid_next);
+            px_ready_q <= !(port_full_next && head_valid_next && !pop_ahead);
         end
     end
 
@@ -308,6 +310,39 @@ module wpe_stream_port #(
         else if (load)
             position <= position + 7'd1;
     end
+
+    // -------------------------------------------------------------------------
+    // Next cycle's pop
+    // -------------------------------------------------------------------------
+
+    // At G = 3 the head is popped in three cycles of four, and a px_ready
+    // that ignores the pop closes the port after each of them, which gives
+    // three beats in five cycles. px_ready therefore counts the next
+    // cycle's pop, rebuilt from the sequencer's next state and the step's
+    // next terms, so rec_ready enters the flop's input. A third queue entry
+    // would also do, at 274 flops against a few gates here. Every term must
+    // match what the sequencer and the step copies will hold, or a beat is
+    // overwritten. With a beat at the head the empty term is low, so only
+    // the record term can stop that step.
+    generate
+        if (GROUPS > 2) begin : ahead
+            wire active_ahead    = step ? active_next : active;
+            wire need_ahead      = step ? need_next : (load_phase && !zero_fill);
+            wire slot_free_ahead = step ? slot_free_next : slot_free;
+            wire new_id_ahead    = head_load ? new_id : head_new_id;
+            wire take_ahead      = (!active_ahead && slot_free_ahead) || (need_ahead && !new_id_ahead);
+            wire step_ahead      = !(pending_next && !rec_ready);
+
+            assign pop_ahead = take_ahead && step_ahead;
+
+            beat_kept_until_taken: assert property (
+                @(posedge clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+                !(px_ready && port_full && !head_load)
+            );
+        end else begin : no_ahead
+            assign pop_ahead = 1'b0;
+        end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Beat bus
