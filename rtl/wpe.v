@@ -79,6 +79,7 @@ module wpe #(
 
     wire               slot_free;
     wire               slot_free_next;
+    wire [2:0]         slot_filling;
     wire [1:0]         ingest_slot;
 
     wire [255:0]       beat_data;
@@ -216,6 +217,7 @@ module wpe #(
         .record_slot    (record_slot),
         .slot_free      (slot_free),
         .slot_free_next (slot_free_next),
+        .slot_filling   (slot_filling),
         .ingest_slot    (ingest_slot),
         .read_valid     (read_valid),
         .read_slot      (read_slot),
@@ -337,6 +339,21 @@ module wpe #(
         .rd_w          (rd_w),
         .rd_o          (rd_o),
         .rd_o0         (rd_o0)
+    );
+
+    // Fit budget of 256/G steps from an RR's last beat to its slot's release
+    // to the candidate pass. It is counted on the fit's clock, which ticks
+    // only on a step, because a count of clk cycles would also count stalls.
+    // A slot still filling but no longer on the beat bus waits for its fit.
+    // A slot refilled after a compute reset is still on the bus, since
+    // ingest takes 384/G steps.
+    localparam FIT_BUDGET = 256 / G;
+    localparam LAST_GROUP = 95 % G;
+
+    fit_within_budget: assert property (
+        @(posedge fit_clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+        $past(beat_load[LAST_GROUP] && beat_plane == 2'd2 && beat_last, FIT_BUDGET)
+            |-> !(slot_filling[$past(beat_slot, FIT_BUDGET)] && beat_slot != $past(beat_slot, FIT_BUDGET))
     );
 
     // -------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module wpe_buffer_manager #(
 
     output reg                slot_free,
     output                    slot_free_next,
+    output [2:0]              slot_filling,
     output reg [1:0]          ingest_slot,
 
     output reg                read_valid,
@@ -218,6 +219,11 @@ module wpe_buffer_manager #(
                           (ingest_next == 2'd2) ? state_next[2] : FILL;
 
     assign slot_free_next = ingest_state == FREE;
+
+    // Slots still taken by ingest or the fit
+    assign slot_filling[0] = slot_state[0] == FILL;
+    assign slot_filling[1] = slot_state[1] == FILL;
+    assign slot_filling[2] = slot_state[2] == FILL;
 
     always @(posedge manager_clk) begin
         if (core_rst) begin
