@@ -34,9 +34,10 @@ module wpe_fit_merge #(
     // Lane walk
     // -------------------------------------------------------------------------
 
-    // The lane hold registers stay stable for 24 cycles after close_valid, so
-    // one lane of every group is taken per cycle. That keeps the adder at G + 1
-    // inputs instead of a tree over all 4G lanes.
+    // The lane hold registers stay stable for 16 cycles after close_valid at
+    // G = 3 (28 at G = 2), so one lane of every group is taken per cycle.
+    // That keeps the adder at G + 1 inputs instead of a tree over all 4G
+    // lanes.
     reg       merging;
     reg [1:0] lane_index;
     reg [1:0] merge_plane;
