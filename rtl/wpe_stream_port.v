@@ -317,7 +317,8 @@ module wpe_stream_port #(
 
     // At G = 3 the head is popped in three cycles of four, and a px_ready
     // that ignores the pop closes the port after each of them, which gives
-    // three beats in five cycles. px_ready therefore counts the next
+    // three beats in five cycles. At G = 2 the same closed cycles cost time
+    // after stalls and source gaps. px_ready therefore counts the next
     // cycle's pop, rebuilt from the sequencer's next state and the step's
     // next terms, so rec_ready enters the flop's input. A third queue entry
     // would also do, at 274 flops against a few gates here. Every term must
@@ -325,7 +326,7 @@ module wpe_stream_port #(
     // overwritten. With a beat at the head the empty term is low, so only
     // the record term can stop that step.
     generate
-        if (GROUPS > 2) begin : ahead
+        if (GROUPS > 1) begin : ahead
             wire active_ahead    = step ? active_next : active;
             wire need_ahead      = step ? need_next : (load_phase && !zero_fill);
             wire slot_free_ahead = step ? slot_free_next : slot_free;
