@@ -78,6 +78,8 @@ module wpe #(
     wire               pending_next;
 
     wire               slot_free;
+    wire               slot_free_next;
+    wire [2:0]         slot_filling;
     wire [1:0]         ingest_slot;
 
     wire [255:0]       beat_data;
@@ -156,40 +158,41 @@ module wpe #(
         .LUMA_CLOSE_DELAY   (4 + LUMA_WAIT),
         .CHROMA_CLOSE_DELAY (4 + LANE_LATENCY)
     ) u_stream_port (
-        .clk           (clk),
-        .core_rst      (core_rst),
-        .ports_open    (ports_open),
-        .scan_en       (scan_en),
-        .px_data       (px_data),
-        .px_region     (px_region),
-        .px_plane      (px_plane),
-        .px_ref        (px_ref),
-        .px_valid      (px_valid),
-        .px_ready      (px_ready),
-        .rec_ready     (rec_ready),
-        .pending_next  (pending_next),
-        .need_next     (need_next),
-        .empty_next    (empty_next),
-        .slot_free     (slot_free),
-        .ingest_slot   (ingest_slot),
-        .beat_data     (beat_data),
-        .beat_load     (beat_load),
-        .beat_zero     (beat_zero),
-        .beat_plane    (beat_plane),
-        .beat_slot     (beat_slot),
-        .beat_index    (beat_index),
-        .beat_first    (beat_first),
-        .beat_last     (beat_last),
-        .beat_rr_first (beat_rr_first),
-        .rr_start      (rr_start),
-        .rr_slot       (rr_slot),
-        .rr_tag        (rr_tag),
-        .rr_ref        (rr_ref),
-        .err_set       (err_set),
-        .err_slot      (err_slot),
-        .close_valid   (close_valid),
-        .close_plane   (close_plane),
-        .close_slot    (close_slot)
+        .clk            (clk),
+        .core_rst       (core_rst),
+        .ports_open     (ports_open),
+        .scan_en        (scan_en),
+        .px_data        (px_data),
+        .px_region      (px_region),
+        .px_plane       (px_plane),
+        .px_ref         (px_ref),
+        .px_valid       (px_valid),
+        .px_ready       (px_ready),
+        .rec_ready      (rec_ready),
+        .pending_next   (pending_next),
+        .need_next      (need_next),
+        .empty_next     (empty_next),
+        .slot_free      (slot_free),
+        .slot_free_next (slot_free_next),
+        .ingest_slot    (ingest_slot),
+        .beat_data      (beat_data),
+        .beat_load      (beat_load),
+        .beat_zero      (beat_zero),
+        .beat_plane     (beat_plane),
+        .beat_slot      (beat_slot),
+        .beat_index     (beat_index),
+        .beat_first     (beat_first),
+        .beat_last      (beat_last),
+        .beat_rr_first  (beat_rr_first),
+        .rr_start       (rr_start),
+        .rr_slot        (rr_slot),
+        .rr_tag         (rr_tag),
+        .rr_ref         (rr_ref),
+        .err_set        (err_set),
+        .err_slot       (err_slot),
+        .close_valid    (close_valid),
+        .close_plane    (close_plane),
+        .close_slot     (close_slot)
     );
 
     // -------------------------------------------------------------------------
@@ -199,29 +202,31 @@ module wpe #(
     wpe_buffer_manager #(
         .GROUPS (G)
     ) u_buffer_manager (
-        .clk           (clk),
-        .core_rst      (core_rst),
-        .scan_en       (scan_en),
-        .rec_ready     (rec_ready),
-        .pending_next  (pending_next),
-        .need_next     (need_next),
-        .empty_next    (empty_next),
-        .rr_start      (rr_start),
-        .rr_slot       (rr_slot),
-        .fit_done      (fit_done),
-        .fit_done_slot (fit_done_slot),
-        .record_loaded (record_loaded),
-        .record_slot   (record_slot),
-        .slot_free     (slot_free),
-        .ingest_slot   (ingest_slot),
-        .read_valid    (read_valid),
-        .read_slot     (read_slot),
-        .read_row      (read_row),
-        .read_plane    (read_plane),
-        .read_first    (read_first),
-        .read_last     (read_last),
-        .wt_slot       (wt_slot),
-        .wt_plane      (wt_plane)
+        .clk            (clk),
+        .core_rst       (core_rst),
+        .scan_en        (scan_en),
+        .rec_ready      (rec_ready),
+        .pending_next   (pending_next),
+        .need_next      (need_next),
+        .empty_next     (empty_next),
+        .rr_start       (rr_start),
+        .rr_slot        (rr_slot),
+        .fit_done       (fit_done),
+        .fit_done_slot  (fit_done_slot),
+        .record_loaded  (record_loaded),
+        .record_slot    (record_slot),
+        .slot_free      (slot_free),
+        .slot_free_next (slot_free_next),
+        .slot_filling   (slot_filling),
+        .ingest_slot    (ingest_slot),
+        .read_valid     (read_valid),
+        .read_slot      (read_slot),
+        .read_row       (read_row),
+        .read_plane     (read_plane),
+        .read_first     (read_first),
+        .read_last      (read_last),
+        .wt_slot        (wt_slot),
+        .wt_plane       (wt_plane)
     );
 
     // -------------------------------------------------------------------------
@@ -334,6 +339,21 @@ module wpe #(
         .rd_w          (rd_w),
         .rd_o          (rd_o),
         .rd_o0         (rd_o0)
+    );
+
+    // Fit budget of 256/G steps from an RR's last beat to its slot's release
+    // to the candidate pass. It is counted on the fit's clock, which ticks
+    // only on a step, because a count of clk cycles would also count stalls.
+    // A slot still filling but no longer on the beat bus waits for its fit.
+    // A slot refilled after a compute reset is still on the bus, since
+    // ingest takes 384/G steps.
+    localparam FIT_BUDGET = 256 / G;
+    localparam LAST_GROUP = 95 % G;
+
+    fit_within_budget: assert property (
+        @(posedge fit_clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+        $past(beat_load[LAST_GROUP] && beat_plane == 2'd2 && beat_last, FIT_BUDGET)
+            |-> !(slot_filling[$past(beat_slot, FIT_BUDGET)] && beat_slot != $past(beat_slot, FIT_BUDGET))
     );
 
     // -------------------------------------------------------------------------
