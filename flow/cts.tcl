@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts.tcl   Clock trees and post-tree repair of wpe
+# cts.tcl   Clock trees and post-tree repair of the block
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 read_db $build/place.odb

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl   Scan insertion, placement and repair of wpe
+# place.tcl   Scan insertion, placement and repair of the block
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 read_db $build/floorplan.odb

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl   Global and detailed routing, fill and views of wpe
+# route.tcl   Global and detailed routing, fill and views of the block
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 read_db $build/cts.odb
@@ -26,10 +26,11 @@ set hold_margin 10
 # more hold uncertainty than the constraints' 8 ps; the pin value replaces
 # the clock's. It is removed before the views and reports, so sign-off and
 # the reports below see the constraints as written.
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] \
-                         -filter "lib_pin_name == clk"]
-if {[llength $sram_clock_pins] != 12} {
-    error "route: [llength $sram_clock_pins] SRAM clock pins, not 12"
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+set sram_clock_pins [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
+set lane_groups [lsort -unique [lmap sram $srams { regexp -inline {group\\?\[\d+\\?\]} [get_full_name $sram] }]]
+if {[llength $sram_clock_pins] != 6 * [llength $lane_groups]} {
+    error "route: [llength $sram_clock_pins] SRAM clock pins, not 6 for each of [llength $lane_groups] lane groups"
 }
 set sram_hold_uncertainty 13
 

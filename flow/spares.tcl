@@ -33,8 +33,10 @@ set mixes {
 # ----------------------------------------------------------------------------
 # Logic band
 # ----------------------------------------------------------------------------
-# The rows stand only above the SRAM row, so the band that they cover holds
-# every group, clear of the macros and their pin channels.
+# The rows stand only above the south SRAM row and beside any column of
+# SRAMs, so the band that they cover holds every group, clear of the macros
+# and their pin channels. The groups are laid out on one band: a floorplan
+# whose rows do not all span it stops the stage.
 set rows {}
 foreach row [$block getRows] {
     lappend rows [list [[$row getBBox] yMin] $row]
@@ -42,6 +44,11 @@ foreach row [$block getRows] {
 set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
 set band_x0 [[[lindex $rows 0] getBBox] xMin]
 set band_x1 [[[lindex $rows 0] getBBox] xMax]
+foreach row $rows {
+    if {[[$row getBBox] xMin] != $band_x0 || [[$row getBBox] xMax] != $band_x1} {
+        error "spares: row [$row getName] does not span the band of the lowest row"
+    }
+}
 set band_y0 [[[lindex $rows 0] getBBox] yMin]
 set band_y1 [[[lindex $rows end] getBBox] yMax]
 set row_height [expr {[[[lindex $rows 1] getBBox] yMin] - $band_y0}]
@@ -71,22 +78,25 @@ proc unit_box {pattern} {
     list $centre_x $centre_y [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]
 }
 
-set registers_box [unit_box {^u_ahb_regs\.}]
+# Names carry the prefix u_core. in a top that wraps the block.
+set registers_box [unit_box {^(u_core\.)?u_ahb_regs\.}]
 set control_units [list \
     step    [unit_box {(^|\.)u_(fit_|ingest_|buffer_)?step\.}] \
-    buffers [unit_box {^u_buffer_manager\.}] \
-    stream  [unit_box {^u_stream_port\.}] \
-    record  [unit_box {^u_record\.}]]
+    buffers [unit_box {^(u_core\.)?u_buffer_manager\.}] \
+    stream  [unit_box {^(u_core\.)?u_stream_port\.}] \
+    record  [unit_box {^(u_core\.)?u_record\.}]]
 
 # ----------------------------------------------------------------------------
 # Group sites
 # ----------------------------------------------------------------------------
-# A grid of 10 by 3 cells over the band, a group at the centre of each. A
-# grid cell that holds a control unit's centre gets a control group at that
-# centre instead. The register file's cell gets three register groups along
-# the file's column in place of its grid group.
-set columns 10
-set levels  3
+# A grid over the band with cells of about 24 x 22 um, a group at the centre
+# of each, so that no point of the band lies more than about 23 um from a
+# group (10 by 3 cells in the band of wpe). A grid cell that holds a control
+# unit's centre gets a control group at that centre instead. The register
+# file's cell gets three register groups along the file's column in place
+# of its grid group.
+set columns [expr {max(1, round(double($band_x1 - $band_x0) / $dbu / 24.0))}]
+set levels  [expr {max(1, round(double($band_y1 - $band_y0) / $dbu / 22.0))}]
 set pitch_x [expr {double($band_x1 - $band_x0) / $columns}]
 set pitch_y [expr {double($band_y1 - $band_y0) / $levels}]
 
@@ -250,7 +260,7 @@ foreach inst [$block getInsts] {
         if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
     }
     set scopes all
-    if {[string match u_ahb_regs.* [$inst getName]]} { lappend scopes registers }
+    if {[regexp {^(u_core\.)?u_ahb_regs\.} [$inst getName]]} { lappend scopes registers }
     foreach scope $scopes {
         if {$nearest > [dict get $reach $scope]} {
             dict set reach $scope $nearest
