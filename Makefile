@@ -15,9 +15,11 @@ RTL   := $(sort $(wildcard rtl/*.v))
 SDC   := constraints/wpe.sdc
 
 # wpe is built at the tighter of its two grades (the SDC's default of
-# 625 ps), wpe_g3 at its own 680 ps.
+# 625 ps), wpe_g3 at its own 680 ps. MACRO_PLAN chooses where wpe_g3's
+# SRAMs stand (flow/floorplan.tcl).
 ifeq ($(TOP),wpe_g3)
 export CLK_PERIOD_PS := 680
+export MACRO_PLAN ?= A
 else ifneq ($(TOP),wpe)
 $(error TOP must be wpe or wpe_g3, not $(TOP))
 endif
@@ -46,17 +48,18 @@ units:     $(BUILD)/units.png
 # ----------------------------------------------------------------------------
 # Input stamps
 # ----------------------------------------------------------------------------
-# Each stage reruns when the content of its inputs or the tools change, not
-# their dates, so a fresh checkout over a kept build/ redoes nothing. A stamp
-# is rewritten only when its sums differ.
+# Each stage reruns when the content of its inputs, its settings or the tools
+# change, not their dates, so a fresh checkout over a kept build/ redoes
+# nothing. A stamp is rewritten only when its sums differ.
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; $(if $(STAMP_SETTINGS),echo "$(STAMP_SETTINGS)";) sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.inputs:     $(RTL) $(SDC) $(SYNTH_INPUTS) tools/tools.mk
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/pdn.tcl
+$(BUILD)/floorplan.inputs: private STAMP_SETTINGS = $(if $(MACRO_PLAN),MACRO_PLAN=$(MACRO_PLAN))
 $(BUILD)/place.inputs:     $(BUILD)/floorplan.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl \
                            flow/spares.tcl

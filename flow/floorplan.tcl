@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl   Outline, SRAM row, pins, taps and grid of wpe
+# floorplan.tcl   Outline, SRAMs, pins, taps and grid of the block
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
+set top $::env(DESIGN_TOP)
 read_verilog $build/synth.v
-link_design wpe
+link_design $top
 source flow/timing.tcl
 
 set block [ord::get_db_block]
@@ -12,16 +13,34 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The chip top reserves a fixed slot for each instance: a core of 4444 sites
-# by 404 rows (239.976 x 109.080 um, 2.2:1) inside a margin of eight rows,
+# Each core is a whole number of sites by rows inside a margin of eight rows,
 # which holds the pins and the ends of the M9 straps. The frozen netlist
 # fills 63% of it at the start, and a netlist that leaves 62.5 to 63.5%
 # stops the stage.
 set core_margin   2.16
 set row_height    0.27
 set site_width    0.054
-set core_width    [expr {4444 * $site_width}]
-set core_height   [expr {404 * $row_height}]
+switch $top {
+    wpe {
+        # The chip top reserves a fixed slot for each instance: 239.976 x
+        # 109.080 um, 2.2:1.
+        set core_sites 4444
+        set core_rows  404
+    }
+    wpe_g3 {
+        # From the first synthesis: cells 11,053.7 um2 and 18 macros
+        # 12,640.3 um2 need 37,609 um2 of core at 63%, 287.65 x 130.75 um
+        # at 2.2:1. The nearest whole rows and sites at 2.2:1 give
+        # 287.496 x 130.680 um and 63.07%.
+        set core_sites 5324
+        set core_rows  484
+    }
+    default {
+        error "floorplan: no outline for $top"
+    }
+}
+set core_width    [expr {$core_sites * $site_width}]
+set core_height   [expr {$core_rows * $row_height}]
 set die_width     [expr {$core_width + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_margin}]
 
@@ -43,7 +62,7 @@ set utilisation [expr {100 * ($cell_area + $macro_area) / $core_width / $core_he
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, starting utilisation %.2f%%" \
     $die_width $die_height $core_width $core_height $cell_area $macro_area $utilisation]
 if {$utilisation < 62.5 || $utilisation > 63.5} {
-    error [format "floorplan: starting utilisation %.2f%% is outside 62.5 to 63.5%% of the fixed core" $utilisation]
+    error [format "floorplan: starting utilisation %.2f%% is outside 62.5 to 63.5%% of the core" $utilisation]
 }
 
 initialize_floorplan -site asap7sc7p5t \
@@ -54,29 +73,11 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
-# SRAM row
+# SRAMs
 # ----------------------------------------------------------------------------
-# Twelve macros along the south edge, group 0 under the west half and group 1
-# under the east half. SRAMs 2s and 2s+1 of a slot form a pair: the west one
-# is mirrored (MY) so that both face their pins, all on one edge, into one
-# shared channel.
-if {[llength $macros] != 12} {
-    error "floorplan: expected 12 SRAMs, found [llength $macros]"
-}
-
-# A channel of 3.24 um takes the 2 x 139 pins of a pair up to M5, over the
-# macros, and stays free of cells.
-set channel    3.24
-set halo       1.08
-set sram       [[lindex $macros 0] getMaster]
-set sram_w     [expr {double([$sram getWidth]) / $dbu}]
-set pair_width [expr {2 * $sram_w + $channel}]
-set half_width [expr {$core_width / 2}]
-set gap        [expr {($half_width - 3 * $pair_width) / 3}]
-if {$gap < 2 * $halo} {
-    error [format "floorplan: the SRAM row needs %.2f um per half, the core gives %.2f" \
-        [expr {3 * ($pair_width + 2 * $halo)}] $half_width]
-}
+# Six macros a lane group. SRAMs 2s and 2s+1 of a slot form a pair: the west
+# one is mirrored (MY) so that both face their pins, all on one edge, into
+# one shared channel.
 
 # Group and SRAM index from the instance path, as in
 # group[1].u_lane_group.sram[3].u_sram.u_macro.
@@ -91,20 +92,109 @@ proc sram_place {name} {
     return [list $group $index]
 }
 
-set core_x $core_margin
-set core_y $core_margin
+set group_names {}
 foreach inst $macros {
-    lassign [sram_place [$inst getName]] group index
-    set pair [expr {$index / 2}]
-    set x [expr {$core_x + $group * $half_width + $gap / 2 + $pair * ($pair_width + $gap)}]
-    if {$index % 2 == 0} {
-        set orient MY
-    } else {
-        set x [expr {$x + $sram_w + $channel}]
-        set orient R0
-    }
+    lappend group_names [lindex [sram_place [$inst getName]] 0]
+}
+set group_count [llength [lsort -unique $group_names]]
+if {[llength $macros] != 6 * $group_count} {
+    error "floorplan: expected 6 SRAMs for each of $group_count groups, found [llength $macros]"
+}
+
+# A channel of 3.24 um takes the 2 x 139 pins of a pair up to M5, over the
+# macros, and stays free of cells.
+set channel    3.24
+set halo       1.08
+set sram       [[lindex $macros 0] getMaster]
+set sram_w     [expr {double([$sram getWidth]) / $dbu}]
+set sram_h     [expr {double([$sram getHeight]) / $dbu}]
+set pair_width [expr {2 * $sram_w + $channel}]
+set core_x     $core_margin
+set core_y     $core_margin
+
+proc place_sram {inst x y orient} {
+    global site_width
     set x [expr {round($x / $site_width) * $site_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# The groups named, each over an equal share of the span from x0, in a row
+# along the south edge of the core with its three pairs spread evenly
+proc south_row {names x0 span} {
+    global macros core_y sram_w channel pair_width halo
+    set share [expr {$span / [llength $names]}]
+    set gap   [expr {($share - 3 * $pair_width) / 3}]
+    if {$gap < 2 * $halo} {
+        error [format "floorplan: the SRAM row needs %.2f um per group, the core gives %.2f" \
+            [expr {3 * ($pair_width + 2 * $halo)}] $share]
+    }
+    foreach inst $macros {
+        lassign [sram_place [$inst getName]] group index
+        set slot [lsearch -exact $names $group]
+        if {$slot < 0} continue
+        set pair [expr {$index / 2}]
+        set x [expr {$x0 + $slot * $share + $gap / 2 + $pair * ($pair_width + $gap)}]
+        if {$index % 2 == 0} {
+            place_sram $inst $x $core_y MY
+        } else {
+            place_sram $inst [expr {$x + $sram_w + $channel}] $core_y R0
+        }
+    }
+}
+
+# A group in two columns from x0, pair s at height s from the south edge,
+# the pairs as close as their halos allow, in whole rows
+proc sram_columns {name x0} {
+    global macros core_y sram_w sram_h channel halo row_height
+    set pitch [expr {ceil(($sram_h + 2 * $halo) / $row_height) * $row_height}]
+    foreach inst $macros {
+        lassign [sram_place [$inst getName]] group index
+        if {$group != $name} continue
+        set y [expr {$core_y + ($index / 2) * $pitch}]
+        if {$index % 2 == 0} {
+            place_sram $inst $x0 $y MY
+        } else {
+            place_sram $inst [expr {$x0 + $sram_w + $channel}] $y R0
+        }
+    }
+}
+
+set supply_ring 0
+switch $top {
+    wpe {
+        # Group 0 under the west half, group 1 under the east half
+        south_row {0 1} $core_x $core_width
+    }
+    wpe_g3 {
+        # Eighteen macros need 301 um of row, more than the core's width, so
+        # group 2 stands apart. MACRO_PLAN chooses where.
+        set plan A
+        if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} { set plan $::env(MACRO_PLAN) }
+        set column_x [expr {floor(($core_x + $core_width - $pair_width) / $site_width) * $site_width}]
+        switch $plan {
+            A {
+                # Groups 0 and 1 under the west and the centre, group 2 in
+                # two columns against the east edge, which has no pins
+                south_row {0 1} $core_x [expr {$column_x - $core_x}]
+                sram_columns 2 $column_x
+                set supply_ring 1
+            }
+            default {
+                error "floorplan: no macro plan $plan for $top"
+            }
+        }
+    }
+}
+
+# Every macro must stand inside the core.
+set core_x1 [expr {round(($core_x + $core_width) * $dbu)}]
+set core_y1 [expr {round(($core_y + $core_height) * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < round($core_x * $dbu) || [$box yMin] < round($core_y * $dbu) ||
+        [$box xMax] > $core_x1 || [$box yMax] > $core_y1} {
+        error "floorplan: [$inst getName] stands outside the core"
+    }
 }
 
 # Pin channels stay free of cells: a hard blockage between each mirrored
@@ -115,6 +205,7 @@ foreach west $macros {
     set east ""
     foreach inst $macros {
         set box [$inst getBBox]
+        if {[$box yMin] >= [$west_box yMax] || [$box yMax] <= [$west_box yMin]} continue
         if {[$box xMin] > [$west_box xMax] && ($east eq "" || [$box xMin] < [[$east getBBox] xMin])} {
             set east $inst
         }
@@ -140,10 +231,15 @@ set west [concat hclk hresetn hsel [bus haddr 12] [bus htrans 2] hwrite [bus hsi
               clk rst_n scan_en [bus scan_in 8] [bus scan_out 8]]
 
 # M5 tracks at 0.048 from 0.012, M4 tracks at 0.048 from 0.012
-set pitch [expr {$core_width / [llength $north]}]
+#
+# The north pins keep the places of release 2.0, spread over the slot's core
+# of 4444 sites whatever the block's width, so that the same partition
+# abuts either block.
+set north_width [expr {4444 * $site_width}]
+set pitch [expr {$north_width / [llength $north]}]
 set i 0
 foreach name $north {
-    set x [expr {$core_x + ($i + 0.5) * $pitch}]
+    set x [expr {$core_margin + ($i + 0.5) * $pitch}]
     set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
     place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.216}]] \
         -pin_size {0.024 0.432} -force_to_die_boundary

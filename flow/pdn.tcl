@@ -43,6 +43,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# Macros that stand in a column over the whole height have no rails under
+# the M9 straps above them, and pdngen ends every M8 strap a halo short of
+# them. A ring of M8 and M9 in the margin then joins those straps to the
+# rest. It takes 1.4 of the margin's 2.16 um. Its wires stay under 0.5 um,
+# from which width on M8 and M9 ask 0.5 um of spacing.
+if {$supply_ring} {
+    add_pdn_ring -grid core -layers {M8 M9} -widths 0.4 -spacings 0.3 -core_offsets 0.3
+}
+
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
