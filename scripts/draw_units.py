@@ -21,7 +21,8 @@ report_file = globals().get("report")
 # ----------------------------------------------------------------------------
 # Colours
 # ----------------------------------------------------------------------------
-# Group 1 takes the light shade of group 0's colour for the same part.
+# Group 1 takes the light shade of group 0's colour for the same part, and
+# group 2 the dark shade.
 COLOURS = {
     "lanes0":      0x1f77b4,
     "histograms0": 0x2ca02c,
@@ -31,6 +32,10 @@ COLOURS = {
     "histograms1": 0x98df8a,
     "rows1":       0xffbb78,
     "group1":      0xc5b0d5,
+    "lanes2":      0x0e3d61,
+    "histograms2": 0x1a5e1a,
+    "rows2":       0x9c4a00,
+    "group2":      0x4f2f73,
     "buffer":      0x8c564b,
     "fit":         0xd62728,
     "record":      0xe377c2,
@@ -140,7 +145,7 @@ for name, (macro, x, y, orient) in design["cells"].items():
         west = not west
     edge = box.left if west else box.right - strip
     top.shapes(layer("macro_pins")).insert(pya.Box(edge, box.bottom, edge + strip, box.top))
-    match = macro_name.match(name)
+    match = macro_name.search(name)
     centre = box.center()
     text("ink", f"group {match.group(1)}", centre.x, centre.y + 1.7 * micron, 2.2, 1, 1)
     text("ink", f"sram {match.group(2)}", centre.x, centre.y - 1.7 * micron, 2.2, 1, 1)
@@ -209,9 +214,14 @@ west_group("scan", r"scan_")
 # ----------------------------------------------------------------------------
 # Legend
 # ----------------------------------------------------------------------------
-entries = units.CLASSES
-columns = [entries[0:5], entries[5:10], entries[10:14], entries[14:18]]
-column_width = (die_x1 - die_x0) / 4
+# Up to five entries a column, the first columns the fuller
+entries = units.classes(design["groups"])
+count = -(-len(entries) // 5)
+columns = []
+for column in range(count):
+    size = len(entries) // count + (1 if column < len(entries) % count else 0)
+    columns.append(entries[sum(len(done) for done in columns):][:size])
+column_width = (die_x1 - die_x0) / count
 row_pitch = 4.6 * micron
 swatch = 3.0 * micron
 legend_top = die_y0 - 5.0 * micron

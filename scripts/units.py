@@ -16,16 +16,15 @@ from collections import Counter, defaultdict
 # ----------------------------------------------------------------------------
 # Units
 # ----------------------------------------------------------------------------
-# Keys in drawing and report order, with the text of the legend.
-UNITS = [
-    ("lanes0", "Group 0 statistics lanes"),
-    ("histograms0", "Group 0 histograms"),
-    ("rows0", "Group 0 candidate rows"),
-    ("group0", "Group 0 other logic"),
-    ("lanes1", "Group 1 statistics lanes"),
-    ("histograms1", "Group 1 histograms"),
-    ("rows1", "Group 1 candidate rows"),
-    ("group1", "Group 1 other logic"),
+# Keys in drawing and report order, with the text of the legend: each lane
+# group's parts, then the units that the groups share.
+GROUP_LABELS = [
+    ("lanes", "statistics lanes"),
+    ("histograms", "histograms"),
+    ("rows", "candidate rows"),
+    ("group", "other logic"),
+]
+SHARED_UNITS = [
     ("buffer", "Buffer manager"),
     ("fit", "Fit and classify"),
     ("record", "Record"),
@@ -33,16 +32,29 @@ UNITS = [
     ("ahb", "AHB registers"),
     ("reset", "Reset synchroniser"),
 ]
+MAX_GROUPS = 3
 TREES = "trees"
 UNASSIGNED = "unassigned"
 SPARES = "spares"
 TAKEN = "taken"
-LABELS = dict(UNITS)
+
+
+def unit_list(groups):
+    """Units of a block with this many lane groups, as (key, label)."""
+    return [(f"{part}{group}", f"Group {group} {text}")
+            for group in range(groups) for part, text in GROUP_LABELS] + SHARED_UNITS
+
+
+def classes(groups):
+    """Every class that a cell can take, in drawing and report order."""
+    return [key for key, _ in unit_list(groups)] + [TREES, SPARES, TAKEN, UNASSIGNED]
+
+
+LABELS = dict(unit_list(MAX_GROUPS))
 LABELS[TREES] = "Clock and scan_en trees"
 LABELS[UNASSIGNED] = "Unassigned"
 LABELS[SPARES] = "Spare cells"
 LABELS[TAKEN] = "Spares taken by the ECO"
-CLASSES = [key for key, _ in UNITS] + [TREES, SPARES, TAKEN, UNASSIGNED]
 
 # Name prefixes, first match wins. The histogram gates share their
 # histogram's prefix, and the fit's step copy and clock gate (u_fit_step,
@@ -64,6 +76,9 @@ TOP_PARTS = [
 ]
 GROUP_NAME = re.compile(r"group\[(\d+)\]\.u_lane_group\.(.*)")
 
+# A top that wraps the block, as wpe_g3 does, gives every name this prefix.
+WRAPPER = "u_core."
+
 # Physical-only cells, never drawn as logic
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
@@ -77,6 +92,8 @@ class Unreadable(Exception):
 
 def unit_of_name(name):
     """Unit of a cell that keeps its hierarchical name, else None."""
+    if name.startswith(WRAPPER):
+        name = name[len(WRAPPER):]
     match = GROUP_NAME.match(name)
     if match:
         group, rest = match.groups()
@@ -253,7 +270,7 @@ def attribute(layout, macros):
     Named cells take their unit from the name. Then each unnamed cell takes
     the unit of the nearest named cell in its fan-out, counted in cells,
     and failing that the nearest in its fan-in. At equal distance the unit
-    with the most connections wins, then the first in UNITS.
+    with the most connections wins, then the first in unit_list().
     """
     cells = layout["cells"]
     unit, rule = {}, {}
@@ -317,7 +334,7 @@ def attribute(layout, macros):
                         seen_nets.add(out)
                         pending.append(out)
 
-    order = {key: position for position, (key, _) in enumerate(UNITS)}
+    order = {key: position for position, (key, _) in enumerate(unit_list(layout["groups"]))}
 
     def spread(step, label):
         # Level by level from the named cells. Cells that the fan-out pass
@@ -391,7 +408,7 @@ def unit_rows(layout, macros, unit, rule):
         members[key].append((x / scale + width / 2, y / scale + height / 2, width * height,
                              rule[name] == "name"))
     rows = []
-    for key in CLASSES:
+    for key in classes(layout["groups"]):
         points = members.get(key, [])
         if not points:
             rows.append((key, 0, 0, 0.0, None, None, 0.0))
@@ -446,6 +463,14 @@ def load(def_path, platform):
     missing = {macro for macro, *_ in layout["cells"].values()} - set(macros)
     if missing:
         raise Unreadable("no LEF for " + ", ".join(sorted(missing)))
+    groups = set()
+    for name in layout["cells"]:
+        match = GROUP_NAME.search(name)
+        if match:
+            groups.add(int(match.group(1)))
+    if not groups or groups != set(range(len(groups))) or len(groups) > MAX_GROUPS:
+        raise Unreadable(f"lane groups {sorted(groups)} in the layout, not 0 to at most {MAX_GROUPS - 1}")
+    layout["groups"] = len(groups)
     return layout, macros
 
 
