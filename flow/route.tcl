@@ -61,6 +61,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Reports at global route, where floorplans are compared
+estimate_parasitics -global_routing
+report_worst_slack -max                                             > $build/route_global_slack.rpt
+report_wns                                                         >> $build/route_global_slack.rpt
+report_tns                                                         >> $build/route_global_slack.rpt
+report_worst_slack -min                                            >> $build/route_global_slack.rpt
+report_tns -min                                                    >> $build/route_global_slack.rpt
+foreach corner {slow fast} {
+    report_clock_skew -corner $corner                               > $build/route_global_clocks_$corner.rpt
+    report_clock_skew -hold -corner $corner                        >> $build/route_global_clocks_$corner.rpt
+}
+report_wire_length -net [get_nets *] -global_route -file $build/route_global_wires.txt
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
