@@ -30,7 +30,7 @@ export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
-        vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
+        vt_share utilisation port_skew pin_order unit_wires critical_paths feed_points north_pins \
         sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows \
         repair_buffers signoff ci clean FORCE
 .DELETE_ON_ERROR:
@@ -158,6 +158,13 @@ port_skew: $(BUILD)/final.def
 
 pin_order: $(BUILD)/final.def
 	python3 scripts/pin_order.py $< doc/interface.rst
+
+# Wire of the beat bus, the histogram bins and the SRAM data by lane group,
+# on the route stage's global routes and on its routed wires. A report: it
+# fails only when it cannot measure.
+unit_wires: $(BUILD)/final.def
+	python3 scripts/unit_wires.py $< $(PLATFORM_DIR) $(BUILD)/route_global_wires.txt
+	python3 scripts/unit_wires.py $< $(PLATFORM_DIR)
 
 # Stall-enable and weight-broadcast paths at SS, with sign-off's parasitics
 # where a sign-off run has left them: $(1) the layout's folder, $(2) the
