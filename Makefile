@@ -191,11 +191,18 @@ feed_points: $(BUILD)/final.def
 	cmp -s $(BUILD)/wpe.feed.toml signoff/wpe.feed.toml \
 	    || { echo "feed_points: signoff/wpe.feed.toml differs from the routed grid: copy $(BUILD)/wpe.feed.toml"; exit 1; }
 
-# The north-edge pin table in doc/ follows the routed layout.
+# The north-edge pin table in doc/ follows wpe's routed layout. wpe_g3's
+# rows must equal it, since the same partition abuts both blocks; only the
+# die width in its text differs.
 north_pins: $(BUILD)/final.def
 	python3 scripts/north_pins.py $< $(BUILD)/north_pins.rst
+ifeq ($(TOP),wpe)
 	cmp -s $(BUILD)/north_pins.rst doc/north_pins.rst \
 	    || { echo "north_pins: doc/north_pins.rst differs from the routed layout: copy $(BUILD)/north_pins.rst"; exit 1; }
+else
+	diff <(grep '^   [0-9]' doc/north_pins.rst) <(grep '^   [0-9]' $(BUILD)/north_pins.rst) > /dev/null \
+	    || { echo "north_pins: the pins of $(BUILD)/north_pins.rst differ from doc/north_pins.rst"; exit 1; }
+endif
 
 # A timing report on the routed layout at SS, then FF, one corner a session:
 # $(1) the script, $(2) the SPEF of $$corner

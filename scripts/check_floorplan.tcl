@@ -1,14 +1,13 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl   Floorplan and scan targets of a wpe layout
+# check_floorplan.tcl   Floorplan and scan targets of a block's layout
 # ----------------------------------------------------------------------------
-# Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts, PLATFORM_DIR
-# the kit's views. Exits 1 on any miss.
+# Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts of wpe or
+# wpe_g3, PLATFORM_DIR the kit's views, and MACRO_PLAN the plan of wpe_g3's
+# SRAMs (A when unset). Exits 1 on any miss.
 set platform $::env(PLATFORM_DIR)
 
 set target_utilisation 63.0
 set utilisation_margin 0.5
-set die_outline        {0 0 244.296 113.400}
-set core_outline       {2.160 2.160 242.136 111.240}
 set target_aspect      2.2
 set aspect_margin      0.02
 set least_halo         1.0
@@ -77,13 +76,32 @@ proc bus {name width} {
 # ----------------------------------------------------------------------------
 set block [load $::env(FLOORPLAN_DEF)]
 set core  [core_box $block]
+set top   [$block getName]
 
-# Fixed slot of the chip top
+# wpe stands in the chip top's fixed slot. wpe_g3's outline follows from its
+# first synthesis (specification, section 12) until the lock holds its die.
+switch $top {
+    wpe {
+        set outline_name "fixed outline"
+        set die_outline  {0 0 244.296 113.400}
+        set core_outline {2.160 2.160 242.136 111.240}
+    }
+    wpe_g3 {
+        set outline_name "outline"
+        set die_outline  {0 0 291.816 135.000}
+        set core_outline {2.160 2.160 289.656 132.840}
+    }
+    default {
+        set outline_name "outline"
+        set die_outline  {}
+        set core_outline {}
+    }
+}
 proc in_microns {block box} { lmap value $box { format %.3f [microns $block $value] } }
 set die_found  [in_microns $block [box [$block getDieArea]]]
 set core_found [in_microns $block $core]
-verdict "fixed outline" [expr {$die_found eq [lmap v $die_outline { format %.3f $v }] &&
-                               $core_found eq [lmap v $core_outline { format %.3f $v }]}] \
+verdict $outline_name [expr {$die_found eq [lmap v $die_outline { format %.3f $v }] &&
+                             $core_found eq [lmap v $core_outline { format %.3f $v }]}] \
     "die {$die_found}, core {$core_found} um"
 set cells 0.0
 set macros {}
@@ -113,31 +131,88 @@ set block [load $::env(PLACE_DEF)]
 set die   [box [$block getDieArea]]
 set core  [core_box $block]
 
-# SRAM row: twelve macros on the south edge of the core, group 0 west of
-# group 1, each pair facing its pins into one channel
+# SRAMs: six for each lane group. The south row holds the groups that the
+# block's plan puts there, west to east, and wpe_g3's group 2 stands in two
+# columns against the east edge of the core. Each pair faces its pins into
+# one channel.
+set plan A
+if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} { set plan $::env(MACRO_PLAN) }
+set row_groups    {}
+set column_groups {}
+switch -glob "$top $plan" {
+    "wpe *"    { set row_groups {0 1} }
+    "wpe_g3 A" { set row_groups {0 1}; set column_groups {2} }
+    "wpe_g3 B" { set row_groups {1 0}; set column_groups {2} }
+}
+
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend macros [list [[$inst getBBox] xMin] $inst]
+        lappend macros [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
     }
 }
-set macros [lmap entry [lsort -integer -index 0 $macros] { lindex $entry 1 }]
+set macros [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $macros]] { lindex $entry 2 }]
+proc group_of {inst} {
+    regexp -nocase {group\D*(\d+)} [$inst getName] -> group
+    return $group
+}
+
+set row {}
+set column {}
 set south 1
 set groups {}
 foreach inst $macros {
+    if {[group_of $inst] in $column_groups} {
+        lappend column $inst
+        continue
+    }
+    lappend row $inst
     if {[[$inst getBBox] yMin] != [lindex $core 1]} { set south 0 }
-    regexp -nocase {group\D*(\d+)} [$inst getName] -> group
-    lappend groups $group
+    lappend groups [group_of $inst]
 }
-verdict "SRAM row" [expr {[llength $macros] == 12 && $south && $groups eq {0 0 0 0 0 0 1 1 1 1 1 1}}] \
-    "[llength $macros] macros, groups west to east: $groups"
+set expected {}
+foreach group $row_groups { lappend expected {*}[lrepeat 6 $group] }
+verdict "SRAM row" [expr {[llength $row_groups] && $south && $groups eq $expected}] \
+    "[llength $row] macros, groups west to east: $groups"
 
+if {[llength $column_groups]} {
+    set xs [lsort -unique -integer [lmap inst $column { [$inst getBBox] xMin }]]
+    set flush [expr {[llength $column] && [lindex $core 2] - [tcl::mathfunc::max {*}[lmap inst $column { [$inst getBBox] xMax }]]
+                     < [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set stacked 1
+    foreach first $column {
+        foreach second $column {
+            if {$first ne $second && [overlaps [box [$first getBBox]] [box [$second getBBox]]]} { set stacked 0 }
+        }
+    }
+    verdict "SRAM columns" [expr {[llength $column] == 6 * [llength $column_groups] && [llength $xs] == 2 && $flush && $stacked}] \
+        "[llength $column] macros of groups $column_groups in [llength $xs] columns, [expr {$flush ? "" : "not "}]flush with the core's east edge"
+}
+
+# Pairs: each mirrored macro and its neighbour to the east at the same height
 set facing 1
 set channels {}
-foreach {west east} $macros {
-    if {[$west getOrient] ni {MY R180} || [$east getOrient] ni {R0 MX}} { set facing 0 }
-    lappend channels [list [[$west getBBox] xMax] [lindex $core 1] [[$east getBBox] xMin] [[$east getBBox] yMax]]
+set paired 0
+foreach west $macros {
+    if {[$west getOrient] ni {MY R180}} continue
+    set west_box [$west getBBox]
+    set east ""
+    foreach inst $macros {
+        set other [$inst getBBox]
+        if {[$other yMin] >= [$west_box yMax] || [$other yMax] <= [$west_box yMin]} continue
+        if {[$other xMin] > [$west_box xMax] && ($east eq "" || [$other xMin] < [[$east getBBox] xMin])} {
+            set east $inst
+        }
+    }
+    if {$east eq "" || [$east getOrient] ni {R0 MX}} {
+        set facing 0
+        continue
+    }
+    incr paired 2
+    lappend channels [list [$west_box xMax] [expr {max([$west_box yMin], [[$east getBBox] yMin])}] \
+                          [[$east getBBox] xMin] [expr {min([$west_box yMax], [[$east getBBox] yMax])}]]
 }
+if {$paired != [llength $macros]} { set facing 0 }
 verdict "macro orientation" $facing \
     [join [lmap inst $macros { $inst getOrient }] " "]
 
@@ -194,6 +269,34 @@ foreach name $north {
 }
 verdict "north pins in order" [expr {![llength $misplaced]}] \
     "[llength $north] pins, [llength $misplaced] off the edge or out of order [lrange $misplaced 0 3]"
+
+# The same partition abuts every block, so each north pin keeps the centre,
+# measured from the die's west edge, the layer and the size that the
+# north-edge pin table of release 2.0 gives it.
+set table {}
+set file [open doc/north_pins.rst]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s+\d+, ``([^`]+)``, ([0-9.]+), (\w+), ([0-9.]+), ([0-9.]+)\s*$} $line -> name x layer width depth]} {
+        dict set table $name [list $x $layer $width $depth]
+    }
+}
+close $file
+set moved {}
+foreach name $north {
+    set bterm [$block findBTerm $name]
+    set box [pin_box $block $name]
+    if {$box eq "" || ![dict exists $table $name]} {
+        lappend moved $name
+        continue
+    }
+    lassign $box x0 y0 x1 y1
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set found [list [format %.3f [microns $block [expr {($x0 + $x1) / 2.0 - [lindex $die 0]}]]] $layer \
+                    [format %.3f [microns $block [expr {$x1 - $x0}]]] [format %.3f [microns $block [expr {$y1 - $y0}]]]]
+    if {$found ne [dict get $table $name]} { lappend moved "$name at {$found}" }
+}
+verdict "north pins as 2.0" [expr {[dict size $table] == [llength $north] && ![llength $moved]}] \
+    "[dict size $table] pins in doc/north_pins.rst, [llength $moved] moved [lrange $moved 0 1]"
 
 set misplaced {}
 foreach name $west {

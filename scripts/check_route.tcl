@@ -20,12 +20,14 @@ proc verdict {name ok text} {
     }
 }
 
-# A pending row names the sign-off item, as wpe:slack or wpe:routing.
+# A pending row names the block and the sign-off item, as wpe:slack or
+# wpe_g3:routing.
 proc pending {name} {
     if {![file exists signoff/pending]} { return 0 }
-    set wanted [dict get {slack wpe:slack drc wpe:routing unrouted wpe:routing supplies wpe:grid
-                          placement wpe:placement unconstrained wpe:constrained
-                          unmatched wpe:sdc} $name]
+    set item [dict get {slack slack drc routing unrouted routing supplies grid
+                        placement placement unconstrained constrained
+                        unmatched sdc} $name]
+    set wanted "[[ord::get_db_block] getName]:$item"
     set file [open signoff/pending]
     set rows [split [read $file] "\n"]
     close $file

@@ -33,8 +33,10 @@ set stall_ends   [concat $gate_enables $term_inputs]
 # Weight broadcast: from the descriptor table's W, O and O0 through the
 # slot and plane multiplexer to each group's weight registers, and from
 # those to the candidate rows' weight copies and multipliers.
-set table_flops  [get_cells -hierarchical {u_fit.u_table.weight* u_fit.u_table.offset*}]
-set group_copies [get_cells -hierarchical {group*.u_lane_group.weight_*}]
+# A top that wraps the block, as wpe_g3 does, prefixes every name.
+set prefix [expr {[llength [get_cells -quiet u_core.*]] ? "u_core." : ""}]
+set table_flops  [get_cells -hierarchical [list ${prefix}u_fit.u_table.weight* ${prefix}u_fit.u_table.offset*]]
+set group_copies [get_cells -hierarchical ${prefix}group*.u_lane_group.weight_*]
 set row_copies   [get_cells -hierarchical {*u_row.full_fit.digits1* *u_row.full_fit.offset1* *u_row.plain.offset_copy.offset1*}]
 
 proc data_pins {cells} {

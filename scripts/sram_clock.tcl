@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sram_clock.tcl   Clock insertion and pin slack of the twelve SRAM macros
+# sram_clock.tcl   Clock insertion and pin slack of the SRAM macros
 # ----------------------------------------------------------------------------
 # Run in openroad from the project's root with PLATFORM_DIR, LAYOUT_DEF,
 # LAYOUT_SPEF and CORNER (SS, TT or FF) set: one corner a session. For each
@@ -31,8 +31,12 @@ if {[catch {
     give_up "cannot read the design: $message"
 }
 
+# Six macros for each lane group that the layout holds
 set macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
-if {[llength $macros] != 12} { give_up "[llength $macros] instances of fakeram_256x64, not 12" }
+set groups [lsort -unique [lmap macro $macros { regexp -inline {group\\?\[\d+\\?\]} [get_full_name $macro] }]]
+if {[llength $macros] != 6 * [llength $groups]} {
+    give_up "[llength $macros] instances of fakeram_256x64, not 6 for each of [llength $groups] lane groups"
+}
 
 # Worst slack of one kind over the paths that end at pins
 proc worst_slack {pins kind} {
@@ -67,7 +71,7 @@ foreach macro [lsort $names] {
     puts [format "sram_clock: %-52s %12.1f %12.1f %12.1f" $macro $insertion $hold $setup]
 }
 set mean [expr {[tcl::mathop::+ {*}$insertions] / [llength $insertions]}]
-puts [format "sram_clock: %s insertion min %.1f mean %.1f max %.1f ps, worst hold %.1f ps, worst setup %.1f ps at the 12 SRAMs' pins" \
+puts [format "sram_clock: %s insertion min %.1f mean %.1f max %.1f ps, worst hold %.1f ps, worst setup %.1f ps at the %d SRAMs' pins" \
     $corner [tcl::mathfunc::min {*}$insertions] $mean [tcl::mathfunc::max {*}$insertions] \
-    [tcl::mathfunc::min {*}$holds] [tcl::mathfunc::min {*}$setups]]
+    [tcl::mathfunc::min {*}$holds] [tcl::mathfunc::min {*}$setups] [llength $macros]]
 exit 0
