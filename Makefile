@@ -105,7 +105,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.inputs
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call run,gds,klayout -b -r flow/stream_gds.py \
-	    -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR))
+	    -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd top=$(TOP))
 
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call run,picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/place.def LAYOUT_IMAGE=$@ \

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# stream_gds.py   GDS of the routed wpe DEF with the kit's cells
+# stream_gds.py   GDS of a routed block's DEF with the kit's cells
 # ----------------------------------------------------------------------------
-# Run by KLayout in batch mode, with the variables def, gds and platform
-# given by -rd.
+# Run by KLayout in batch mode, with the variables def, gds, platform and
+# top (the block's cell, wpe when not given) given by -rd.
 import os
 import sys
 
@@ -11,6 +11,7 @@ import pya
 platform = globals()["platform"]
 def_file = globals()["def"]
 gds_file = globals()["gds"]
+top_name = globals().get("top") or "wpe"
 
 # Reader options from the platform's technology file, with its layer map
 technology = pya.Technology()
@@ -41,9 +42,9 @@ def fail(reason):
 
 layout = pya.Layout()
 layout.read(def_file, options)
-top = layout.cell("wpe")
+top = layout.cell(top_name)
 if top is None:
-    fail("no cell wpe in " + def_file)
+    fail(f"no cell {top_name} in {def_file}")
 
 # Cells keep their instances. Their LEF abstracts are emptied and filled from
 # the kit's GDS. The SRAM has no GDS in the kit and stays an empty black box.
@@ -55,10 +56,10 @@ gds_folder = os.path.join(platform, "gds")
 for flavour in ("L", "R", "SL"):
     layout.read(os.path.join(gds_folder, f"asap7sc7p5t_28_{flavour}_220121a.gds"))
 
-# Only the cells under wpe go into the stream.
+# Only the cells under the block go into the stream.
 stream = pya.Layout()
 stream.dbu = layout.dbu
-stream.create_cell("wpe").copy_tree(top)
+stream.create_cell(top_name).copy_tree(top)
 
 black_boxes = []
 missing = []
