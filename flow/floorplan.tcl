@@ -177,12 +177,21 @@ switch $top {
                 # two columns against the east edge, which has no pins
                 south_row {0 1} $core_x [expr {$column_x - $core_x}]
                 sram_columns 2 $column_x
-                set supply_ring 1
+            }
+            B {
+                # Groups 1 and 0 swapped in the south row, so that group 0's
+                # macros stand under the centre, where plan A's placement
+                # puts group 0's candidate rows
+                south_row {1 0} $core_x [expr {$column_x - $core_x}]
+                sram_columns 2 $column_x
             }
             default {
                 error "floorplan: no macro plan $plan for $top"
             }
         }
+
+        # The grid reaches the columns through a ring (pdn.tcl).
+        set supply_ring 1
     }
 }
 
