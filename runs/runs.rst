@@ -218,6 +218,41 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 9,395
 
+The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
+the same way. Overflow is that of the first global routes; the final
+global routes had none.
+
+.. list-table:: Runs of the wpe_g3 level
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r22 <r22_g3_floorplan.rst>`_ plan A
+     - cf980d2
+     - routed, GDS; macro plan A, taken
+     - +16.8
+     - 0
+     - +5.9
+     - 4,340 on 576 edges
+     - 0
+     - 12,812
+   * - `r22 <r22_g3_floorplan.rst>`_ plan B
+     - cf980d2
+     - routed; macro plan B, groups 0 and 1 swapped
+     - +9.9
+     - 0
+     - +5.0
+     - 4,628 on 707 edges
+     - 0
+     - 12,803
+
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
 from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
