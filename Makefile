@@ -446,14 +446,14 @@ eco_locked_bench: $(ECO)/src.stamp
 # layout.
 VIEW_BUILD  := $(BUILD)
 HANDOFF     := $(VIEW_BUILD)/handoff
-SIGNOFF_RUN := build/signoff/wpe
+SIGNOFF_RUN := build/signoff/$(TOP)
 CORNERS     := SS TT FF
-MODES       := func shift 1g6_func 1g6_shift
+MODES       := func shift $(if $(filter wpe,$(TOP)),1g6_func 1g6_shift)
 
-HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/wpe_%.spef)
-HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/wpe_%.lib)
-HANDOFF_SDC   := $(MODES:%=$(HANDOFF)/wpe_%.sdc)
-HANDOFF_VIEWS := $(HANDOFF)/wpe.gds $(HANDOFF)/wpe.lef $(HANDOFF)/wpe.v \
+HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef)
+HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib)
+HANDOFF_SDC   := $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
                  $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
 
 .PHONY: handoff check_views
@@ -464,11 +464,11 @@ $(VIEW_BUILD)/handoff.inputs: $(VIEW_BUILD)/final.odb $(SDC) tools/tools.mk $(VI
 
 # The route stage's GDS and netlist, without fill and tap cells, are the
 # views as they stand.
-$(HANDOFF)/wpe.gds: $(VIEW_BUILD)/final.gds
+$(HANDOFF)/$(TOP).gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/wpe.v: $(VIEW_BUILD)/final.v
+$(HANDOFF)/$(TOP).v: $(VIEW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -484,20 +484,20 @@ $(HANDOFF_SPEF) &: $(VIEW_BUILD)/final.def \
 	done
 	@cmp -s $(SIGNOFF_RUN)/layout/final.def $(VIEW_BUILD)/final.def \
 	    || { echo "handoff: the sign-off run read another layout than $(VIEW_BUILD)/final.def"; exit 1; }
-	for corner in $(CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/wpe_$$corner.spef; done
+	for corner in $(CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; done
 
-$(HANDOFF)/wpe.lef: $(VIEW_BUILD)/handoff.inputs
+$(HANDOFF)/$(TOP).lef: $(VIEW_BUILD)/handoff.inputs
 	@mkdir -p $(@D)
 	$(call run,handoff_abstract,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
 
 # One session a corner: with several corners loaded, the fast model would
 # take the slow corner's clock to output.
-$(HANDOFF)/wpe_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/wpe_%.spef
+$(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
 
-# SDC of each grade: 1g6_ names the 1.6 GHz grade's (625 ps), the plain
+# SDC of each grade: 1g6_ names wpe's 1.6 GHz grade's (625 ps), the plain
 # name the 1.47 GHz grade's (680 ps).
-$(HANDOFF)/wpe_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
+$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
 	    HANDOFF_MODE=$(patsubst 1g6_%,%,$*) HANDOFF_PERIOD=$(if $(filter 1g6_%,$*),625,680) \
 	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
@@ -509,7 +509,7 @@ check_views: handoff
 
 # The LEF's pins against another release's LEF, LEF_REFERENCE
 LEF_REFERENCE ?=
-lef_pins: $(HANDOFF)/wpe.lef
+lef_pins: $(HANDOFF)/$(TOP).lef
 	@test -n "$(LEF_REFERENCE)" || { echo "lef_pins: name the earlier release's LEF in LEF_REFERENCE"; exit 1; }
 	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $<
 

@@ -9,6 +9,7 @@ set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
 set handoff  $::env(HANDOFF_DIR)
 set view     $::env(HANDOFF_VIEW)
+set top      $::env(DESIGN_TOP)
 
 set_thread_count 4
 source scripts/views.tcl
@@ -37,15 +38,15 @@ if {$view eq "abstract"} {
 
     # Every layer in use is blocked over the whole die, so the top routes
     # nothing through the block on M1 to M8.
-    write_abstract_lef -bloat_occupied_layers $handoff/wpe.lef
+    write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
 
     # The writer blocks M9 too, where the VDD and VSS straps are the pins. Its
     # obstruction is taken out so that the top's V9 arrays can land on them.
-    set lef [read_text $handoff/wpe.lef]
+    set lef [read_text $handoff/$top.lef]
     if {![regsub {\n    LAYER M9 ;\n(     RECT [^\n]*\n)+} $lef "\n" lef]} {
-        error "handoff: no M9 obstruction in $handoff/wpe.lef"
+        error "handoff: no M9 obstruction in $handoff/$top.lef"
     }
-    write_text $handoff/wpe.lef $lef
+    write_text $handoff/$top.lef $lef
 
 # ----------------------------------------------------------------------------
 # Timing model of one corner
@@ -54,7 +55,7 @@ if {$view eq "abstract"} {
     set corner $::env(HANDOFF_CORNER)
     read_kit_liberty $platform $corner
     read_db $build/final.odb
-    read_spef $handoff/wpe_$corner.spef
+    read_spef $handoff/${top}_$corner.spef
 
     # The model would count each input's driving cell into its arcs, and the
     # clock's into all of them, so the constraints are read without drivers.
@@ -65,11 +66,11 @@ if {$view eq "abstract"} {
     read_sdc constraints/wpe.sdc
     set_propagated_clock [all_clocks]
 
-    set liberty $handoff/wpe_$corner.lib
-    write_timing_model -library_name wpe_$corner -cell_name wpe $liberty
+    set liberty $handoff/${top}_$corner.lib
+    write_timing_model -library_name ${top}_$corner -cell_name $top $liberty
 
     # The writer leaves the library's comment empty.
-    set note [regsub -all {\s+} "Timing model of the routed wpe block at $corner, mode func,
+    set note [regsub -all {\s+} "Timing model of the routed $top block at $corner, mode func,
         with the sign-off extraction and 5% on-chip variation. The SRAM fakeram_256x64
         has a typical view only, read at every corner with a 10% derate, so the figures
         of paths through it are estimates." { }]
@@ -89,7 +90,7 @@ if {$view eq "abstract"} {
     read_kit_liberty $platform {SS TT FF}
     read_db $build/final.odb
     foreach corner {SS TT FF} {
-        read_spef -corner $corner $handoff/wpe_$corner.spef
+        read_spef -corner $corner $handoff/${top}_$corner.spef
     }
 
     set ::clock_tree_built 1
