@@ -12,9 +12,11 @@ RTL   := $(sort $(wildcard rtl/*.v))
 SDC   := constraints/wpe.sdc
 
 # wpe is built at the tighter of its two grades (the SDC's default of
-# 625 ps), wpe_g3 at its own 680 ps.
+# 625 ps), wpe_g3 at its own 680 ps. MACRO_PLAN chooses where wpe_g3's
+# SRAMs stand (flow/floorplan.tcl).
 ifeq ($(TOP),wpe_g3)
 export CLK_PERIOD_PS := 680
+export MACRO_PLAN ?= A
 else ifneq ($(TOP),wpe)
 $(error TOP must be wpe or wpe_g3, not $(TOP))
 endif
@@ -32,7 +34,7 @@ export SYNTH_DIR := $(BUILD)
 export RTL_FILES := $(RTL)
 
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
-        vt_share utilisation port_skew pin_order critical_paths feed_points north_pins \
+        vt_share utilisation port_skew pin_order unit_wires critical_paths feed_points north_pins \
         sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows \
         repair_buffers signoff ci clean FORCE
 .DELETE_ON_ERROR:
@@ -50,17 +52,18 @@ units:     $(BUILD)/units.png
 # ----------------------------------------------------------------------------
 # Input stamps
 # ----------------------------------------------------------------------------
-# Each stage reruns when the content of its inputs or the tools change, not
-# their dates, so a fresh checkout over a kept build/ redoes nothing. A stamp
-# is rewritten only when its sums differ.
+# Each stage reruns when the content of its inputs, its settings or the tools
+# change, not their dates, so a fresh checkout over a kept build/ redoes
+# nothing. A stamp is rewritten only when its sums differ.
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; $(if $(STAMP_SETTINGS),echo "$(STAMP_SETTINGS)";) sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.inputs:     $(RTL) $(SDC) $(SYNTH_INPUTS) tools/tools.mk
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/pdn.tcl
+$(BUILD)/floorplan.inputs: private STAMP_SETTINGS = $(if $(MACRO_PLAN),MACRO_PLAN=$(MACRO_PLAN))
 $(BUILD)/place.inputs:     $(BUILD)/floorplan.odb $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/place.tcl flow/scan.tcl flow/scan_stitch.tcl \
                            flow/spares.tcl
@@ -106,7 +109,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.inputs
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call run,gds,klayout -b -r flow/stream_gds.py \
-	    -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR))
+	    -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd top=$(TOP))
 
 $(BUILD)/place.png: $(BUILD)/picture.inputs
 	$(call run,picture,QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/place.def LAYOUT_IMAGE=$@ \
@@ -159,6 +162,13 @@ port_skew: $(BUILD)/final.def
 
 pin_order: $(BUILD)/final.def
 	python3 scripts/pin_order.py $< doc/interface.rst
+
+# Wire of the beat bus, the histogram bins and the SRAM data by lane group,
+# on the route stage's global routes and on its routed wires. A report: it
+# fails only when it cannot measure.
+unit_wires: $(BUILD)/final.def
+	python3 scripts/unit_wires.py $< $(PLATFORM_DIR) $(BUILD)/route_global_wires.txt
+	python3 scripts/unit_wires.py $< $(PLATFORM_DIR)
 
 # Stall-enable and weight-broadcast paths at SS, with sign-off's parasitics
 # where a sign-off run has left them: $(1) the layout's folder, $(2) the

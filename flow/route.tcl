@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl   Global and detailed routing, fill and views of wpe
+# route.tcl   Global and detailed routing, fill and views of the block
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 read_db $build/cts.odb
@@ -26,10 +26,11 @@ set hold_margin 10
 # more hold uncertainty than the constraints' 8 ps; the pin value replaces
 # the clock's. It is removed before the views and reports, so sign-off and
 # the reports below see the constraints as written.
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] \
-                         -filter "lib_pin_name == clk"]
-if {[llength $sram_clock_pins] != 12} {
-    error "route: [llength $sram_clock_pins] SRAM clock pins, not 12"
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+set sram_clock_pins [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
+set lane_groups [lsort -unique [lmap sram $srams { regexp -inline {group\\?\[\d+\\?\]} [get_full_name $sram] }]]
+if {[llength $sram_clock_pins] != 6 * [llength $lane_groups]} {
+    error "route: [llength $sram_clock_pins] SRAM clock pins, not 6 for each of [llength $lane_groups] lane groups"
 }
 set sram_hold_uncertainty 13
 
@@ -59,6 +60,19 @@ unset_clock_uncertainty -hold $sram_clock_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Reports at global route, where floorplans are compared
+estimate_parasitics -global_routing
+report_worst_slack -max                                             > $build/route_global_slack.rpt
+report_wns                                                         >> $build/route_global_slack.rpt
+report_tns                                                         >> $build/route_global_slack.rpt
+report_worst_slack -min                                            >> $build/route_global_slack.rpt
+report_tns -min                                                    >> $build/route_global_slack.rpt
+foreach corner {slow fast} {
+    report_clock_skew -corner $corner                               > $build/route_global_clocks_$corner.rpt
+    report_clock_skew -hold -corner $corner                        >> $build/route_global_clocks_$corner.rpt
+}
+report_wire_length -net [get_nets *] -global_route -file $build/route_global_wires.txt
 
 # ----------------------------------------------------------------------------
 # Detailed route
