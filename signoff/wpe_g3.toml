@@ -1,0 +1,24 @@
+# ============================================================================
+# wpe_g3.toml   Sign-off configuration of wpe_g3 at 1.47 GHz
+# ============================================================================
+include = ["signoff/wpe_g3.limits.toml", "signoff/wpe_g3.feed.toml", "signoff/wpe.common.toml"]
+design  = "design_g3.json"
+
+[files]
+synth = "build/wpe_g3/synth.v"
+def   = "build/wpe_g3/final.def"
+gds   = "build/wpe_g3/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+# The SDC takes the compute clock's period from CLK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/wpe.sdc"]
+vars = { CLK_PERIOD_PS = "680" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wpe.sdc"]
+vars = { CLK_PERIOD_PS = "680" }
