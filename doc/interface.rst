@@ -57,9 +57,12 @@ cycle later than at release 1.2.
 
 ``px_ready`` is the AND of two flops. The first loads 0 at every edge at which ``core_rst``, the
 synchronised compute reset, is high, and at any other edge it loads "the head or the port register will
-be free after this edge". Since ``px_valid`` feeds no logic, every cycle in which ``px_ready`` is high
-counts as a transfer for this rule, so after such a cycle without a beat ``px_ready`` can stay low one
-cycle longer than the queue needs. The second flop is ``ports_open`` (section 8.1). ``px_ready`` thus
+be free after this edge, or the head will be popped in the next cycle". The pop is foreseen from the
+ingest sequencer's next state, the buffer manager's next free-slot flag, the record's next pending flag
+and ``rec_ready``, so ``rec_ready`` reaches this flop's input through logic. Since ``px_valid`` feeds no
+logic, every cycle in which ``px_ready`` is high counts as a transfer for this rule, so after such a cycle
+without a beat ``px_ready`` can stay low one cycle longer than the queue needs. The second flop is
+``ports_open`` (section 8.1). ``px_ready`` thus
 changes only just after ``clk`` edges, and the queue cannot overflow. ``px_ready`` does not rise before the
 queue and the logic behind it are out of reset.
 
@@ -68,6 +71,13 @@ queue and the logic behind it are out of reset.
 or withdraw it. The lane groups drain G beats every four cycles (two at G = 2), so ``px_ready`` falls
 whenever the source offers more. It also falls while ingest waits for a free slot, while a short RR is
 completed with zero beats, during a stall on the record bus and during a compute reset.
+
+Without the foreseen pop, the port would close for a cycle after every cycle in which the head was popped
+with the port register full. At G = 3 that gives three beats in five cycles (160 cycles per RR, measured
+158.94 on the workload run), and at G = 2 it costs cycles after every stall and source gap: the
+back-pressure run with seed 1 ends at cycle 6,868 without it and 6,661 with it, the end cycle of the
+queue before the port register. The rule above still costs a few cycles under back-pressure (17.7 cycles
+a run on average over seeds 1 to 200 at G = 2) and none on a stream without gaps.
 
 The fields of a beat are listed below. Pair i is the sample at row r and column c of the 4x4 block,
 with i = 4r + c.
@@ -222,7 +232,7 @@ Offset   Register    Bits   Field         Access After ``hresetn``          Afte
 0xFFC
 ======== =========== ====== ============= ====== ========================== ========================
 
-The ID register reads 0x57504502 at G = 2. The fields behave as follows.
+The ID register reads 0x57504502 at G = 2 (``wpe``) and 0x57504503 at G = 3 (``wpe_g3``). The fields behave as follows.
 
 - T_FADE and T_FLASH are the unsigned thresholds of the classification (Baddeck-WPE specification,
   section 4.3). A write marks both values for sending to the compute side, and the fit samples the

@@ -158,10 +158,11 @@ capture of its plane. The fit, classification included, completes within 256/G c
 beat (128 at G = 2). The next RR's luma sums arrive 256/G cycles after its first beat, so the fit is
 idle when they come, even when the next RR follows without a gap. At G = 2 the unit's budgets are 120
 cycles from the luma capture to the end of classification and 100 cycles from the Cr capture to the end
-of the fit. At G = 3 the limit is 85 cycles, so the chroma budget must be shortened before that size is
-built. The block is built and verified at G = 2 only. G = 3 was synthesized only, for the cell count of
-the trial synthesis (section 12), and a build at G = 3 must have its fit latency verified against 85
-cycles after the last beat before it is used.
+of the fit. These count from the captures, not from the last beat. At G = 3 the luma capture comes about
+36 cycles before the last beat, and the same fit completes 60 steps after the last beat, within the
+limit of 85, so the schedule is the same at every G. The limit is counted in steps, since the fit
+advances only on a step, and an RTL assertion (``fit_within_budget`` in ``wpe``) fails when an RR's slot
+is not handed to its candidate pass within 256/G steps of its last beat.
 
 Three RRs are live at once, one in ingest, one in the fit and one in its candidate pass. Their values
 are kept in a descriptor table of three entries indexed by slot (section 6). An entry holds the tag, the
