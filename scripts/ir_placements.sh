@@ -9,8 +9,9 @@
 # the farthest place from it), this copies the checkout's tracked files into
 # build/ir_placements/MOVE, writes the feed points of the routed layout with
 # every row moved (FEED_SHIFT_UM of scripts/feed_points.py) into that copy's
-# signoff/wpe.feed.toml, links the copy's build/wpe to this build/wpe, and
-# runs the sign-off's power and IR checks there, one move after another.
+# signoff/TOP.feed.toml, links the copy's build/TOP to this build/TOP, and
+# runs the sign-off's power and IR checks of TOP (DESIGN_TOP, wpe by
+# default) there, one move after another.
 # It prints each run's verdict and IR items, and exits 1 if any run does
 # not pass and 2 if a copy cannot be made.
 set -uo pipefail
@@ -19,21 +20,22 @@ cd "$(dirname "$0")/.."
 moves=("$@")
 [ ${#moves[@]} -gt 0 ] || moves=(5.8 25 30.8)
 threads=${IR_THREADS:-4}
-def=build/wpe/final.def
+top=${DESIGN_TOP:-wpe}
+def=build/$top/final.def
 test -s "$def" || { echo "ir_placements: no $def"; exit 2; }
 
 status=0
 for move in "${moves[@]}"; do
-    dir=build/ir_placements/$move
+    dir=build/ir_placements/$top-$move
     rm -rf "$dir"
     mkdir -p "$dir/build"
     git ls-files -z | xargs -0 tar cf - | tar xf - -C "$dir" || exit 2
-    ln -s "$(realpath build/wpe)" "$dir/build/wpe"
+    ln -s "$(realpath build/$top)" "$dir/build/$top"
     FEED_SHIFT_UM=$move python3 scripts/feed_points.py "$def" "$dir/feed_points.toml" || exit 2
-    { sed -n '1,5p' signoff/wpe.feed.toml; cat "$dir/feed_points.toml"; } > "$dir/signoff/wpe.feed.toml"
+    { sed -n '1,5p' signoff/$top.feed.toml; cat "$dir/feed_points.toml"; } > "$dir/signoff/$top.feed.toml"
     echo "ir_placements: rows moved by $move um"
-    (cd "$dir" && signoff run signoff/wpe.toml --only power,ir -j "$threads" -v \
-         --out "$(realpath ..)/$move-signoff") > "$dir.log" 2>&1
+    (cd "$dir" && signoff run signoff/$top.toml --only power,ir -j "$threads" -v \
+         --out "$(realpath ..)/$top-$move-signoff") > "$dir.log" 2>&1
     result=$?
     grep -E "^(PASS|FAIL)  (power|ir)|drop/|^SIGNOFF" "$dir.log" | sed "s/^/ir_placements: $move um: /"
     if [ $result -ne 0 ] || ! grep -q "^PASS  ir" "$dir.log"; then status=1; fi
