@@ -8,7 +8,8 @@ review of the revised plan and changed the reset scheme and the fit's latency, s
 stand as R12 and R13 left them. R15 to R21 came from a review of the revised plan after routing. P1 to P5
 came from a review of the plan of release 1.1's power recovery, before that work began, and E1 to E5
 from a review of the plan of release 1.2's spare cells and metal-only ECO, before it was started. G1 to
-G4 came from a review of the plan of release 2.0's 1.6 GHz grade, before it was started.
+G4 came from a review of the plan of release 2.0's 1.6 GHz grade, before it was started, and D1 to D6
+from a review of the plan of release 3.0's derivative ``wpe_g3`` (G = 3), before it was started.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
@@ -371,3 +372,61 @@ that the plan would have accepted or rejected a change on a figure or a test tha
        192.23. It fails on a copy of the run's log with 9036 cycles (192.255).
      - ``make throughput`` in CI and at release.
      - Passed (r19)
+   * - D1
+     - ``px_ready`` did not count the next cycle's pop, so after each cycle in which the head was
+       popped with the port register full the port closed for a cycle. At G = 3 the loads fall on
+       phases 0, 1 and 2, the head runs empty at phase 2, and three beats take five cycles: 160
+       cycles per RR against the derivative's 128, which the locked bench's limit of 200 would not
+       notice.
+     - High
+     - ``px_ready`` counts the next cycle's pop, rebuilt from the sequencer's and the step's next
+       terms, so ``rec_ready`` enters its flop's input. The same rule lost cycles under
+       back-pressure at G = 2, so it holds at every G > 1 and ``wpe`` is signed off again.
+     - The workload at G = 3 under the patched bench's limit of 128 and ``make TOP=wpe_g3
+       throughput`` (128.000, was 158.94); ``beat_kept_until_taken`` in the back-pressure runs.
+     - Passed (r23, r24)
+   * - D2
+     - The bench's timing sits in its code, not in the case files, so case files generated again
+       at G = 3 change nothing. ``reset_fabric`` resets the fabric at beat 40 of segment B to land
+       before that segment's first classification, 58 cycles later at G = 2 and about 43 at G = 3.
+     - High
+     - ``tb/wpe_g3.patch`` changes the device's module, the ID value, the cycle limit and the beat
+       offsets of the reset and threshold runs, each set from measured latencies, and nothing else.
+     - The ten runs at G = 3 and the table of timing-dependent checks in the run record.
+     - Passed (r23)
+   * - D3
+     - The shared sign-off file held the G = 2 power goal of 88.7 mW beside the 2% IR share, and
+       the feed points ended at x = 240.4 um on a 113.4 um die, so ``wpe_g3`` would fail on power or
+       drop its IR share, and group 2's macros at the east edge would have no feed.
+     - Medium
+     - Ports, crossings and the IR share stay in ``wpe.common.toml``; the power goal moves to
+       ``wpe.power.toml`` for the G = 2 configurations; ``wpe_g3.feed.toml`` comes from its own grid.
+     - The power and IR checks of ``wpe_g3``'s sign-off.
+     - Passed (r24)
+   * - D4
+     - Group 2's logic held at the east edge repeats the fenced trial of r06, which took the
+       histogram wire from 14.7 to 73.6 mm, the first overflow from 295 to 944 tracks and failed
+       hold and the port-register skew.
+     - Medium
+     - Only the macros are placed by hand, group 2's in two mirrored columns at the east edge, and
+       the logic is left to the placer. Another arrangement is judged at global route.
+     - Plans A and B and a centred variant at global route and routed, over three placement seeds.
+     - Passed (r22)
+   * - D5
+     - The lock's ``cells`` of 154,000 lets the size check pass up to 231,000 synthesized cells,
+       far above the about 110,000 that one ASAP7 level of this machine signs off.
+     - Medium
+     - The setting stays the specification's allowance, and a first synthesis far above the trial's
+       76,721 is traced before layout.
+     - First synthesis of ``wpe_g3``: 75,027 cells, then the size check of its sign-off.
+     - Passed (r22, r24)
+   * - D6
+     - The plan compared the G = 3 limit of 85 cycles from the last beat with the G = 2 chroma
+       budget of 100 cycles from the Cr capture, which count from different events, and asked for a
+       new fit schedule. A limit counted in ``clk`` cycles would also fire under back-pressure.
+     - Medium
+     - The fit stays as released. ``fit_within_budget`` holds 256/G steps from the last beat, and the
+       specification's statement is corrected.
+     - The ten runs at G = 3 with the assertion: the slot is handed over at step 61 of 85; a copy
+       with the budget at 60 fails.
+     - Passed (r23)
