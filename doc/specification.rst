@@ -35,7 +35,7 @@ Figure              Value
 Compute clock       1.6 GHz (625 ps) or 1.47 GHz (680 ps) at SS, 0.63 V, 100 C
 Fabric clock        500 MHz, asynchronous to the compute clock
 Throughput          one RR every 384/G cycles, 192 at G = 2
-Lane groups (G)     2 in the build, 1 to 3 in the RTL
+Lane groups (G)     2 in ``wpe``, 3 in ``wpe_g3`` (section 15), 1 to 3 in the RTL
 SRAM macros         6G ``fakeram_256x64``, 12 at G = 2
 Cells               55,168 synthesized at G = 2 (frozen netlist)
 Outline             fixed, 244.30 x 113.40 um die, 239.98 x 109.08 um core
@@ -608,8 +608,8 @@ Pairing the macros by the order of the synthesized read multiplexer shortened th
 and the routed wire by 2.4%, but the clock skew rose from 12.1 to 21.7 ps and hold and the port-register
 skew lost margin, so the slot pairs were kept (run record r07).
 
-At G = 3 the eighteen macros would need 301 um of row, more than the width of the outline, so the
-floorplan is drawn for G = 2.
+At G = 3 the eighteen macros need 301 um of row, more than the width of any 2.2:1 outline at 63%, so
+the derivative ``wpe_g3`` has a floorplan of its own (section 15.3).
 
 9.3 Pin edges
 ~~~~~~~~~~~~~
@@ -955,6 +955,7 @@ settings alone move the count by about half.
 G = 3 lies nearest to the earlier estimate, but it needs eighteen SRAMs where the requirements fix twelve,
 and eighteen macros do not fit one row along the south edge of the 2.2:1 core. G = 1 misses the
 throughput. The block is therefore built at G = 2, with twelve SRAMs in one row and no logic added.
+Release 3.0 adds the G = 3 size as a second block with its own outline (section 15).
 
 13 RTL freeze
 -------------
@@ -1081,3 +1082,94 @@ passed with 29 checks (run record r16). Setup at SS is the base's +12.2 ps, and 
 against the base's +8.2 ps, on the path from ``hresetn`` into the acknowledge flop, since the spare
 DFFHQNx1 asks twice the scan flop's hold time. The power at TT is 78.0 mW, as for the base.
 
+
+15 The G = 3 derivative
+-----------------------
+
+``wpe_g3`` is a second hard macro built from the same RTL at the top of the size range. Its top module
+(``rtl/wpe_g3.v``) has the ports of ``wpe`` and instantiates it as ``u_core`` with ``LANE_GROUPS`` = 3,
+so every instance name of the derivative carries that prefix. It is closed at 1.47 GHz (680 ps) only, and
+``make TOP=wpe_g3`` builds it beside ``wpe`` from the same commit.
+
+15.1 Rate and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Eighteen lane-group rows of work an RR give 384/3 = 128 cycles per RR, which is 1.47e9 / 128 = 11.48 M
+RRs per second. 23 channels of 2160p60 need 23 x 489,600 = 11,260,800 RRs per second, at most 130.5
+cycles each, so one instance serves 23 channels. The port must take three beats in four cycles, which
+needs the foreseen pop of ``px_ready`` (interface, section 2). The workload run gives exactly 128.000
+cycles per RR, and ``make TOP=wpe_g3 throughput`` holds that ratio to 128.
+
+The fit must hand an RR's slot to its candidate pass within 256/3 = 85 steps of the RR's last beat. The
+released fit does so in 61 steps (section 3), so its schedule is the same at every G.
+
+15.2 Size
+~~~~~~~~~
+
+The first synthesis of ``wpe_g3`` gave 75,027 cells against the trial's 76,721, and the synthesis of the
+released RTL 74,335, well inside what one sign-off level of this machine holds (about 110,000). The
+specification's ``cells`` setting of 154,000 is twice the trial's count, the rule that gave ``wpe`` its
+110,000, and is an allowance, not a size.
+
+15.3 Outline and macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the synthesized cells as the floorplan stage counts them (LEF sizes) and the
+eighteen macros, at 63% starting utilisation on a 2.2:1 core. The derivation is given below.
+
+=================================== ==============================================
+Quantity                            Value
+=================================== ==============================================
+Standard cells, first synthesis     11,053.7 um2
+Eighteen SRAMs, 16.72 x 42 um       12,640.3 um2
+Core at 63%, 2.2:1                  287.65 x 130.75 um
+Core taken                          5324 sites x 484 rows, 287.496 x 130.680 um
+Margin                              2.16 um, eight rows, on every side
+Die                                 291.816 x 135.000 um
+Starting utilisation                63.07% at the first synthesis, 62.98% released
+=================================== ==============================================
+
+Eighteen macros need 301 um of row, more than the core's width, so they cannot all stand in the south
+row. Groups 0 and 1 stand in the south row under the west and the centre, over equal shares of the span
+from the core's west edge to group 2, in mirrored pairs as in ``wpe``. Group 2's six stand against the
+east edge, which has no pins, in two mirrored columns of three that share one 3.26 um pin channel, at a
+pitch of 164 rows. Every pin channel is covered by a hard blockage. Only the macros are placed by hand,
+and the logic is left to the placer, since a fence around a lane group multiplied the histogram wire by
+five at G = 2 (run record r06). Swapping groups 0 and 1 in the row (plan B) and putting group 2's columns
+in the centre of the row were judged at global route and lost (run record r22).
+
+The columns span the core's height, so no cell rails lie under the M9 straps above them, and the grid
+reaches them through an M8 and M9 ring in the margin (0.4 um wires, 0.3 um apart). The feed points of
+``signoff/wpe_g3.feed.toml`` are taken from this grid.
+
+15.4 Pins
+~~~~~~~~~
+
+The 468 north pins stand at release 2.0's distances from the die's west edge (2.412 to 241.884 um), in
+the same order, layer and size, so the same motion-estimation partition abuts either block. They are
+placed by ``wpe``'s formula over its slot's core of 4444 sites, and ``make TOP=wpe_g3 north_pins`` holds
+every row of the derivative's table to doc/north_pins.rst. The north edge east of 241.9 um has no pins.
+The west pins keep their order, spread over the derivative's core height. The ID register reads
+0x57504503.
+
+15.5 Figures by block
+~~~~~~~~~~~~~~~~~~~~~
+
+The limits of ``wpe_g3`` are those of ``wpe`` at 680 ps (clocks, uncertainties, modes, port budgets,
+layers, IR, Vt mix, macro power) with its own cell allowance, cycle goal (128) and power goal (133 mW,
+1.5 times ``wpe``'s for 1.5 times its rate). Its die-area goal joins the limits from its frozen netlist.
+The sections above hold for both blocks but where the table below says otherwise.
+
+======================== ============================== ==============================
+Item                     ``wpe``                        ``wpe_g3``
+======================== ============================== ==============================
+Lane groups, SRAMs       2, 12                          3, 18
+Compute clock            625 ps and 680 ps              680 ps
+Cycles per RR, channels  192, 17 at 1.6 GHz             128, 23 at 1.47 GHz
+Outline                  244.30 x 113.40 um, fixed      291.82 x 135.00 um
+Macros                   one south row                  south row and two east columns
+Power goal at TT         88.7 mW                        133 mW
+Configuration            ``wpe_1g6.toml``, ``wpe.toml`` ``wpe_g3.toml``
+Feed points              ``wpe.feed.toml``              ``wpe_g3.feed.toml``
+ID register              0x57504502                     0x57504503
+======================== ============================== ==============================
