@@ -251,3 +251,47 @@ Not checked on the views: the GDS beyond its presence, the lines of the SDC file
 clocks, a top grid landing V9 on the M9 straps, and routing into the pins through the obstructions. The
 models cover ``func`` only and carry no power. The timing writer leaves out the exceptions with ``-to``,
 which are the bounds of the clock-domain crossings, and no port path crosses clocks.
+
+9 The derivative wpe_g3
+-----------------------
+
+``wpe_g3`` is the same design at three lane groups (Baddeck-WPE specification, section 15), a hard macro
+of its own for a chip that needs 23 channels of 2160p60 an instance at 1.47 GHz. Its views are written
+by ``make TOP=wpe_g3 handoff`` into ``build/wpe_g3/handoff/`` under the names of section 1 with
+``wpe_g3`` in place of ``wpe`` (LEF macro, GDS cell and Liberty cell ``wpe_g3``), with SDC files for
+``func`` and ``shift`` at 680 ps only. It differs from ``wpe`` in the items below, and everything else
+of these notes holds for it.
+
+- Outline: 291.816 x 135.000 um. The LEF blocks M1 to M8 over the whole die, and VDD and VSS stand on
+  106 M9 straps each.
+- Pins: the same 575 signal pins. The 468 north pins stand at ``wpe``'s distances from the west edge
+  (doc/north_pins.rst applies unchanged), and the north edge east of 241.9 um and the east edge have no
+  pins. The 107 west pins keep their order over the taller edge, one every 1.22 um.
+- Latency: a beat is in the head one cycle after it is taken, as in ``wpe``. An RR's record is loaded
+  about 203 steps after its last beat at G = 3, and records follow one every 128 cycles on a stream
+  without gaps.
+- Clock insertion in the SS model: ``clk`` 232.0 to 266.1 ps (middle 249.1 ps), ``hclk`` 74.3 to 81.1
+  ps. The SS model's minimum period is 666.3 ps.
+- Power: 110.1 mW at TT on the workload run at 1.47 GHz with 1.2 mW for each of its eighteen SRAMs,
+  against the specification's 133 mW. Its own IR drop is 1.12% under the feed points of
+  ``signoff/wpe_g3.feed.toml``, within the block's 2% share.
+- ID register: 0x57504503.
+- Acceptance: the north-edge pin list is that of ``wpe``, so one acceptance by the motion-estimation
+  partition's owner covers both blocks.
+
+The views were read back in a top of two ``wpe_g3`` instances (603.63 x 145.00 um) by ``make TOP=wpe_g3
+check_views``, with the checks of section 8. The worst margins that its models leave at 680 ps, setup at
+SS and hold at FF, are listed below.
+
+=============================== ======= ======== ============ ===========
+Interface                       Clock   Budget   Setup at SS  Hold at FF
+=============================== ======= ======== ============ ===========
+Pixel stream inputs             clk     300 ps   +68.8 ps     +35.3 ps
+``px_ready``                    clk     300 ps   +116.1 ps    +90.8 ps
+``rec_ready``                   clk     270 ps   +161.3 ps    +33.6 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +146.3 ps    +42.2 ps
+AHB inputs                      hclk    1.0 ns   +645.6 ps    +15.7 ps
+AHB outputs                     hclk    1.0 ns   +664.7 ps    +48.4 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +88.4 ps     +35.1 ps
+Scan chain 7, in and out        hclk    1.0 ns   +797.2 ps    +18.7 ps
+=============================== ======= ======== ============ ===========
