@@ -9,7 +9,8 @@ clipped GDS (drc/windowN.gds) for each. The GDS names no window, so each is
 placed by its shapes, on the die of the DEF's DIEAREA. The cells and rails that cross the window are kept
 whole on some layers, so the window's extent is taken as the overlap of the
 bounding boxes of the drawn layers with 50 shapes or more (the die's
-boundary layer 235 left out). The window is the tile, of a grid of
+boundary layer 235 left out). Where those boxes do not overlap, only
+the boxes that hold the median of their centres count. The window is the tile, of a grid of
 ceil(W/10) by ceil(H/10) tiles that divides the die evenly, that holds most
 of that extent; it must hold at least half of it, and no two files of one
 draw may fall on one tile.
@@ -58,7 +59,16 @@ def window_extent(path):
     left, bottom = max(b[0] for b in boxes), max(b[1] for b in boxes)
     right, top = min(b[2] for b in boxes), min(b[3] for b in boxes)
     if left >= right or bottom >= top:
-        fail(f"{path}: the layers' bounding boxes do not overlap")
+        # Over a macro's pin channel a few layers hold only the channel's or
+        # one cell's shapes, which miss the rest. The boxes that hold the
+        # median of all centres are kept, and at least three must remain.
+        x = sorted((b[0] + b[2]) / 2 for b in boxes)[len(boxes) // 2]
+        y = sorted((b[1] + b[3]) / 2 for b in boxes)[len(boxes) // 2]
+        boxes = [b for b in boxes if b[0] <= x <= b[2] and b[1] <= y <= b[3]]
+        if len(boxes) < 3:
+            fail(f"{path}: the layers' bounding boxes do not overlap")
+        left, bottom = max(b[0] for b in boxes), max(b[1] for b in boxes)
+        right, top = min(b[2] for b in boxes), min(b[3] for b in boxes)
     return [left, bottom, right, top]
 
 
