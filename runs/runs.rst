@@ -217,6 +217,24 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,395
+   * - `r24 <r24_release_3_0_signoff.rst>`_
+     - 9461828
+     - release 3.0 layout (port's foreseen pop), sign-off PASS at 625 ps and 680 ps
+     - +11.4 (625), +66.4 (680)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,436
+   * - `r26 <r26_release_3_0.rst>`_
+     - 946cff8
+     - make release, sign-off PASS at both grades under the release bars (release 3.0)
+     - +11.4 (625), +66.4 (680)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,436
 
 The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
 the same way. Overflow is that of the first global routes; the final
@@ -252,8 +270,36 @@ global routes had none.
      - 4,628 on 707 edges
      - 0
      - 12,803
+   * - `r24 <r24_release_3_0_signoff.rst>`_
+     - 9461828
+     - routed with the foreseen pop, plan A, sign-off PASS
+     - +13.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,789
+   * - `r25 <r25_g3_drc_draws.rst>`_
+     - 9461828
+     - DRC draws, sign-off draw and seeds 1 to 6, 254 of 420 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 12,789
+   * - `r26 <r26_release_3_0.rst>`_
+     - 946cff8
+     - make release, sign-off PASS under the release bars (release 3.0)
+     - +13.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,789
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
 from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
-coverage and mutants).
+coverage and mutants) and `r23 <r23_g3_port_and_bench.rst>`_ (the port's
+foreseen pop, the fit budget and the bench at G = 3).
