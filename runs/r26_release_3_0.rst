@@ -36,7 +36,7 @@ The commits after 946cff8 add run records, documents and the pictures, and
 change ``scripts/drc_windows.py`` (run record r25), which no stage of the
 flow or sign-off reads.
 
-A CI rehearsal of commit 37f1928 ran ``.ci/run`` in another clean clone
+A CI rehearsal of commit 9f4d9c4 ran ``.ci/run`` in another clean clone
 with no ``HOME``: 26 steps passed and none failed, in 1,359 s, within the
 30 minutes. The steps added for ``wpe_g3`` (its bench with coverage and
 mutants, the exact throughput, the flow through routing, the early
