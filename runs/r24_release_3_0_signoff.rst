@@ -188,7 +188,7 @@ share. ``wpe``'s new layout was not run this way.
 The mutant check at G = 3 drew 52 mutants: 45 caught, 1 equivalent, 1 set
 aside and 5 survivors, four of the whole design and one of the control
 draw (86.7% and 95.0%). The survivors are listed below. None is shared
-with ``wpe``'s four (run record r19), since the draws differ.
+with ``wpe``'s, since the draws differ.
 
 === ========================================================= =========================================
 No. Change                                                    Why the bench does not see it
@@ -205,3 +205,10 @@ No. Change                                                    Why the bench does
 === ========================================================= =========================================
 
 They stay as listed misses, with better tests open.
+
+At ``wpe`` the draw (the same at both grades) left five survivors: release
+2.0's numbers 2, 20, 94 and 99, and a new one, number 3, the foreseen pop
+``take_ahead`` stuck at 0. That mutant brings back release 2.0's port,
+whose records are the same and which only loses cycles under
+back-pressure; the bench checks no end cycle of the back-pressure runs, so
+it survives. A test that bounds the back-pressure run's length is open.
