@@ -32,9 +32,11 @@ Release  Commit  Locked files missing or changed
 2.0      6e11b46 ``signoff/wpe_g3.limits.toml``
 ======== ======= ==========================================================
 
-The commits after 946cff8 add run records, documents and the pictures, and
+The commits after 946cff8 add run records, documents and the pictures,
 change ``scripts/drc_windows.py`` (run record r25), which no stage of the
-flow or sign-off reads.
+flow or sign-off reads, and have ``make feed_points`` copy its header from
+the committed feed file instead of writing the same five lines, with the
+same result for both blocks. ``make release`` was not run again on them.
 
 A CI rehearsal of commit 9f4d9c4 ran ``.ci/run`` in another clean clone
 with no ``HOME``: 26 steps passed and none failed, in 1,359 s, within the
