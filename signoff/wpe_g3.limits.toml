@@ -78,5 +78,8 @@ max = 128
 figure = "power_mw"
 max = 133
 
-# The die-area goal follows from the derivative's frozen netlist at 63%
-# starting utilisation and a 2.2:1 core.
+# Outline at 63% starting utilisation from the frozen netlist
+# (die 291.816 x 135.000 um)
+[[goal]]
+figure = "die_area_um2"
+max = 39396
