@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl   gatesyn script for wpe and wpe_g3 at the slow corner
+# synth.tcl   gatesyn script for the blocks at the slow corner
 # ----------------------------------------------------------------------------
 set platform $env(PLATFORM_DIR)
 set out      $env(SYNTH_DIR)
@@ -18,14 +18,14 @@ foreach vt {LVT RVT SLVT} {
         lappend libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
-lappend libs $platform/lib/NLDM/fakeram_256x64.lib
+lappend libs $platform/lib/NLDM/$env(SRAM_MACRO).lib
 read_liberty {*}$libs
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
          $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
          $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-         $platform/lef/fakeram_256x64.lef
+         $platform/lef/$env(SRAM_MACRO).lef
 flow_source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
