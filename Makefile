@@ -1,25 +1,32 @@
 # ----------------------------------------------------------------------------
-# Makefile   Build stages of wpe and wpe_g3
+# Makefile   Build stages of wpe, wpe_g3 and wpe_w128
 # ----------------------------------------------------------------------------
 SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 
-# The block to build: wpe (two lane groups) or its derivative wpe_g3
+# The block to build: wpe (two lane groups), or its derivatives wpe_g3
+# (three groups) and wpe_w128 (two groups on 128-bit SRAMs)
 TOP   ?= wpe
 BUILD := build/$(TOP)
 RTL   := $(sort $(wildcard rtl/*.v))
 SDC   := constraints/wpe.sdc
 
 # wpe is built at the tighter of its two grades (the SDC's default of
-# 625 ps), wpe_g3 at its own 680 ps. MACRO_PLAN chooses where wpe_g3's
-# SRAMs stand (flow/floorplan.tcl).
+# 625 ps), each derivative at its own 680 ps. MACRO_PLAN chooses where a
+# derivative's SRAMs stand (flow/floorplan.tcl).
+SRAM_MACRO := fakeram_256x64
 ifeq ($(TOP),wpe_g3)
 export CLK_PERIOD_PS := 680
 export MACRO_PLAN ?= A
+else ifeq ($(TOP),wpe_w128)
+export CLK_PERIOD_PS := 680
+export MACRO_PLAN ?= A
+SRAM_MACRO := fakeram_256x128
 else ifneq ($(TOP),wpe)
-$(error TOP must be wpe or wpe_g3, not $(TOP))
+$(error TOP must be wpe, wpe_g3 or wpe_w128, not $(TOP))
 endif
+export SRAM_MACRO
 
 export DESIGN_TOP := $(TOP)
 export BUILD_DIR := $(BUILD)

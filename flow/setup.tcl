@@ -11,7 +11,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 
 # Setup is repaired at SS and hold at FF. The SRAM has a typical view only,
 # which serves both corners.
@@ -24,5 +24,5 @@ foreach {corner kind} {slow SS fast FF} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kind}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kind}_nldm_220123.lib
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/$::env(SRAM_MACRO).lib
 }
