@@ -2,13 +2,6 @@
 # wpe.common.toml   Ports, crossings and IR share of every block
 # ============================================================================
 # ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-# ----------------------------------------------------------------------------
 # Ports beyond the specification's budgets
 # ----------------------------------------------------------------------------
 # The neighbouring partitions drive from a BUFx2-class cell and load each

@@ -10,6 +10,13 @@ def   = "build/wpe/final.def"
 gds   = "build/wpe/final.gds"
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 # The SDC takes the compute clock's period from CLK_PERIOD_PS.
