@@ -190,12 +190,14 @@ critical_paths: $(BUILD)/final.def
 	$(call critical_report,$(BUILD),build/signoff/$(TOP))
 
 # The workload run's exact cycles per region-reference: wpe's from the
-# 1.6 GHz sign-off bench, at most 192.23 for 17 channels, and wpe_g3's at
-# most 128, the rate of three lane groups
-THROUGHPUT_RUN_wpe      := wpe_1g6
-THROUGHPUT_RUN_wpe_g3   := wpe_g3
-THROUGHPUT_LIMIT_wpe    := 192.23
-THROUGHPUT_LIMIT_wpe_g3 := 128
+# 1.6 GHz sign-off bench, at most 192.23 for 17 channels, wpe_g3's at most
+# 128, the rate of three lane groups, and wpe_w128's exactly wpe's 192
+THROUGHPUT_RUN_wpe        := wpe_1g6
+THROUGHPUT_RUN_wpe_g3     := wpe_g3
+THROUGHPUT_RUN_wpe_w128   := wpe_w128
+THROUGHPUT_LIMIT_wpe      := 192.23
+THROUGHPUT_LIMIT_wpe_g3   := 128
+THROUGHPUT_LIMIT_wpe_w128 := 192
 THROUGHPUT_LOG   ?= build/signoff/$(THROUGHPUT_RUN_$(TOP))/bench/run.test=workload.log
 THROUGHPUT_LIMIT ?= $(THROUGHPUT_LIMIT_$(TOP))
 throughput:
@@ -410,14 +412,18 @@ ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
               eco_critical_paths eco_xcheck eco_scansim eco_locked_bench
 
 # The sign-off configurations of each block: wpe at both grades, the 1.6 GHz
-# grade first, and wpe_g3 at 680 ps
-CONFIGS_wpe    := wpe_1g6 wpe
-CONFIGS_wpe_g3 := wpe_g3
-BENCH_wpe_g3   := bench_g3
+# grade first, and each derivative at 680 ps
+CONFIGS_wpe      := wpe_1g6 wpe
+CONFIGS_wpe_g3   := wpe_g3
+CONFIGS_wpe_w128 := wpe_w128
+BENCH_wpe_g3     := bench_g3
 
 # One block's sign-off: every stage to GDS, the command under each of its
 # configurations (SIGNOFF_BARS adds the release bars), the own checks and
-# the hand-off views, read back once.
+# the hand-off views, read back once. wpe_w128 drops into wpe's place, so
+# its LEF's pins must equal those of wpe's view, which make signoff builds
+# first.
+LEF_REFERENCE_wpe_w128 := build/wpe/handoff/wpe.lef
 .PHONY: block_signoff release
 SIGNOFF_BARS ?=
 block_signoff: gds route $(BENCH_$(TOP))
@@ -427,11 +433,12 @@ block_signoff: gds route $(BENCH_$(TOP))
 	done
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
+	$(if $(LEF_REFERENCE_$(TOP)),$(MAKE) lef_pins LEF_REFERENCE=$(LEF_REFERENCE_$(TOP)))
 
-# The whole sign-off of both blocks
+# The whole sign-off of the three blocks
+BLOCKS := wpe wpe_g3 wpe_w128
 signoff:
-	$(MAKE) TOP=wpe block_signoff
-	$(MAKE) TOP=wpe_g3 block_signoff
+	for top in $(BLOCKS); do $(MAKE) TOP=$$top block_signoff || exit 1; done
 
 # A release: the same steps from a committed checkout with nothing changed,
 # the sign-off runs under the release bars, which fail on any open item and
@@ -440,9 +447,8 @@ signoff:
 release:
 	@test -z "$$(git status --porcelain)" \
 	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
-	$(MAKE) TOP=wpe block_signoff SIGNOFF_BARS=--release
-	$(MAKE) TOP=wpe_g3 block_signoff SIGNOFF_BARS=--release
-	for top in wpe wpe_g3; do git rev-parse HEAD > build/$$top/handoff/commit; done
+	for top in $(BLOCKS); do $(MAKE) TOP=$$top block_signoff SIGNOFF_BARS=--release || exit 1; done
+	for top in $(BLOCKS); do git rev-parse HEAD > build/$$top/handoff/commit; done
 	@echo "release: built from commit $$(git rev-parse HEAD)"
 
 # ----------------------------------------------------------------------------
@@ -498,9 +504,10 @@ VIEW_BUILD  := $(BUILD)
 HANDOFF     := $(VIEW_BUILD)/handoff
 SIGNOFF_RUN := build/signoff/$(TOP)
 CORNERS     := SS TT FF
-MODES_wpe    := func shift 1g6_func 1g6_shift
-MODES_wpe_g3 := func shift
-MODES       := $(MODES_$(TOP))
+MODES_wpe      := func shift 1g6_func 1g6_shift
+MODES_wpe_g3   := func shift
+MODES_wpe_w128 := func shift
+MODES          := $(MODES_$(TOP))
 
 HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef)
 HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib)

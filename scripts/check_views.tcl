@@ -24,7 +24,7 @@ suppress_message STA 1140
 set top $::env(DESIGN_TOP)
 set corners {SS TT FF}
 # SDC views by grade and mode, with their clock periods. wpe's top is timed
-# at the 1.6 GHz grade, wpe_g3's at its only grade.
+# at the 1.6 GHz grade, each derivative at its only grade.
 if {$top eq "wpe"} {
     set sdc_views {1g6_func  {clk 625  hclk 2000}
                    1g6_shift {clk 5000 hclk 5000}
