@@ -4,7 +4,8 @@
 // =============================================================================
 
 module wpe #(
-    parameter LANE_GROUPS = 2
+    parameter LANE_GROUPS = 2,
+    parameter WORD_ROWS   = 1
 ) (
     input          clk,
     input          rst_n,
@@ -236,7 +237,9 @@ module wpe #(
     genvar g;
     generate
         for (g = 0; g < G; g = g + 1) begin : group
-            wpe_lane_group u_lane_group (
+            wpe_lane_group #(
+                .WORD_ROWS (WORD_ROWS)
+            ) u_lane_group (
                 .clk           (clk),
                 .core_rst      (core_rst),
                 .scan_en       (scan_en),
@@ -397,7 +400,8 @@ module wpe #(
     // -------------------------------------------------------------------------
 
     wpe_ahb_regs #(
-        .LANE_GROUPS (G)
+        .LANE_GROUPS (G),
+        .WORD_ROWS   (WORD_ROWS)
     ) u_ahb_regs (
         .hclk         (hclk),
         .hresetn      (hresetn),

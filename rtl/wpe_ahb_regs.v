@@ -4,7 +4,8 @@
 // =============================================================================
 
 module wpe_ahb_regs #(
-    parameter LANE_GROUPS = 2
+    parameter LANE_GROUPS = 2,
+    parameter WORD_ROWS   = 1
 ) (
     input             hclk,
     input             hresetn,
@@ -27,7 +28,9 @@ module wpe_ahb_regs #(
     output reg [11:0] t_flash
 );
 
-    localparam [31:0] ID_VALUE        = 32'h5750_4500 + LANE_GROUPS;
+    // Bit 2 marks the wide memory
+    localparam [31:0] WIDE_MEMORY     = (WORD_ROWS == 2) ? 32'h0000_0004 : 32'h0000_0000;
+    localparam [31:0] ID_VALUE        = 32'h5750_4500 + LANE_GROUPS + WIDE_MEMORY;
     localparam [11:0] T_FADE_DEFAULT  = 12'h080;
     localparam [11:0] T_FLASH_DEFAULT = 12'h200;
 

@@ -3,7 +3,9 @@
 // Beat rows, statistics, buffer SRAMs and candidate rows
 // =============================================================================
 
-module wpe_lane_group (
+module wpe_lane_group #(
+    parameter WORD_ROWS = 1
+) (
     input                clk,
     input                core_rst,
     input                scan_en,
@@ -253,6 +255,11 @@ module wpe_lane_group (
     // SRAM write and control registers
     // -------------------------------------------------------------------------
 
+    // A memory word holds one row (six 256x64 macros) or two (three 256x128)
+    localparam NARROW_MACROS = (WORD_ROWS == 1) ? 6 : 0;
+    localparam WIDE_MACROS   = (WORD_ROWS == 2) ? 3 : 0;
+    localparam MACROS        = NARROW_MACROS + WIDE_MACROS;
+
     wire write_clk;
 
     wpe_clock_gate u_write_gate (
@@ -264,25 +271,40 @@ module wpe_lane_group (
 
     // Slot s owns macros 2s and 2s+1, and row r goes to the one of parity r
     // at address r/2. Reads and writes are always to different slots.
+    //
+    // With two rows a word, slot s owns macro s, and rows 2k and 2k+1 form
+    // word k with the even row in the low half. The word is written on the
+    // odd row, from the staging register (even row) and write_data (odd
+    // row), and read on the even row. Half-word h of macro m is source
+    // 2m+h of the read mux, so the source index has the same form in both
+    // mappings.
     wire [2:0] write_macro = {row_slot, row_number[0]};
     wire [2:0] read_macro  = {read_slot, read_row[0]};
     wire [7:0] write_addr  = {row_index, row_number[1]};
     wire [7:0] read_addr   = read_row[8:1];
 
-    reg [63:0] write_data;
-    reg [5:0]  macro_ce;
-    reg [5:0]  macro_we;
-    reg [7:0]  macro_addr [0:5];
+    reg [63:0]       write_data;
+    reg [63:0]       write_stage;
+    reg [MACROS-1:0] macro_ce;
+    reg [MACROS-1:0] macro_we;
+    reg [7:0]        macro_addr [0:MACROS-1];
 
     always @(posedge write_clk) begin
         write_data <= row_word;
     end
 
+    // Rows of a beat come on consecutive steps, so at the odd row's edge
+    // write_data still holds the even row.
+    always @(posedge write_clk) begin
+        if (WORD_ROWS == 2)
+            write_stage <= write_data;
+    end
+
     genvar m;
     generate
-        for (m = 0; m < 6; m = m + 1) begin : control
-            wire write_hit = row_valid && (write_macro == m);
-            wire read_hit  = read_valid && (read_macro == m);
+        for (m = 0; m < MACROS; m = m + 1) begin : control
+            wire write_hit = row_valid && (write_macro == WORD_ROWS * m + WORD_ROWS - 1);
+            wire read_hit  = read_valid && (read_macro == WORD_ROWS * m);
 
             always @(posedge write_clk) begin
                 if (core_rst) begin
@@ -307,7 +329,7 @@ module wpe_lane_group (
     wire [63:0] macro_rdata [0:5];
 
     generate
-        for (m = 0; m < 6; m = m + 1) begin : sram
+        for (m = 0; m < NARROW_MACROS; m = m + 1) begin : sram
             wpe_sram_256x64 u_sram (
                 .clk         (clk),
                 .core_rst    (core_rst),
@@ -318,6 +340,20 @@ module wpe_lane_group (
                 .addr        (macro_addr[m]),
                 .wdata       (write_data),
                 .rdata       (macro_rdata[m])
+            );
+        end
+
+        for (m = 0; m < WIDE_MACROS; m = m + 1) begin : wide_sram
+            wpe_sram_256x128 u_sram (
+                .clk         (clk),
+                .core_rst    (core_rst),
+                .step_enable (buffer_enable),
+                .test_enable (scan_en),
+                .ce          (macro_ce[m]),
+                .we          (macro_we[m]),
+                .addr        (macro_addr[m]),
+                .wdata       ({write_data, write_stage}),
+                .rdata       ({macro_rdata[2*m+1], macro_rdata[2*m]})
             );
         end
     endgenerate
@@ -386,7 +422,7 @@ module wpe_lane_group (
     // second: in a stall macro_out holds, so it still selects the macro at
     // the step edge that takes the word.
     generate
-        for (m = 0; m < 6; m = m + 1) begin : read_taken
+        for (m = 0; m < NARROW_MACROS; m = m + 1) begin : read_taken
             word_selected_after_read: assert property (
                 @(posedge clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
                 (buffer_enable && macro_ce[m] && !macro_we[m]) |=> (macro_out === m)
@@ -398,6 +434,29 @@ module wpe_lane_group (
         @(posedge clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
         !buffer_enable |=> $stable(macro_out)
     );
+
+    // A wide macro's high half is taken at the edge of its next read, so
+    // read_word relies on the macro's output changing only after the edge
+    // (hold from the macro's clock pin, timed at FF). Counted on read_clk,
+    // which ticks only on a step: after a read the next step edge takes the
+    // low half with the macro's enable low, so that the macro gets no edge
+    // there, and the step edge after it takes the high half. In a stall the
+    // macro gets no edge at all (macro_clocked_on_access in its wrapper).
+    // The read term is written out in each property, because Verilator
+    // samples a wire of the loop body as one signal for every iteration.
+    generate
+        for (m = 0; m < WIDE_MACROS; m = m + 1) begin : halves_taken
+            low_half_taken: assert property (
+                @(posedge read_clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+                (macro_ce[m] && !macro_we[m]) |=> (macro_out === 2*m && macro_ce[m] === 1'b0)
+            );
+
+            high_half_taken: assert property (
+                @(posedge read_clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
+                $past(macro_ce[m] && !macro_we[m] && !core_rst, 2) && $past(!core_rst) |-> (macro_out === 2*m + 1)
+            );
+        end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Weight copy
