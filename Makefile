@@ -394,6 +394,23 @@ $(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_G3_PATCH)
 	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_G3_PATCH)
 
 # ----------------------------------------------------------------------------
+# Bench of wpe_w128
+# ----------------------------------------------------------------------------
+# The same for the wide-memory derivative, whose patch changes only the
+# device's module and the ID value.
+BENCH_W128       := build/wpe_w128/tb
+BENCH_W128_PATCH := tb/wpe_w128.patch
+
+.PHONY: bench_w128
+bench_w128: $(BENCH_W128)/wpe_tb.sv
+
+$(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_W128_PATCH)
+	@rm -rf $(BENCH_W128)
+	@mkdir -p $(BENCH_W128)
+	cp tb/wpe_tb.sv $(BENCH_W128)/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_W128)) < $(BENCH_W128_PATCH)
+
+# ----------------------------------------------------------------------------
 # Sign-off and integration
 # ----------------------------------------------------------------------------
 # The own checks that follow a sign-off run, on its layout. The bench with
@@ -414,6 +431,7 @@ ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
 CONFIGS_wpe    := wpe_1g6 wpe
 CONFIGS_wpe_g3 := wpe_g3
 BENCH_wpe_g3   := bench_g3
+BENCH_wpe_w128 := bench_w128
 
 # One block's sign-off: every stage to GDS, the command under each of its
 # configurations (SIGNOFF_BARS adds the release bars), the own checks and
