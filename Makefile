@@ -23,6 +23,9 @@ else ifeq ($(TOP),wpe_w128)
 export CLK_PERIOD_PS := 680
 export MACRO_PLAN ?= A
 SRAM_MACRO := fakeram_256x128
+# Synthesised at 625 ps, as wpe's netlist is. At 680 ps its cells left
+# 62.46% of the core, under the window of flow/floorplan.tcl.
+SYNTH_PERIOD_PS := 625
 else ifneq ($(TOP),wpe)
 $(error TOP must be wpe, wpe_g3 or wpe_w128, not $(TOP))
 endif
@@ -68,6 +71,7 @@ $(BUILD)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.inputs:     $(RTL) $(SDC) $(SYNTH_INPUTS) tools/tools.mk
+$(BUILD)/synth.inputs:     private STAMP_SETTINGS = $(if $(SYNTH_PERIOD_PS),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(SDC) tools/tools.mk \
                            flow/setup.tcl flow/timing.tcl flow/floorplan.tcl flow/pdn.tcl
 $(BUILD)/floorplan.inputs: private STAMP_SETTINGS = $(if $(MACRO_PLAN),MACRO_PLAN=$(MACRO_PLAN))
@@ -100,7 +104,7 @@ define run_in
 endef
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	$(call run,synth,$(SYNTHESIS))
+	$(call run,synth,$(if $(SYNTH_PERIOD_PS),CLK_PERIOD_PS=$(SYNTH_PERIOD_PS)) $(SYNTHESIS))
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/floorplan.inputs
 	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
