@@ -9,8 +9,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
-    "top": "wpe_tb",
-    "files": ["tb/wpe_tb.sv"],
+    "top": "wpe_bench",
+    "files": ["tb/wpe_tb.sv", "tb/wpe_checks.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
