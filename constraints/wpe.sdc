@@ -41,9 +41,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -late  1.05 -net_delay
-# The SRAM has a typical view only, so its own delays take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM has a typical view only, so its own delays take 10% each way. The
+# pattern takes the block's macro, 256x64 or 256x128.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # ----------------------------------------------------------------------------
 # Mode

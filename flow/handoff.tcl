@@ -71,7 +71,7 @@ if {$view eq "abstract"} {
 
     # The writer leaves the library's comment empty.
     set note [regsub -all {\s+} "Timing model of the routed $top block at $corner, mode func,
-        with the sign-off extraction and 5% on-chip variation. The SRAM fakeram_256x64
+        with the sign-off extraction and 5% on-chip variation. The SRAM $::sram_macro
         has a typical view only, read at every corner with a 10% derate, so the figures
         of paths through it are estimates." { }]
     set text [read_text $liberty]

@@ -72,14 +72,14 @@ proc pin_rows {master net} {
 }
 
 # Fourteen pin pitches (10.75 um) come closest to the M8 pitch over the rows.
-set sram        [[ord::get_db] findMaster fakeram_256x64]
+set sram        [[ord::get_db] findMaster $sram_macro]
 set vss_rows    [pin_rows $sram VSS]
 set vdd_rows    [pin_rows $sram VDD]
 set pin_pitch   [expr {double([lindex $vss_rows 1] - [lindex $vss_rows 0]) / $dbu}]
 set sram_pitch  [expr {14 * $pin_pitch}]
 set sram_offset [expr {double([lindex $vss_rows 0] + [lindex $vdd_rows 0]) / 2 / $dbu}]
 
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+define_pdn_grid -name sram -macro -cells $sram_macro -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch $sram_pitch -offset $sram_offset \
     -spacing [expr {$sram_pitch / 2 - $m8_width}]
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 3

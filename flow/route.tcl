@@ -26,11 +26,11 @@ set hold_margin 10
 # more hold uncertainty than the constraints' 8 ps; the pin value replaces
 # the clock's. It is removed before the views and reports, so sign-off and
 # the reports below see the constraints as written.
-set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+set srams [get_cells -hierarchical -filter "ref_name == $sram_macro" *]
 set sram_clock_pins [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
 set lane_groups [lsort -unique [lmap sram $srams { regexp -inline {group\\?\[\d+\\?\]} [get_full_name $sram] }]]
-if {[llength $sram_clock_pins] != 6 * [llength $lane_groups]} {
-    error "route: [llength $sram_clock_pins] SRAM clock pins, not 6 for each of [llength $lane_groups] lane groups"
+if {[llength $sram_clock_pins] != $srams_per_group * [llength $lane_groups]} {
+    error "route: [llength $sram_clock_pins] SRAM clock pins, not $srams_per_group for each of [llength $lane_groups] lane groups"
 }
 set sram_hold_uncertainty 13
 

@@ -2,7 +2,8 @@
 # stream_gds.py   GDS of a routed block's DEF with the kit's cells
 # ----------------------------------------------------------------------------
 # Run by KLayout in batch mode, with the variables def, gds, platform and
-# top (the block's cell, wpe when not given) given by -rd.
+# top (the block's cell, wpe when not given) given by -rd, and SRAM_MACRO in
+# the environment.
 import os
 import sys
 
@@ -26,7 +27,7 @@ options.lefdef_config.lef_files = [
     os.path.join(lef_folder, "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(lef_folder, "asap7sc7p5t_28_R_1x_220121a.lef"),
     os.path.join(lef_folder, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(lef_folder, "fakeram_256x64.lef"),
+    os.path.join(lef_folder, os.environ["SRAM_MACRO"] + ".lef"),
 ]
 
 # Placement blockages and regions are no layers of the mask.

@@ -131,7 +131,7 @@ for key, region in boxes.items():
 # ----------------------------------------------------------------------------
 # Each macro is outlined and labelled by group and index, with its pin edge
 # drawn as a dark strip.
-macro_name = re.compile(r"group\[(\d+)\]\.u_lane_group\.sram\[(\d+)\]")
+macro_name = re.compile(r"group\[(\d+)\]\.u_lane_group\.(?:wide_)?sram\[(\d+)\]")
 strip = round(0.8 * micron)
 for name, (macro, x, y, orient) in design["cells"].items():
     if macros[macro]["class"] != "BLOCK":

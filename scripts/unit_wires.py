@@ -19,7 +19,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import units  # noqa: E402
 
 GROUP_UNIT = re.compile(r"(lanes|histograms|rows|group)(\d+)$")
-SRAM_NAME = re.compile(r"group\[(\d+)\]\.u_lane_group\.sram\[\d+\]")
+SRAM_NAME = re.compile(r"group\[(\d+)\]\.u_lane_group\.(?:wide_)?sram\[\d+\]")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 

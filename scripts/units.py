@@ -5,7 +5,8 @@
 """Usage: units.py LAYOUT.def PLATFORM_DIR [REPORT]
 
 Writes the cells, area, centroid and 90% box of each unit to REPORT or
-standard output. Exits 2 when the DEF or the kit's LEF cannot be read.
+standard output. SRAM_MACRO names the block's SRAM macro. Exits 2 when the
+DEF or the kit's LEF cannot be read.
 """
 import os
 import re
@@ -113,7 +114,9 @@ def unit_of_name(name):
 def kit_lefs(platform):
     folder = os.path.join(platform, "lef")
     names = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
-    return [os.path.join(folder, name) for name in names + ["fakeram_256x64.lef"]]
+    if not os.environ.get("SRAM_MACRO"):
+        raise Unreadable("SRAM_MACRO must name the block's SRAM macro")
+    return [os.path.join(folder, name) for name in names + [os.environ["SRAM_MACRO"] + ".lef"]]
 
 
 def read_lef(paths):

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # utilisation.tcl   Core utilisation at the floorplan and the final layout
 # ----------------------------------------------------------------------------
-# Run in openroad with FLOORPLAN_DEF, LAYOUT_DEF and PLATFORM_DIR set. Exits
+# Run in openroad with FLOORPLAN_DEF, LAYOUT_DEF, PLATFORM_DIR and SRAM_MACRO set. Exits
 # 1 when the floorplan misses its target and 2 when a layout cannot be read.
 set target_pct 63.0
 set margin_pct 0.5
@@ -12,7 +12,7 @@ proc give_up {message} {
     exit 2
 }
 
-foreach name {FLOORPLAN_DEF LAYOUT_DEF PLATFORM_DIR} {
+foreach name {FLOORPLAN_DEF LAYOUT_DEF PLATFORM_DIR SRAM_MACRO} {
     if {![info exists ::env($name)]} { give_up "$name must be set" }
 }
 set platform $::env(PLATFORM_DIR)
@@ -25,7 +25,7 @@ proc load {def} {
     foreach vt {L R SL} {
         odb::read_lef $db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    odb::read_lef $db $platform/lef/fakeram_256x64.lef
+    odb::read_lef $db $platform/lef/$::env(SRAM_MACRO).lef
     set chip [odb::read_def [$db getTech] $def]
     if {$chip eq "NULL"} { give_up "cannot read $def" }
     $chip getBlock

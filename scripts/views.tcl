@@ -2,14 +2,17 @@
 # views.tcl   Kit views read by the own checks
 # ----------------------------------------------------------------------------
 # Sourced by the scripts that time or draw a layout in openroad. The layout
-# flow reads the same views in flow/setup.tcl.
+# flow reads the same views in flow/setup.tcl. SRAM_MACRO names the block's
+# SRAM macro.
+set ::sram_macro      $::env(SRAM_MACRO)
+set ::srams_per_group [dict get {fakeram_256x64 6 fakeram_256x128 3} $::sram_macro]
 
 proc read_kit_lefs {platform} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $platform/lef/$::sram_macro.lef
 }
 
 # Liberty of the kit's corners named in kinds (SS, FF, TT). With more than
@@ -28,7 +31,7 @@ proc read_kit_liberty {platform kinds} {
                 read_liberty {*}$corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $kind]
             }
         }
-        read_liberty {*}$corner $platform/lib/NLDM/fakeram_256x64.lib
+        read_liberty {*}$corner $platform/lib/NLDM/$::sram_macro.lib
     }
 }
 

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # vt_share.tcl   Threshold-voltage mix of the cells of a layout
 # ----------------------------------------------------------------------------
-# Run in openroad with LAYOUT_DEF and PLATFORM_DIR set. Exits 1 when the
+# Run in openroad with LAYOUT_DEF, PLATFORM_DIR and SRAM_MACRO set. Exits 1 when the
 # SLVT share is over the limit and 2 when the layout cannot be counted.
 set slvt_limit_pct 32.0
 
@@ -11,8 +11,8 @@ proc give_up {message} {
     exit 2
 }
 
-if {![info exists ::env(LAYOUT_DEF)] || ![info exists ::env(PLATFORM_DIR)]} {
-    give_up "LAYOUT_DEF and PLATFORM_DIR must be set"
+foreach name {LAYOUT_DEF PLATFORM_DIR SRAM_MACRO} {
+    if {![info exists ::env($name)]} { give_up "$name must be set" }
 }
 set platform $::env(PLATFORM_DIR)
 set def      $::env(LAYOUT_DEF)
@@ -23,7 +23,7 @@ if {[catch {
     foreach vt {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $platform/lef/$::env(SRAM_MACRO).lef
     read_def $def
 } message]} {
     give_up "cannot read $def: $message"
