@@ -33,26 +33,89 @@ set mixes {
 # ----------------------------------------------------------------------------
 # Logic band
 # ----------------------------------------------------------------------------
-# The rows stand only above the south SRAM row and beside any column of
-# SRAMs, so the band that they cover holds every group, clear of the macros
-# and their pin channels. The groups are laid out on one band: a floorplan
-# whose rows do not all span it stops the stage.
-set rows {}
+# The rows stop a halo short of every macro and leave out the pin channels.
+# In wpe and wpe_g3 they all span one rectangle. Beside the 84 um macros of
+# wpe_w128 they end at different x, and a row line may hold a segment on
+# each side of a macro block. The rows are therefore kept as lines of one y,
+# each with its segments west to east, and the band is the box around them.
+set lines {}
 foreach row [$block getRows] {
-    lappend rows [list [[$row getBBox] yMin] $row]
+    dict lappend lines [[$row getBBox] yMin] [list [[$row getBBox] xMin] $row]
 }
-set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
-set band_x0 [[[lindex $rows 0] getBBox] xMin]
-set band_x1 [[[lindex $rows 0] getBBox] xMax]
-foreach row $rows {
-    if {[[$row getBBox] xMin] != $band_x0 || [[$row getBBox] xMax] != $band_x1} {
-        error "spares: row [$row getName] does not span the band of the lowest row"
+dict for {y segments} $lines {
+    dict set lines $y [lmap entry [lsort -integer -index 0 $segments] { lindex $entry 1 }]
+}
+set line_ys [lsort -integer [dict keys $lines]]
+set first_row [lindex [dict get $lines [lindex $line_ys 0]] 0]
+set band_x0 [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
+set band_x1 [tcl::mathfunc::max {*}[lmap row [$block getRows] { [$row getBBox] xMax }]]
+set band_y0 [lindex $line_ys 0]
+set band_y1 [[[lindex [dict get $lines [lindex $line_ys end]] 0] getBBox] yMax]
+set row_height [[$first_row getSite] getHeight]
+set site_width [[$first_row getSite] getWidth]
+set line_count [expr {($band_y1 - $band_y0) / $row_height}]
+set group_rows 4
+
+# Blockages over the pin channels
+set blocked [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# Row segment of line k that holds x, or ""
+proc segment_at {k x} {
+    global lines band_y0 row_height
+    set y [expr {$band_y0 + $k * $row_height}]
+    if {![dict exists $lines $y]} { return "" }
+    foreach row [dict get $lines $y] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x && $x < [$box xMax]} { return $row }
     }
+    return ""
 }
-set band_y0 [[[lindex $rows 0] getBBox] yMin]
-set band_y1 [[[lindex $rows end] getBBox] yMax]
-set row_height [expr {[[[lindex $rows 1] getBBox] yMin] - $band_y0}]
-set site_width [[[lindex $rows 0] getSite] getWidth]
+
+# First of the lines that a group centred at y fills
+proc first_line {y} {
+    global band_y0 row_height group_rows line_count
+    set first [expr {int(($y - $band_y0) / $row_height) - $group_rows / 2}]
+    expr {min(max($first, 0), $line_count - $group_rows)}
+}
+
+# A group can stand at x, y when each of its lines has a segment there and no
+# blockage covers the point.
+proc usable {x y} {
+    global group_rows blocked
+    foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $x && $x < $x1 && $y0 <= $y && $y < $y1} { return 0 }
+    }
+    set first [first_line $y]
+    for {set k 0} {$k < $group_rows} {incr k} {
+        if {[segment_at [expr {$first + $k}] $x] eq ""} { return 0 }
+    }
+    return 1
+}
+
+# The usable point nearest to x, y along x plus y, tried at every line's
+# middle and within each segment five microns from its ends
+proc nearest_usable {x y} {
+    global lines dbu row_height
+    if {[usable $x $y]} { return [list $x $y] }
+    set inset [expr {5 * $dbu}]
+    set best ""
+    dict for {line_y segments} $lines {
+        set try_y [expr {$line_y + $row_height / 2}]
+        foreach row $segments {
+            set box [$row getBBox]
+            set try_x [expr {min(max($x, [$box xMin] + $inset), [$box xMax] - $inset)}]
+            set distance [expr {abs($try_x - $x) + abs($try_y - $y)}]
+            if {$best ne "" && $distance >= [lindex $best 0]} continue
+            if {[usable $try_x $try_y]} { set best [list $distance $try_x $try_y] }
+        }
+    }
+    if {$best eq ""} { error "spares: no row room near [expr {double($x) / $dbu}], [expr {double($y) / $dbu}] um" }
+    lrange $best 1 2
+}
 
 # ----------------------------------------------------------------------------
 # Units
@@ -91,8 +154,11 @@ set control_units [list \
 # ----------------------------------------------------------------------------
 # A grid over the band with cells of about 24 x 22 um, a group at the centre
 # of each, so that no point of the band lies more than about 23 um from a
-# group (10 by 3 cells in the band of wpe). A grid cell that holds a control
-# unit's centre gets a control group at that centre instead. The register
+# group (10 by 3 cells in the band of wpe). A grid cell whose centre lies
+# over a macro or a pin channel gets no group, so the reach beside the
+# macros of wpe_w128 is longer; the stage reports it. A grid cell that holds
+# a control unit's centre gets a control group at that centre instead, moved
+# to the nearest row room if the centre lies over a macro. The register
 # file's cell gets three register groups along the file's column in place
 # of its grid group.
 set columns [expr {max(1, round(double($band_x1 - $band_x0) / $dbu / 24.0))}]
@@ -108,23 +174,29 @@ proc grid_cell {x y} {
 }
 
 set sites {}
+set skipped 0
 for {set level 0} {$level < $levels} {incr level} {
     for {set column 0} {$column < $columns} {incr column} {
-        dict set sites "$column,$level" [list grid \
-            [expr {round($band_x0 + ($column + 0.5) * $pitch_x)}] \
-            [expr {round($band_y0 + ($level + 0.5) * $pitch_y)}]]
+        set x [expr {round($band_x0 + ($column + 0.5) * $pitch_x)}]
+        set y [expr {round($band_y0 + ($level + 0.5) * $pitch_y)}]
+        if {![usable $x $y]} {
+            incr skipped
+            continue
+        }
+        dict set sites "$column,$level" [list grid $x $y]
     }
 }
 foreach {unit box} $control_units {
     lassign $box x y
-    dict set sites [grid_cell $x $y] [list control $x $y]
+    dict set sites [grid_cell $x $y] [list control {*}[nearest_usable $x $y]]
 }
 
 lassign $registers_box registers_x registers_y file_x0 file_y0 file_x1 file_y1
 dict unset sites [grid_cell $registers_x $registers_y]
 set groups {}
 for {set k 0} {$k < 3} {incr k} {
-    lappend groups [list registers $registers_x [expr {round($file_y0 + ($k + 0.5) * ($file_y1 - $file_y0) / 3.0)}]]
+    set y [expr {round($file_y0 + ($k + 0.5) * ($file_y1 - $file_y0) / 3.0)}]
+    lappend groups [list registers {*}[nearest_usable $registers_x $y]]
 }
 set groups [concat $groups [lsort -integer -index 1 [dict values $sites]]]
 
@@ -141,6 +213,7 @@ foreach inst [$block getInsts] {
 }
 
 # Left edge of the first free span of a width at or right of x in a row
+# segment
 proc free_x {row x width} {
     global taken site_width dbu
     set y [[$row getBBox] yMin]
@@ -165,8 +238,8 @@ proc free_x {row x width} {
 # Groups
 # ----------------------------------------------------------------------------
 # Each group fills four rows around its site, widest cells first into the
-# shortest row. Every input joins the group's tie cell, outputs stay open.
-set group_rows 4
+# shortest row, each in the segment of its line that holds the site. Every
+# input joins the group's tie cell, outputs stay open.
 set csv [open $build/spares.csv w]
 puts $csv "group,kind,x_um,y_um,[join [dict keys $masters] ,],tielo"
 
@@ -192,30 +265,34 @@ foreach group $groups {
         }
     }
 
-    set first [expr {int(($centre_y - $band_y0) / $row_height) - $group_rows / 2}]
-    set first [expr {min(max($first, 0), [llength $rows] - $group_rows)}]
-    set lines {}
-    for {set k 0} {$k < $group_rows} {incr k} { lappend lines [list 0 {}] }
+    set first [first_line $centre_y]
+    set fills {}
+    for {set k 0} {$k < $group_rows} {incr k} { lappend fills [list 0 {}] }
     set cells [lsort -decreasing -command {apply {{a b} {
         expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
     }}} $cells]
     foreach inst $cells {
         set shortest 0
         for {set k 1} {$k < $group_rows} {incr k} {
-            if {[lindex $lines $k 0] < [lindex $lines $shortest 0]} { set shortest $k }
+            if {[lindex $fills $k 0] < [lindex $fills $shortest 0]} { set shortest $k }
         }
-        lassign [lindex $lines $shortest] width members
+        lassign [lindex $fills $shortest] width members
         set width [expr {$width + [[$inst getMaster] getWidth] + $site_width}]
-        lset lines $shortest [list $width [concat $members [list $inst]]]
+        lset fills $shortest [list $width [concat $members [list $inst]]]
     }
 
+    # A line that would run past its segment's east end starts further west.
     for {set k 0} {$k < $group_rows} {incr k} {
-        lassign [lindex $lines $k] width members
-        set row [lindex $rows [expr {$first + $k}]]
+        lassign [lindex $fills $k] width members
+        set row [segment_at [expr {$first + $k}] $centre_x]
         set row_x0 [[$row getBBox] xMin]
+        set row_x1 [[$row getBBox] xMax]
         set y [[$row getBBox] yMin]
         set x [expr {$centre_x - $width / 2}]
         set x [expr {$row_x0 + max(0, round(double($x - $row_x0) / $site_width)) * $site_width}]
+        if {$x + $width - $site_width > $row_x1} {
+            set x [expr {$row_x0 + max(0, int(($row_x1 - $width + $site_width - $row_x0) / $site_width)) * $site_width}]
+        }
         foreach inst $members {
             set cell_width [[$inst getMaster] getWidth]
             set x [free_x $row $x $cell_width]
@@ -290,6 +367,9 @@ foreach entry $report {
 set spare_count [llength [get_cells spare_g*]]
 puts [format "spares: %d cells in %d groups, %d gates and ties dont_touch" \
     $spare_count [llength $report] [llength $spare_gates]]
+puts [format "spares: grid of %d by %d cells of %.2f x %.2f um over the rows' box of %.2f x %.2f um, %d without a group over macros or channels" \
+    $columns $levels [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] [expr {double($band_x1 - $band_x0) / $dbu}] \
+    [expr {double($band_y1 - $band_y0) / $dbu}] $skipped]
 puts [format "spares: register file box %.1f to %.1f by %.1f to %.1f um" [expr {double($file_x0) / $dbu}] \
     [expr {double($file_x1) / $dbu}] [expr {double($file_y0) / $dbu}] [expr {double($file_y1) / $dbu}]]
 foreach {scope label} {all "every register" registers "the register file"} {
