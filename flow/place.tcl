@@ -39,6 +39,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 improve_placement
 check_placement
+print_reach " after legalisation"
 
 # ----------------------------------------------------------------------------
 # Reports

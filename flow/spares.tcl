@@ -324,25 +324,35 @@ set_dont_touch $spare_gates
 # Reach and reserve
 # ----------------------------------------------------------------------------
 # Worst distance from a register to its nearest group, along x plus y, over
-# all registers and over the register file's
-set reach {all 0 registers 0}
-set worst {all "" registers ""}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set nearest ""
-    foreach entry $report {
-        lassign $entry name kind group_x group_y
-        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
-        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
-    set scopes all
-    if {[regexp {^(u_core\.)?u_ahb_regs\.} [$inst getName]]} { lappend scopes registers }
-    foreach scope $scopes {
-        if {$nearest > [dict get $reach $scope]} {
-            dict set reach $scope $nearest
-            dict set worst $scope [$inst getName]
+# all registers and over the register file's. The stage reports it on the
+# global placement, and place.tcl again once the cells are legal: beside the
+# tall macros of wpe_w128 the global placement still lays registers over the
+# macros.
+proc print_reach {{stage ""}} {
+    global block report dbu
+    set reach {all 0 registers 0}
+    set worst {all "" registers ""}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach entry $report {
+            lassign $entry name kind group_x group_y
+            set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
         }
+        set scopes all
+        if {[regexp {^(u_core\.)?u_ahb_regs\.} [$inst getName]]} { lappend scopes registers }
+        foreach scope $scopes {
+            if {$nearest > [dict get $reach $scope]} {
+                dict set reach $scope $nearest
+                dict set worst $scope [$inst getName]
+            }
+        }
+    }
+    foreach {scope label} {all "every register" registers "the register file"} {
+        puts [format "spares: reach over %s%s %.1f um (%s)" $label $stage \
+            [expr {double([dict get $reach $scope]) / $dbu}] [dict get $worst $scope]]
     }
 }
 
@@ -372,10 +382,7 @@ puts [format "spares: grid of %d by %d cells of %.2f x %.2f um over the rows' bo
     [expr {double($band_y1 - $band_y0) / $dbu}] $skipped]
 puts [format "spares: register file box %.1f to %.1f by %.1f to %.1f um" [expr {double($file_x0) / $dbu}] \
     [expr {double($file_x1) / $dbu}] [expr {double($file_y0) / $dbu}] [expr {double($file_y1) / $dbu}]]
-foreach {scope label} {all "every register" registers "the register file"} {
-    puts [format "spares: reach over %s %.1f um (%s)" $label \
-        [expr {double([dict get $reach $scope]) / $dbu}] [dict get $worst $scope]]
-}
+print_reach
 puts "spares: within 15 um of the register file: $reserve"
 dict for {cell count} $reserve_needed {
     if {![dict exists $reserve $cell] || [dict get $reserve $cell] < $count} {
