@@ -21,9 +21,10 @@ set core_margin   2.16
 set row_height    0.27
 set site_width    0.054
 switch $top {
-    wpe {
+    wpe -
+    wpe_w128 {
         # The chip top reserves a fixed slot for each instance: 239.976 x
-        # 109.080 um, 2.2:1.
+        # 109.080 um, 2.2:1. The wide derivative drops into the same slot.
         set core_sites 4444
         set core_rows  404
     }
@@ -75,12 +76,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# Six macros a lane group. SRAMs 2s and 2s+1 of a slot form a pair: the west
-# one is mirrored (MY) so that both face their pins, all on one edge, into
-# one shared channel.
+# Six 256x64 macros a lane group, or three 256x128 in wpe_w128. Two
+# neighbours form a pair: the west one is mirrored (MY) so that both face
+# their pins, all on one edge, into one shared channel.
 
 # Group and SRAM index from the instance path, as in
-# group[1].u_lane_group.sram[3].u_sram.u_macro.
+# group[1].u_lane_group.sram[3].u_sram.u_macro or
+# u_core.group[1].u_lane_group.wide_sram[2].u_sram.u_macro.
 proc sram_place {name} {
     set group ""
     set index ""
@@ -97,8 +99,8 @@ foreach inst $macros {
     lappend group_names [lindex [sram_place [$inst getName]] 0]
 }
 set group_count [llength [lsort -unique $group_names]]
-if {[llength $macros] != 6 * $group_count} {
-    error "floorplan: expected 6 SRAMs for each of $group_count groups, found [llength $macros]"
+if {[llength $macros] != $srams_per_group * $group_count} {
+    error "floorplan: expected $srams_per_group SRAMs for each of $group_count groups, found [llength $macros]"
 }
 
 # A channel of 3.24 um takes the 2 x 139 pins of a pair up to M5, over the
@@ -140,6 +142,33 @@ proc south_row {names x0 span} {
             place_sram $inst [expr {$x + $sram_w + $channel}] $core_y R0
         }
     }
+}
+
+# Macros along the south edge from x0 to the east, each entry {group index
+# orientation}. A macro facing east (MY) and a neighbour facing west (R0)
+# share a channel, and backs stand two halos apart.
+proc sram_line {entries x0} {
+    global macros core_y sram_w channel halo
+    set x $x0
+    set previous ""
+    foreach entry $entries {
+        lassign $entry group index orient
+        if {$previous eq "MY" && $orient eq "R0"} {
+            set x [expr {$x + $channel}]
+        } elseif {$previous ne ""} {
+            set x [expr {$x + 2 * $halo}]
+        }
+        set placed 0
+        foreach inst $macros {
+            if {[sram_place [$inst getName]] ne [list $group $index]} continue
+            place_sram $inst $x $core_y $orient
+            incr placed
+        }
+        if {$placed != 1} { error "floorplan: $placed SRAMs for group $group, index $index" }
+        set x [expr {$x + $sram_w}]
+        set previous $orient
+    }
+    return $x
 }
 
 # A group in two columns from x0, pair s at height s from the south edge,
@@ -193,6 +222,37 @@ switch $top {
         # The grid reaches the columns through a ring (pdn.tcl).
         set supply_ring 1
     }
+    wpe_w128 {
+        # Six 84 um macros leave about 24 um of rows above them and take
+        # 114.4 um of the south edge with their channels. MACRO_PLAN chooses
+        # where they stand.
+        set plan A
+        if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} { set plan $::env(MACRO_PLAN) }
+        set east_end [expr {$core_x + $core_width}]
+        switch $plan {
+            A {
+                # Together in the south-east under the record pins, group 1's
+                # three at the east end, in three mirrored pairs. The data
+                # then runs west to east, as the pins do.
+                set span [expr {6 * $sram_w + 3 * $channel + 4 * $halo}]
+                set x0 [expr {floor(($east_end - $span) / $site_width) * $site_width}]
+                sram_line {{0 0 MY} {0 1 R0} {0 2 MY} {1 0 R0} {1 1 MY} {1 2 R0}} $x0
+            }
+            B {
+                # Each group at its own end of the south edge, group 0 in the
+                # south-west. A pair stands in the corner, and the third
+                # macro beside it faces its pins towards the logic, behind
+                # its halo alone.
+                sram_line {{0 0 MY} {0 1 R0} {0 2 MY}} $core_x
+                set span [expr {3 * $sram_w + $channel + 2 * $halo}]
+                set x0 [expr {floor(($east_end - $span) / $site_width) * $site_width}]
+                sram_line {{1 0 R0} {1 1 MY} {1 2 R0}} $x0
+            }
+            default {
+                error "floorplan: no macro plan $plan for $top"
+            }
+        }
+    }
 }
 
 # Every macro must stand inside the core.
@@ -207,7 +267,9 @@ foreach inst $macros {
 }
 
 # Pin channels stay free of cells: a hard blockage between each mirrored
-# macro and its neighbour to the east.
+# macro and its neighbour to the east. A mirrored macro with no neighbour
+# within two channels faces the logic and has no channel.
+set reach [expr {round(2 * $channel * $dbu)}]
 foreach west $macros {
     if {[$west getOrient] ne "MY"} continue
     set west_box [$west getBBox]
@@ -219,6 +281,7 @@ foreach west $macros {
             set east $inst
         }
     }
+    if {$east eq "" || [[$east getBBox] xMin] - [$west_box xMax] > $reach} continue
     odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] \
         [[$east getBBox] xMin] [expr {[$west_box yMax] + round($halo * $dbu)}]
 }

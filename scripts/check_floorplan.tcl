@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl   Floorplan and scan targets of a block's layout
 # ----------------------------------------------------------------------------
-# Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts of wpe or
-# wpe_g3, PLATFORM_DIR the kit's views, and MACRO_PLAN the plan of wpe_g3's
-# SRAMs (A when unset). Exits 1 on any miss.
+# Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts of wpe,
+# wpe_g3 or wpe_w128, PLATFORM_DIR the kit's views, SRAM_MACRO the block's
+# SRAM macro, and MACRO_PLAN the plan of a derivative's SRAMs (A when unset).
+# Exits 1 on any miss.
 set platform $::env(PLATFORM_DIR)
+set sram_macro $::env(SRAM_MACRO)
+set srams_per_group [dict get {fakeram_256x64 6 fakeram_256x128 3} $sram_macro]
 
 set target_utilisation 63.0
 set utilisation_margin 0.5
@@ -27,7 +30,7 @@ proc load {def} {
     foreach vt {L R SL} {
         odb::read_lef $db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    odb::read_lef $db $platform/lef/fakeram_256x64.lef
+    odb::read_lef $db $platform/lef/$::sram_macro.lef
     set chip [odb::read_def [$db getTech] $def]
     if {$chip eq "NULL"} { error "check_floorplan: cannot read $def" }
     $chip getBlock
@@ -78,10 +81,12 @@ set block [load $::env(FLOORPLAN_DEF)]
 set core  [core_box $block]
 set top   [$block getName]
 
-# wpe stands in the chip top's fixed slot. wpe_g3's outline follows from its
-# first synthesis (specification, section 12) until the lock holds its die.
+# wpe and wpe_w128 stand in the chip top's fixed slot. wpe_g3's outline
+# follows from its first synthesis (specification, section 12) until the lock
+# holds its die.
 switch $top {
-    wpe {
+    wpe -
+    wpe_w128 {
         set outline_name "fixed outline"
         set die_outline  {0 0 244.296 113.400}
         set core_outline {2.160 2.160 242.136 111.240}
@@ -131,18 +136,22 @@ set block [load $::env(PLACE_DEF)]
 set die   [box [$block getDieArea]]
 set core  [core_box $block]
 
-# SRAMs: six for each lane group. The south row holds the groups that the
-# block's plan puts there, west to east, and wpe_g3's group 2 stands in two
-# columns against the east edge of the core. Each pair faces its pins into
-# one channel.
+# SRAMs: six 256x64 or three 256x128 for each lane group. The south row
+# holds the groups that the block's plan puts there, west to east, and
+# wpe_g3's group 2 stands in two columns against the east edge of the core.
+# Each pair faces its pins into one channel. In plan B of wpe_w128 the third
+# macro of each group stands alone and faces the logic.
 set plan A
 if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} { set plan $::env(MACRO_PLAN) }
 set row_groups    {}
 set column_groups {}
+set singles       0
 switch -glob "$top $plan" {
-    "wpe *"    { set row_groups {0 1} }
-    "wpe_g3 A" { set row_groups {0 1}; set column_groups {2} }
-    "wpe_g3 B" { set row_groups {1 0}; set column_groups {2} }
+    "wpe *"      { set row_groups {0 1} }
+    "wpe_g3 A"   { set row_groups {0 1}; set column_groups {2} }
+    "wpe_g3 B"   { set row_groups {1 0}; set column_groups {2} }
+    "wpe_w128 A" { set row_groups {0 1} }
+    "wpe_w128 B" { set row_groups {0 1}; set singles 2 }
 }
 
 set macros {}
@@ -171,7 +180,7 @@ foreach inst $macros {
     lappend groups [group_of $inst]
 }
 set expected {}
-foreach group $row_groups { lappend expected {*}[lrepeat 6 $group] }
+foreach group $row_groups { lappend expected {*}[lrepeat $srams_per_group $group] }
 verdict "SRAM row" [expr {[llength $row_groups] && $south && $groups eq $expected}] \
     "[llength $row] macros, groups west to east: $groups"
 
@@ -185,14 +194,17 @@ if {[llength $column_groups]} {
             if {$first ne $second && [overlaps [box [$first getBBox]] [box [$second getBBox]]]} { set stacked 0 }
         }
     }
-    verdict "SRAM columns" [expr {[llength $column] == 6 * [llength $column_groups] && [llength $xs] == 2 && $flush && $stacked}] \
+    verdict "SRAM columns" [expr {[llength $column] == $srams_per_group * [llength $column_groups] && [llength $xs] == 2 && $flush && $stacked}] \
         "[llength $column] macros of groups $column_groups in [llength $xs] columns, [expr {$flush ? "" : "not "}]flush with the core's east edge"
 }
 
-# Pairs: each mirrored macro and its neighbour to the east at the same height
+# Pairs: each mirrored macro and its neighbour to the east at the same
+# height, at most two channels (6.5 um) away. A macro without a partner must
+# face the core's centre, and only the plan's number of them may stand alone.
+set pair_reach [expr {round(6.5 * [$block getDefUnits])}]
 set facing 1
 set channels {}
-set paired 0
+set paired {}
 foreach west $macros {
     if {[$west getOrient] ni {MY R180}} continue
     set west_box [$west getBBox]
@@ -204,17 +216,28 @@ foreach west $macros {
             set east $inst
         }
     }
-    if {$east eq "" || [$east getOrient] ni {R0 MX}} {
+    if {$east eq "" || [[$east getBBox] xMin] - [$west_box xMax] > $pair_reach} continue
+    if {[$east getOrient] ni {R0 MX}} {
         set facing 0
         continue
     }
-    incr paired 2
+    lappend paired $west $east
     lappend channels [list [$west_box xMax] [expr {max([$west_box yMin], [[$east getBBox] yMin])}] \
                           [[$east getBBox] xMin] [expr {min([$west_box yMax], [[$east getBBox] yMax])}]]
 }
-if {$paired != [llength $macros]} { set facing 0 }
+set centre_x [expr {([lindex $core 0] + [lindex $core 2]) / 2}]
+set alone 0
+foreach inst $macros {
+    if {$inst in $paired} continue
+    incr alone
+    set box [$inst getBBox]
+    set east_of_centre [expr {[$box xMin] + [$box xMax] > 2 * $centre_x}]
+    set faces_east [expr {[$inst getOrient] in {MY R180}}]
+    if {$east_of_centre == $faces_east} { set facing 0 }
+}
+if {[llength [lsort -unique $paired]] != [llength $paired] || $alone != $singles} { set facing 0 }
 verdict "macro orientation" $facing \
-    [join [lmap inst $macros { $inst getOrient }] " "]
+    "[join [lmap inst $macros { $inst getOrient }] " "], $alone alone"
 
 # Keep-outs: a blockage over each channel, no row or cell within the halo
 set blocked 0
