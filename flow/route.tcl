@@ -74,6 +74,48 @@ foreach corner {slow fast} {
 }
 report_wire_length -net [get_nets *] -global_route -file $build/route_global_wires.txt
 
+# Global-route use of M5 to M7 over the SRAMs, where the pins of each
+# channel climb and the logic's wires cross: tracks used over tracks there,
+# summed over the gcells inside the macros, with the fullest gcell and the
+# gcells over their capacity
+set block [ord::get_db_block]
+set grid  [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set over_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+        if {[lindex $grid_x $i] < [$box xMin] || [lindex $grid_x [expr {$i + 1}]] > [$box xMax]} continue
+        for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+            if {[lindex $grid_y $j] < [$box yMin] || [lindex $grid_y [expr {$j + 1}]] > [$box yMax]} continue
+            lappend over_macros $i $j
+        }
+    }
+}
+set file [open $build/route_global_macros.rpt w]
+puts $file [format "%-6s %9s %9s %7s %8s %6s" layer used tracks share fullest over]
+foreach name {M5 M6 M7} {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set used 0.0
+    set tracks 0.0
+    set fullest 0.0
+    set over 0
+    foreach {i j} $over_macros {
+        set capacity [$grid getCapacity $layer $i $j]
+        set usage    [$grid getUsage $layer $i $j]
+        set used   [expr {$used + $usage}]
+        set tracks [expr {$tracks + $capacity}]
+        if {$capacity > 0} { set fullest [expr {max($fullest, $usage / $capacity)}] }
+        if {$usage > $capacity} { incr over }
+    }
+    puts $file [format "%-6s %9.0f %9.0f %6.1f%% %7.0f%% %6d" $name $used $tracks \
+        [expr {$tracks > 0 ? 100 * $used / $tracks : 0}] [expr {100 * $fullest}] $over]
+}
+puts $file "[expr {[llength $over_macros] / 2}] gcells inside the macros"
+close $file
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
