@@ -14,14 +14,15 @@ SDC   := constraints/wpe.sdc
 
 # wpe is built at the tighter of its two grades (the SDC's default of
 # 625 ps), each derivative at its own 680 ps. MACRO_PLAN chooses where a
-# derivative's SRAMs stand (flow/floorplan.tcl).
+# derivative's SRAMs stand (flow/floorplan.tcl): plan A for wpe_g3 (run
+# record r22), plan B for wpe_w128 (r27).
 SRAM_MACRO := fakeram_256x64
 ifeq ($(TOP),wpe_g3)
 export CLK_PERIOD_PS := 680
 export MACRO_PLAN ?= A
 else ifeq ($(TOP),wpe_w128)
 export CLK_PERIOD_PS := 680
-export MACRO_PLAN ?= A
+export MACRO_PLAN ?= B
 SRAM_MACRO := fakeram_256x128
 else ifneq ($(TOP),wpe)
 $(error TOP must be wpe, wpe_g3 or wpe_w128, not $(TOP))

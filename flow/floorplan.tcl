@@ -225,8 +225,10 @@ switch $top {
     wpe_w128 {
         # Six 84 um macros leave about 24 um of rows above them and take
         # 114.4 um of the south edge with their channels. MACRO_PLAN chooses
-        # where they stand.
-        set plan A
+        # where they stand. Plan B is taken: with all six together the read
+        # and write data cross the block over M5 to M7 and the first global
+        # routes overflowed on three times as many edges (run record r27).
+        set plan B
         if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} { set plan $::env(MACRO_PLAN) }
         set east_end [expr {$core_x + $core_width}]
         switch $plan {

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts of wpe,
 # wpe_g3 or wpe_w128, PLATFORM_DIR the kit's views, SRAM_MACRO the block's
-# SRAM macro, and MACRO_PLAN the plan of a derivative's SRAMs (A when unset).
+# SRAM macro, and MACRO_PLAN the plan of a derivative's SRAMs (when unset,
+# A for wpe_g3 and B for wpe_w128, as the floorplan takes them).
 # Exits 1 on any miss.
 set platform $::env(PLATFORM_DIR)
 set sram_macro $::env(SRAM_MACRO)
@@ -141,7 +142,7 @@ set core  [core_box $block]
 # wpe_g3's group 2 stands in two columns against the east edge of the core.
 # Each pair faces its pins into one channel. In plan B of wpe_w128 the third
 # macro of each group stands alone and faces the logic.
-set plan A
+set plan [expr {$top eq "wpe_w128" ? "B" : "A"}]
 if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} { set plan $::env(MACRO_PLAN) }
 set row_groups    {}
 set column_groups {}
