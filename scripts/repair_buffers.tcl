@@ -210,11 +210,15 @@ set precedence {
     "SRAM pins" "scan inputs SI" "scan enables SE" "clock gate enables" D "tie cells" "clock pins"
 }
 
+# A buffer whose tree ends in no pin at all is classed as idle. The scan
+# reorder leaves the synthesized buffer at a scan output idle when it
+# restitches the port behind it, with any repair buffer in front of it.
 proc served_class {inst} {
     global precedence
     set ends [trace forward [pin_net $inst output]]
     set sources [trace backward [pin_net $inst input]]
     if {"tie" in $sources} { return "tie cells" }
+    if {![llength $ends]} { return "idle, no load" }
     foreach kind $precedence {
         if {$kind ni $ends} continue
         if {$kind eq "D"} {
@@ -272,7 +276,7 @@ set classes {
     "D pins from registers" "D pins from SRAM outputs" "D pins from input ports" "D pins from clock gates"
     "scan inputs SI" "scan enables SE" "SRAM pins" "SRAM pins from input ports" "clock gate enables"
     "output ports, stream" "output ports, record" "output ports, AHB" "output ports, scan"
-    "tie cells" "clock pins"
+    "tie cells" "clock pins" "idle, no load"
 }
 set columns {hold setup port design}
 set headings {hold setup ports slew/load}
