@@ -298,6 +298,42 @@ global routes had none.
      - 0
      - 12,789
 
+The runs of the derivative ``wpe_w128`` (G = 2 on six 256x128 SRAMs,
+680 ps) are listed below in the same way. Its first netlist starts at
+62.44%, below the floorplan stage's window, so these runs lifted that stop
+in copies of the checkout.
+
+.. list-table:: Runs of the wpe_w128 level
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r27 <r27_w128_floorplan.rst>`_ plan A
+     - 97430af
+     - routed; macro plan A, six macros together in the south-east
+     - +15.9
+     - 0
+     - +6.4
+     - 4,169 on 2,229 edges
+     - 0
+     - 9,268
+   * - `r27 <r27_w128_floorplan.rst>`_ plan B
+     - 57201dc
+     - routed, GDS; macro plan B, taken
+     - +13.3
+     - 0
+     - +9.4
+     - 1,127 on 766 edges
+     - 0
+     - 9,263
+
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
 from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
