@@ -15,9 +15,9 @@ TOP=wpe_w128 route`` stops at the floorplan::
 
 The runs below were made in copies of the checkout in which that one stop
 was lifted, from the same netlist and otherwise with the flow as committed,
-at 8 threads. The plans differ by less than 0.1 point of utilisation in
-nothing but the macros' places, so the comparison stands; the utilisation
-itself stays a miss until the netlist fills the window.
+at 8 threads. Every run places the same netlist, so the plans compare as
+they would at 62.5%, and the utilisation stays a miss until the netlist
+fills the window.
 
 1 The two plans
 ===============
@@ -54,9 +54,9 @@ over a macro to the nearest row room, and fills each group's four rows in
 the segments that hold its site. ``wpe`` and ``wpe_g3`` keep the same
 ``spares.csv``, and ``make TOP=wpe route`` and ``make TOP=wpe_g3 route``
 still give the routed DEFs 33b00fa3 and cc083e2b (SHA-256) after every
-change of this record. The
-place stage now also reports the reach once the cells are legal, because
-beside 84 um macros the global placement still lays registers over them.
+change of this record. The place stage now also reports the reach once the
+cells are legal, because beside 84 um macros the global placement still
+lays registers over them.
 
 The table below gives the spare figures of both plans (default seed) beside
 those of the released blocks, from the place stage's log.
@@ -96,8 +96,9 @@ those of the released blocks, from the place stage's log.
      - 17.9
 
 The spare reach of ``wpe_w128`` on plan B is 24.1 um on the legal
-placement, at group 1's macro address register ``macro_addr[2][6]``. The groups within 15 um of the register file
-hold 18 flops and 33 gates, above the 16 and 16 that the stage requires.
+placement, at group 1's macro address register ``macro_addr[2][6]``. The
+groups within 15 um of the register file hold 18 flops and 33 gates, above
+the 16 and 16 that the stage requires.
 
 3 Figures at global route
 =========================
