@@ -231,7 +231,8 @@ define per_corner
 	done
 endef
 
-# Clock insertion and worst hold and setup slack at the twelve SRAMs, one
+# Clock insertion and worst hold and setup slack at the block's SRAMs, and
+# from each SRAM's clock pin into its group's read register, one
 # corner a session, with the route stage's extraction, or with a sign-off
 # run's per-corner extraction where SRAM_PARASITICS names its parasitics
 # folder. A report: it judges nothing, and fails only when it cannot measure.
