@@ -14,14 +14,15 @@ SDC   := constraints/wpe.sdc
 
 # wpe is built at the tighter of its two grades (the SDC's default of
 # 625 ps), each derivative at its own 680 ps. MACRO_PLAN chooses where a
-# derivative's SRAMs stand (flow/floorplan.tcl).
+# derivative's SRAMs stand (flow/floorplan.tcl): plan A for wpe_g3 (run
+# record r22), plan B for wpe_w128 (r27).
 SRAM_MACRO := fakeram_256x64
 ifeq ($(TOP),wpe_g3)
 export CLK_PERIOD_PS := 680
 export MACRO_PLAN ?= A
 else ifeq ($(TOP),wpe_w128)
 export CLK_PERIOD_PS := 680
-export MACRO_PLAN ?= A
+export MACRO_PLAN ?= B
 SRAM_MACRO := fakeram_256x128
 # Synthesised at 625 ps, as wpe's netlist is. At 680 ps its cells left
 # 62.46% of the core, under the window of flow/floorplan.tcl.
@@ -236,7 +237,8 @@ define per_corner
 	done
 endef
 
-# Clock insertion and worst hold and setup slack at the twelve SRAMs, one
+# Clock insertion and worst hold and setup slack at the block's SRAMs, and
+# from each SRAM's clock pin into its group's read register, one
 # corner a session, with the route stage's extraction, or with a sign-off
 # run's per-corner extraction where SRAM_PARASITICS names its parasitics
 # folder. A report: it judges nothing, and fails only when it cannot measure.

@@ -26,11 +26,11 @@ set hold_margin 10
 # more hold uncertainty than the constraints' 8 ps; the pin value replaces
 # the clock's. It is removed before the views and reports, so sign-off and
 # the reports below see the constraints as written.
-set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+set srams [get_cells -hierarchical -filter "ref_name == $sram_macro" *]
 set sram_clock_pins [get_pins -of_objects $srams -filter "lib_pin_name == clk"]
 set lane_groups [lsort -unique [lmap sram $srams { regexp -inline {group\\?\[\d+\\?\]} [get_full_name $sram] }]]
-if {[llength $sram_clock_pins] != 6 * [llength $lane_groups]} {
-    error "route: [llength $sram_clock_pins] SRAM clock pins, not 6 for each of [llength $lane_groups] lane groups"
+if {[llength $sram_clock_pins] != $srams_per_group * [llength $lane_groups]} {
+    error "route: [llength $sram_clock_pins] SRAM clock pins, not $srams_per_group for each of [llength $lane_groups] lane groups"
 }
 set sram_hold_uncertainty 13
 
@@ -73,6 +73,48 @@ foreach corner {slow fast} {
     report_clock_skew -hold -corner $corner                        >> $build/route_global_clocks_$corner.rpt
 }
 report_wire_length -net [get_nets *] -global_route -file $build/route_global_wires.txt
+
+# Global-route use of M5 to M7 over the SRAMs, where the pins of each
+# channel climb and the logic's wires cross: tracks used over tracks there,
+# summed over the gcells inside the macros, with the fullest gcell and the
+# gcells over their capacity
+set block [ord::get_db_block]
+set grid  [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set over_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+        if {[lindex $grid_x $i] < [$box xMin] || [lindex $grid_x [expr {$i + 1}]] > [$box xMax]} continue
+        for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+            if {[lindex $grid_y $j] < [$box yMin] || [lindex $grid_y [expr {$j + 1}]] > [$box yMax]} continue
+            lappend over_macros $i $j
+        }
+    }
+}
+set file [open $build/route_global_macros.rpt w]
+puts $file [format "%-6s %9s %9s %7s %8s %6s" layer used tracks share fullest over]
+foreach name {M5 M6 M7} {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set used 0.0
+    set tracks 0.0
+    set fullest 0.0
+    set over 0
+    foreach {i j} $over_macros {
+        set capacity [$grid getCapacity $layer $i $j]
+        set usage    [$grid getUsage $layer $i $j]
+        set used   [expr {$used + $usage}]
+        set tracks [expr {$tracks + $capacity}]
+        if {$capacity > 0} { set fullest [expr {max($fullest, $usage / $capacity)}] }
+        if {$usage > $capacity} { incr over }
+    }
+    puts $file [format "%-6s %9.0f %9.0f %6.1f%% %7.0f%% %6d" $name $used $tracks \
+        [expr {$tracks > 0 ? 100 * $used / $tracks : 0}] [expr {100 * $fullest}] $over]
+}
+puts $file "[expr {[llength $over_macros] / 2}] gcells inside the macros"
+close $file
 
 # ----------------------------------------------------------------------------
 # Detailed route
