@@ -446,8 +446,11 @@ BENCH_wpe_w128   := bench_w128
 # configurations (SIGNOFF_BARS adds the release bars), the own checks and
 # the hand-off views, read back once. wpe_w128 drops into wpe's place, so
 # its LEF's pins must equal those of wpe's view, which make signoff builds
-# first.
+# first. The top joins the supplies on the M9 straps alone (integration
+# notes, section 5), and wpe_w128's M8 straps end at its tall macros short
+# of the east and west edges, so its supply pins are compared on M9.
 LEF_REFERENCE_wpe_w128 := build/wpe/handoff/wpe.lef
+LEF_PIN_OPTIONS_wpe_w128 := --supply-layers M9
 .PHONY: block_signoff release
 SIGNOFF_BARS ?=
 block_signoff: gds route $(BENCH_$(TOP))
@@ -457,7 +460,8 @@ block_signoff: gds route $(BENCH_$(TOP))
 	done
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
-	$(if $(LEF_REFERENCE_$(TOP)),$(MAKE) lef_pins LEF_REFERENCE=$(LEF_REFERENCE_$(TOP)))
+	$(if $(LEF_REFERENCE_$(TOP)),$(MAKE) lef_pins LEF_REFERENCE=$(LEF_REFERENCE_$(TOP)) \
+	    LEF_PIN_OPTIONS="$(LEF_PIN_OPTIONS_$(TOP))")
 
 # The whole sign-off of the three blocks
 BLOCKS := wpe wpe_g3 wpe_w128
@@ -590,11 +594,12 @@ check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 
-# The LEF's pins against another release's LEF, LEF_REFERENCE
-LEF_REFERENCE ?=
+# The LEF's pins against another release's or block's LEF, LEF_REFERENCE
+LEF_REFERENCE   ?=
+LEF_PIN_OPTIONS ?=
 lef_pins: $(HANDOFF)/$(TOP).lef
 	@test -n "$(LEF_REFERENCE)" || { echo "lef_pins: name the earlier release's LEF in LEF_REFERENCE"; exit 1; }
-	python3 scripts/compare_lef_pins.py $(LEF_REFERENCE) $<
+	python3 scripts/compare_lef_pins.py $(LEF_PIN_OPTIONS) $(LEF_REFERENCE) $<
 
 ci:
 	bash scripts/ci.sh
