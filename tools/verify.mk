@@ -7,6 +7,11 @@ VERIFY_THREADS ?= 4
 
 VERIFY_RTL     := $(sort $(wildcard rtl/*.v))
 
+# The block's SRAM macro: its Liberty for the proof, the project's model of
+# it for simulation
+SRAM_MACRO     ?= fakeram_256x64
+SRAM_MODEL     := tb/models/$(SRAM_MACRO).v
+
 # The newest layout netlist: the final one, else one written from placement
 NETLIST        ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(BUILD)/place.v)
 
@@ -42,7 +47,7 @@ EQ_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQ_LIBERTY)/asap7sc7p5t_, 
                   INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
                   SEQ_$(vt)_SS_nldm_220123.lib)) \
-              $(EQ_LIBERTY)/fakeram_256x64.lib
+              $(EQ_LIBERTY)/$(SRAM_MACRO).lib
 
 # The proof needs the inner stages of the synthesis that made the netlist.
 # synth.tcl writes none, so it is run again with -stages added. Synthesis
@@ -113,13 +118,13 @@ XCHECK_DIR     := $(VERIFY)/xcheck
 SIMULATE        = poppy sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) --seed 1 -D DUT=$(DESIGN_TOP)
 
 xcheck:
-	@$(MAKE) -s --no-print-directory $(XCHECK_NETLIST) $(VERIFY)/cells.v \
-	    || { echo "xcheck: FAIL  $(XCHECK_NETLIST) could not be built"; exit 1; }
+	@$(MAKE) -s --no-print-directory $(XCHECK_NETLIST) $(VERIFY)/cells.v $(SRAM_MODEL) \
+	    || { echo "xcheck: FAIL  $(XCHECK_NETLIST) or $(SRAM_MODEL) could not be built"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' tests/xcheck_tb.sv $(XCHECK_RTL) tb/models/ICGx2_ASAP7_75t_R.v \
-	    tb/models/fakeram_256x64.v > $(XCHECK_DIR)/rtl.f
+	    $(SRAM_MODEL) > $(XCHECK_DIR)/rtl.f
 	@printf '%s\n' tests/xcheck_tb.sv $(XCHECK_NETLIST) $(VERIFY)/cells.v \
-	    tb/models/fakeram_256x64.v > $(XCHECK_DIR)/netlist.f
+	    $(SRAM_MODEL) > $(XCHECK_DIR)/netlist.f
 	@start=$$(date +%s); failed=""; \
 	$(SIMULATE) -f $(XCHECK_DIR)/rtl.f --top xcheck_tb > $(XCHECK_DIR)/rtl.log 2>&1 \
 	    && grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log || failed="RTL"; \
@@ -144,11 +149,11 @@ xcheck:
 SCAN_DIR := $(VERIFY)/scansim
 
 scansim:
-	@$(MAKE) -s --no-print-directory $(NETLIST) $(VERIFY)/cells.v \
-	    || { echo "scansim: FAIL  $(NETLIST) could not be built"; exit 1; }
+	@$(MAKE) -s --no-print-directory $(NETLIST) $(VERIFY)/cells.v $(SRAM_MODEL) \
+	    || { echo "scansim: FAIL  $(NETLIST) or $(SRAM_MODEL) could not be built"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	@printf '%s\n' tests/scan_shift_tb.sv $(NETLIST) $(VERIFY)/cells.v \
-	    tb/models/fakeram_256x64.v > $(SCAN_DIR)/shift.f
+	    $(SRAM_MODEL) > $(SCAN_DIR)/shift.f
 	@start=$$(date +%s); failed=""; \
 	python3 scripts/scan_chains.py $(NETLIST) --top $(DESIGN_TOP) --table $(SCAN_DIR)/chains.hex \
 	    > $(SCAN_DIR)/chains.log 2>&1 || failed="trace"; \
