@@ -201,8 +201,10 @@ THROUGHPUT_LIMIT ?= $(THROUGHPUT_LIMIT_$(TOP))
 throughput:
 	python3 scripts/throughput.py $(THROUGHPUT_LOG) $(THROUGHPUT_LIMIT)
 
-# The sign-off configuration's feed points follow the routed grid.
-FEED := $(TOP).feed.toml
+# The sign-off configuration's feed points follow the routed grid. wpe_w128
+# has wpe's grid, so its configuration takes wpe's file.
+FEED_wpe_w128 := wpe.feed.toml
+FEED          := $(or $(FEED_$(TOP)),$(TOP).feed.toml)
 feed_points: $(BUILD)/final.def
 	python3 scripts/feed_points.py $< $(BUILD)/feed_points.toml
 	{ sed -n '1,5p' signoff/$(FEED); cat $(BUILD)/feed_points.toml; } > $(BUILD)/$(FEED)
@@ -277,9 +279,10 @@ DRC_NETS   ?=
 drc_windows: $(DRC_LAYOUT)
 	python3 scripts/drc_windows.py $(if $(DRC_NETS),--nets $(DRC_NETS)) $< $(DRC_RUNS)
 
-# The locked bench with the kit's behavioural model of the SRAM macro
+# The block's bench with the kit's behavioural model of its SRAM macro, in
+# a copy of the checkout (a derivative's bench is patched there)
 kit_model_bench:
-	bash scripts/kit_model_bench.sh
+	TOP=$(TOP) SRAM_MACRO=$(SRAM_MACRO) BENCH_TARGET=$(BENCH_$(TOP)) bash scripts/kit_model_bench.sh
 
 # ----------------------------------------------------------------------------
 # ECO on the routed base
@@ -397,11 +400,14 @@ $(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_G3_PATCH)
 # Sign-off and integration
 # ----------------------------------------------------------------------------
 # The own checks that follow a sign-off run, on its layout. The bench with
-# the kit's SRAM model runs once, with wpe's bench.
-OWN_CHECKS_wpe    := targets feed_points north_pins check_floorplan check_route \
-                     equivalence xcheck scansim kit_model_bench throughput
-OWN_CHECKS_wpe_g3 := targets feed_points north_pins check_floorplan check_route \
-                     equivalence xcheck scansim throughput
+# the kit's SRAM model runs once for each macro: with wpe's bench for the
+# 256x64, and with wpe_w128's for the 256x128.
+OWN_CHECKS_wpe      := targets feed_points north_pins check_floorplan check_route \
+                       equivalence xcheck scansim kit_model_bench throughput
+OWN_CHECKS_wpe_g3   := targets feed_points north_pins check_floorplan check_route \
+                       equivalence xcheck scansim throughput
+OWN_CHECKS_wpe_w128 := targets feed_points north_pins check_floorplan check_route \
+                       equivalence xcheck scansim kit_model_bench throughput
 OWN_CHECKS        := $(OWN_CHECKS_$(TOP))
 
 # The own checks of an ECO's layout, and the pins of its views against the
