@@ -12,19 +12,20 @@ failures=()
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "=== $name"
     if "$@"; then
         passed=$((passed + 1))
-        echo "=== $name: passed"
+        echo "=== $name: passed ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== $name: FAILED"
+        echo "=== $name: FAILED ($((SECONDS - start)) s)"
     fi
 }
 
-# Tools, then function: model, bench of both grades and of wpe_g3,
-# coverage and mutants
+# Tools, then function: model, bench of both grades and of each
+# derivative, with coverage, and mutants where they fit the time
 step tools      make tools_present
 step model      python3 -m unittest model/test_model.py
 step function   signoff run signoff/wpe_1g6.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -34,6 +35,10 @@ step kitmodel   make kit_model_bench
 step bench_g3   make TOP=wpe_g3 bench_g3
 step function_g3 signoff run signoff/wpe_g3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-g3
 step throughput_g3 make TOP=wpe_g3 throughput THROUGHPUT_LOG=build/signoff/ci-function-g3/bench/run.test=workload.log
+step bench_w128 make TOP=wpe_w128 bench_w128
+step function_w128 signoff run signoff/wpe_w128.toml --only lock,design,bench,coverage --out build/signoff/ci-function-w128
+step throughput_w128 make TOP=wpe_w128 throughput THROUGHPUT_LOG=build/signoff/ci-function-w128/bench/run.test=workload.log
+step kitmodel_w128 make TOP=wpe_w128 kit_model_bench
 
 # Flow of each block at full size through detailed routing and GDS, and
 # its early sign-off on the placed layout
@@ -55,6 +60,15 @@ step targets_g3 make TOP=wpe_g3 vt_share utilisation pin_order feed_points north
 step equivalence_g3 make TOP=wpe_g3 equivalence
 step xcheck_g3  make TOP=wpe_g3 xcheck
 step scansim_g3 make TOP=wpe_g3 scansim
+
+step flow_w128  make TOP=wpe_w128 gds route
+step route_w128 make TOP=wpe_w128 check_route
+step early_w128 signoff run signoff/wpe_w128.toml --early build/wpe_w128/place.def --out build/signoff/ci-early-w128
+step floorplan_w128 make TOP=wpe_w128 check_floorplan
+step targets_w128 make TOP=wpe_w128 vt_share utilisation pin_order feed_points north_pins
+step equivalence_w128 make TOP=wpe_w128 equivalence
+step xcheck_w128 make TOP=wpe_w128 xcheck
+step scansim_w128 make TOP=wpe_w128 scansim
 
 echo
 if [ $failed -gt 0 ]; then
