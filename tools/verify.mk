@@ -53,10 +53,12 @@ EQ_LIBS     = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQ_LIBERTY)/asap7sc7p5t_, 
 # synth.tcl writes none, so it is run again with -stages added. Synthesis
 # is reproducible, so the netlist of that run must equal $(BUILD)/synth.v.
 # Where it differs, the hints serve less and the proof may run out of time.
+# The run takes the synthesis period of the block (SYNTH_PERIOD_PS) where the
+# Makefile sets one.
 $(VERIFY)/synth/stages/hints.lec: $(BUILD)/synth.v tools/synth.tcl
 	@rm -rf $(VERIFY)/synth
 	@mkdir -p $(VERIFY)/synth
-	SYNTH_DIR=$(VERIFY)/synth THREADS=$(VERIFY_THREADS) gatesyn \
+	$(if $(SYNTH_PERIOD_PS),CLK_PERIOD_PS=$(SYNTH_PERIOD_PS)) SYNTH_DIR=$(VERIFY)/synth THREADS=$(VERIFY_THREADS) gatesyn \
 	    -e 'rename synthesize synthesize_as_written' \
 	    'proc synthesize {args} { synthesize_as_written -stages $$::env(SYNTH_DIR)/stages {*}$$args }' \
 	    'source tools/synth.tcl' > $(VERIFY)/synth/synth.log 2>&1 \
