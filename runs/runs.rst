@@ -301,5 +301,7 @@ global routes had none.
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
 from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
-coverage and mutants) and `r23 <r23_g3_port_and_bench.rst>`_ (the port's
-foreseen pop, the fit budget and the bench at G = 3).
+coverage and mutants), `r23 <r23_g3_port_and_bench.rst>`_ (the port's
+foreseen pop, the fit budget and the bench at G = 3) and
+`r31 <r31_w128_verification.rst>`_ (the netlist checks, the kit-model
+bench, the timing-dependent checks, coverage and mutants of ``wpe_w128``).
