@@ -214,7 +214,8 @@ value of the ``hresetn`` column, except the counters, which are 0.
 Offset   Register    Bits   Field         Access After ``hresetn``          After ``rst_n``
 ======== =========== ====== ============= ====== ========================== ========================
 0x000    ID          31:8   IDENT         RO     0x575045 ("WPE")           0x575045
-\                    7:2    reserved      RO     0                          0
+\                    7:3    reserved      RO     0                          0
+\                    2      WIDE_MEMORY   RO     1 at ``wpe_w128``, else 0  1 at ``wpe_w128``, else 0
 \                    1:0    LANE_GROUPS   RO     G (2)                      G (2)
 0x004    T_FADE      11:0   T_FADE        RW     0x080                      kept
 \                    31:12  reserved      RO     0                          0
@@ -232,7 +233,8 @@ Offset   Register    Bits   Field         Access After ``hresetn``          Afte
 0xFFC
 ======== =========== ====== ============= ====== ========================== ========================
 
-The ID register reads 0x57504502 at G = 2 (``wpe``) and 0x57504503 at G = 3 (``wpe_g3``). The fields behave as follows.
+The ID register reads 0x57504502 at G = 2 (``wpe``), 0x57504503 at G = 3 (``wpe_g3``) and 0x57504506 at
+G = 2 with two rows to a memory word (``wpe_w128``). The fields behave as follows.
 
 - T_FADE and T_FLASH are the unsigned thresholds of the classification (Baddeck-WPE specification,
   section 4.3). A write marks both values for sending to the compute side, and the fit samples the

@@ -338,7 +338,7 @@ The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
 from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
 coverage and mutants), `r23 <r23_g3_port_and_bench.rst>`_ (the port's
-foreseen pop, the fit budget and the bench at G = 3) and
+foreseen pop, the fit budget and the bench at G = 3),
 `r30 <r30_mutant_survivors.rst>`_ (the mutant survivors of the three blocks
 and the port check of the foreseen pop) and `r31 <r31_w128_verification.rst>`_
 (the netlist checks, the kit-model bench, the timing-dependent checks,
