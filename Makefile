@@ -383,37 +383,47 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
 	    -rd def=$(ECO)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR))
 
 # ----------------------------------------------------------------------------
-# Bench of wpe_g3
+# Benches
 # ----------------------------------------------------------------------------
-# The derivative is verified by the locked bench with one patch, applied to a
-# copy that design_g3.json names. The patch must apply exactly.
-BENCH_G3       := build/wpe_g3/tb
-BENCH_G3_PATCH := tb/wpe_g3.patch
+# Every block is verified by a copy of the locked bench that its design file
+# names. The tag patch comes first in every copy, and each derivative's own
+# patch after it. A patch must apply exactly, so a changed context line stops
+# the build.
+BENCH_TAGS_PATCH := tb/wpe_tags.patch
 
-.PHONY: bench_g3
-bench_g3: $(BENCH_G3)/wpe_tb.sv
+BENCH_WPE        := build/wpe/tb
 
-$(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_G3_PATCH)
-	@rm -rf $(BENCH_G3)
-	@mkdir -p $(BENCH_G3)
-	cp tb/wpe_tb.sv $(BENCH_G3)/
-	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_G3_PATCH)
+BENCH_G3         := build/wpe_g3/tb
+BENCH_G3_PATCH   := tb/wpe_g3.patch
 
-# ----------------------------------------------------------------------------
-# Bench of wpe_w128
-# ----------------------------------------------------------------------------
-# The same for the wide-memory derivative, whose patch changes only the
-# device's module and the ID value.
+# The wide-memory derivative's patch changes only the device's module and
+# the ID value.
 BENCH_W128       := build/wpe_w128/tb
 BENCH_W128_PATCH := tb/wpe_w128.patch
 
-.PHONY: bench_w128
+.PHONY: bench_wpe bench_g3 bench_w128
+bench_wpe:  $(BENCH_WPE)/wpe_tb.sv
+bench_g3:   $(BENCH_G3)/wpe_tb.sv
 bench_w128: $(BENCH_W128)/wpe_tb.sv
 
-$(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_W128_PATCH)
+$(BENCH_WPE)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH)
+	@rm -rf $(BENCH_WPE)
+	@mkdir -p $(BENCH_WPE)
+	cp tb/wpe_tb.sv $(BENCH_WPE)/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_WPE)) < $(BENCH_TAGS_PATCH)
+
+$(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH) $(BENCH_G3_PATCH)
+	@rm -rf $(BENCH_G3)
+	@mkdir -p $(BENCH_G3)
+	cp tb/wpe_tb.sv $(BENCH_G3)/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_TAGS_PATCH)
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_G3_PATCH)
+
+$(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH) $(BENCH_W128_PATCH)
 	@rm -rf $(BENCH_W128)
 	@mkdir -p $(BENCH_W128)
 	cp tb/wpe_tb.sv $(BENCH_W128)/
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_W128)) < $(BENCH_TAGS_PATCH)
 	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_W128)) < $(BENCH_W128_PATCH)
 
 # ----------------------------------------------------------------------------
@@ -437,6 +447,7 @@ ECO_CHECKS := eco_vt_share eco_utilisation eco_north_pins eco_check_route \
 CONFIGS_wpe      := wpe_1g6 wpe
 CONFIGS_wpe_g3   := wpe_g3
 CONFIGS_wpe_w128 := wpe_w128
+BENCH_wpe        := bench_wpe
 BENCH_wpe_g3     := bench_g3
 BENCH_wpe_w128   := bench_w128
 

@@ -10,8 +10,8 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "wpe_bench",
-    "files": ["tb/wpe_tb.sv", "tb/wpe_checks.sv"],
-    "inc": ["tb"],
+    "files": ["build/wpe/tb/wpe_tb.sv", "tb/wpe_checks.sv"],
+    "inc": ["build/wpe/tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
@@ -24,7 +24,9 @@
       "+test=malformed",
       "+test=corner",
       "+test=registers",
-      "+test=error_reset"
+      "+test=error_reset",
+      "+test=corner +tag_xor=880",
+      "+test=backpressure +seed=3 +tag_xor=fff"
     ]
   },
   "spec": "doc/specification.rst",

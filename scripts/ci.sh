@@ -27,6 +27,7 @@ step() {
 # coverage and mutants
 step tools      make tools_present
 step model      python3 -m unittest model/test_model.py
+step bench_wpe  make bench_wpe
 step function   signoff run signoff/wpe_1g6.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step throughput make throughput THROUGHPUT_LOG=build/signoff/ci-function/bench/run.test=workload.log
 step bench680   signoff run signoff/wpe.toml --only lock,design,bench --out build/signoff/ci-bench680

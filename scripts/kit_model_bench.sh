@@ -33,4 +33,5 @@ grep -q "^model = \[\"$model\"\]" "$config" \
 
 echo "kit_model_bench: macro model $model"
 cd "$dir"
+make -s bench_wpe
 signoff run signoff/wpe.toml --only bench --out "$(realpath ..)/signoff"
