@@ -186,15 +186,95 @@ Covered by                      The thresholds run at G = 2 (whole classificatio
 Status                          Open (r30)
 =============================== ==========================================================
 
-5 Not done
+5 Tag patch
+===========
+
+The locked cases use tags 0x040 to 0x603, so bits 7 and 11 of ``px_region``
+are 0 in every beat and the tag survivor cannot show. ``tb/wpe_tags.patch``
+adds the plusarg ``+tag_xor=HEX`` (default 0) to the bench. As a case is
+loaded, every beat's ``px_region`` and the tag (bits 11:0) of every expected
+record, the alternative records included, are XORed with that constant.
+Equal tags stay equal and different ones stay different, so the framing and
+every other field of the records are unchanged, and the port check frames
+the same RRs. The reference index is left as it is.
+
+Every block's bench is now a copy of the locked bench built by make:
+``wpe``'s in ``build/wpe/tb`` (``make bench_wpe``, for both ``signoff/wpe.toml``
+and ``signoff/wpe_1g6.toml``), and each derivative's with the tag patch first
+and its own patch after it, unchanged (``wpe_g3``'s last four hunks apply
+16 lines further down). Every patch is applied with ``patch -F 0``. With one
+context line of the tag patch changed in a copy of the bench
+(``threshold_mem[3]`` to ``threshold_mem[2]``), ``bench_wpe``, ``bench_g3``
+and ``bench_w128`` all stopped, where the default fuzz would have applied
+the hunk:
+
+.. code-block:: text
+
+   patch -p1 -s -F 0 --no-backup-if-mismatch -d build/wpe/ < tb/wpe_tags.patch
+   1 out of 3 hunks FAILED -- saving rejects to file tb/wpe_tb.sv.rej
+   make: *** Deleting file 'build/wpe/tb/wpe_tb.sv'
+
+Each design file gains two runs, which makes twelve:
+``+test=corner +tag_xor=880`` (tags 0xE80 to 0xE83) and
+``+test=backpressure +seed=3 +tag_xor=fff``, in which every tag bit takes the
+value opposite to the locked case's, under random back-pressure on both
+streams. The twelve runs took 2.7 to 3.3 s of wall time in all at each
+block, and all twelve passed at ``wpe`` under both configurations, at
+``wpe_g3`` and at ``wpe_w128`` (``--only lock,design,bench``).
+
+Mutant 2 of ``wpe_w128`` was applied by hand to a copy of the RTL
+(``port_region <= px_region & 12'hF7F``). The ten locked runs passed and both
+tag runs failed, the corner run at its first record:
+
+.. code-block:: text
+
+   CHECK FAILED at 354.960 ns, clk cycle 522: record 0 of case corner (received 1 in this
+   phase) does not match records.hex
+     expected tag e80 ref 0 error 0 fade 0 flash 1 flat 111 sat 0 | ...
+     received tag e00 ref 0 error 0 fade 0 flash 1 flat 111 sat 0 | ...
+     differs in tag (3584, expected 3712)
+
+The mutant check then caught the same mutant in ``test=corner,tag_xor=880``,
+as number 2 at ``wpe_w128`` and number 3 at ``wpe_g3``. Each block's draw is
+that of section 3, and no other verdict moved. The table below gives the
+scores of ``signoff run CONFIG --only lock,design,bench,coverage,mutants -j 6``
+with the twelve runs beside those of section 3, and the coverage of the
+twelve runs.
+
+================================== ============== ============== ==============
+Run                                ``wpe``        ``wpe_g3``     ``wpe_w128``
+================================== ============== ============== ==============
+Ten runs, merged RTL (section 3)   28/30, 19/20   26/30, 19/20   25/30, 18/20
+Twelve runs with the tag patch     28/30, 19/20   27/30, 19/20   26/30, 18/20
+Lines covered                      1006 of 1006   1006 of 1006   1008 of 1008
+Branches covered                   450 of 455     450 of 455     450 of 455
+================================== ============== ============== ==============
+
+``wpe_w128`` now meets the bar of the whole draw (86.7% against 85%). Its
+survivors are numbers 1, 19, 20 and 30 of section 2. Within one run the XOR
+gives bits 7 and 11 a single value, so those bits never differ between
+consecutive RRs, and a fault in the port's compare of them is still out of
+reach. ``tb/wpe_tags.patch`` is to be listed for the lock at the next release.
+
+6 Not done
 ==========
 
 The negation and parity proofs cover one candidate row's accumulator and
 magnitude, not the whole design, and the fit's schedule was measured, not
-proved. The tag and SYNC_BUSY survivors need a case with such tags or a lower
-bound on SYNC_BUSY in the interface. The check was not run on the netlists
+proved. The SYNC_BUSY survivor needs a lower bound on SYNC_BUSY in the
+interface. The check was not run on the netlists
 (gatesim), which the full sign-off does. The design check of ``wpe_w128``
 failed on its design file, which lists ``fakeram_256x128`` but not the
 ``fakeram_256x64`` of the RTL files. The fit's spacing was measured at ``wpe``
 and ``wpe_g3`` only, and is taken for ``wpe_w128`` because its fit and record
 latency are those of ``wpe``.
+
+Under ``signoff/wpe_w128.toml`` the design check has since passed (14 of
+14). The twelve runs were not run on the netlists, and coverage and mutants
+were not run under ``signoff/wpe_1g6.toml``. ``make kit_model_bench`` stops
+before its bench with "the macro model line of signoff/wpe.common.toml was
+not found", since that file names no macro model (each block's configuration
+names its own), and it stops the same way without the tag patch. The ECO's
+design file in ``build/eco`` still names the root's ``build/wpe/tb`` copy, so
+an ECO's bench patch would not reach its bench, and ``make eco_locked_bench``
+would run the tag copy rather than the locked bench.
