@@ -35,6 +35,7 @@ run_lane() {
 # coverage, and mutants where they fit the time
 # ----------------------------------------------------------------------------
 lane_function() {
+    step bench_wpe  make bench_wpe
     step function   signoff run signoff/wpe_1g6.toml --only lock,design,bench,coverage,mutants -j 4 \
                         --out build/signoff/ci-function
     step throughput make throughput THROUGHPUT_LOG=build/signoff/ci-function/bench/run.test=workload.log
