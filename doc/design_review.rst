@@ -9,7 +9,9 @@ stand as R12 and R13 left them. R15 to R21 came from a review of the revised pla
 came from a review of the plan of release 1.1's power recovery, before that work began, and E1 to E5
 from a review of the plan of release 1.2's spare cells and metal-only ECO, before it was started. G1 to
 G4 came from a review of the plan of release 2.0's 1.6 GHz grade, before it was started, and D1 to D6
-from a review of the plan of release 3.0's derivative ``wpe_g3`` (G = 3), before it was started.
+from a review of the plan of release 3.0's derivative ``wpe_g3`` (G = 3), before it was started. W1 to
+W3 came from a reading of the plan of release 4.0's derivative ``wpe_w128`` (two rows to a memory word),
+before it was started, and D7 from the release 3.0 run records.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
@@ -430,3 +432,47 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - The ten runs at G = 3 with the assertion: the slot is handed over at step 61 of 85; a copy
        with the budget at 60 fails.
      - Passed (r23)
+   * - D7
+     - At G = 3 the threshold sweep lands the second pair over the first 48 of the classification's 77
+       cycles, since the idle window of 51 cycles, one handshake of about 32 cycles and the first
+       pair's 40 cycles of lead leave a window of 64 cycles. At G = 2 it covers the whole
+       classification.
+     - Medium
+     - None. The fit samples the thresholds only at the edge at which the classification starts, and
+       the classifier and the handshake have no parameter of G, so the late landings are those that the
+       G = 2 sweep covers. A copy of the bench with landings up to 77 cycles mixed the next RR's pair.
+     - ``+test=thresholds`` at G = 2 (whole classification) and at G = 3 (cycles -1 to 48).
+     - Open (r30)
+   * - W1
+     - The slot's core of 26,176.6 um2 and the unchanged macro area leave the cells between 7,933 and
+       8,195 um2 for 62.5 to 63.5% starting utilisation. ``wpe``'s netlist takes 8,114 um2, so the
+       staging registers and the wider write port would lie at or over the window's top.
+     - High
+     - An area budget in the specification (section 16.2), synthesis at the derivative's own period,
+       and the candidate-row half of release 2.0's retiming in reserve. The first synthesis at 680 ps
+       fell 15 um2 under the window instead (62.44%), which the reserve cannot mend, so the netlist is
+       synthesized at 625 ps, as ``wpe``'s is.
+     - The first syntheses at 680 and 625 ps, counted before layout, and the floorplan stage's own check
+       (63.31%).
+     - Passed (r27, r32)
+   * - W2
+     - Beside 84 um macros the rows end at different x, and the spare stage stopped on a row that does
+       not span the lowest row's band, after global placement, so the flow never routed the
+       derivative. Its reach of 23 um was derived for one rectangular band.
+     - High
+     - The spare grid is laid over the rows that exist, grid cells over macros and pin channels get no
+       group, and the reach is restated for ``wpe_w128`` (24.3 um over every register).
+     - ``wpe``'s and ``wpe_g3``'s routed DEFs rebuilt unchanged (33b00fa3, cc083e2b), and the spare
+       stage on ``wpe_w128``.
+     - Passed (r27)
+   * - W3
+     - In ``wpe_w128`` word k is read at edge t, its high half is taken at t+2, and the next word of the
+       same macro is read at t+2, so the read register must take the old output at an edge at which the
+       macro is clocked again. A model that updates its output at the edge would show the new word.
+     - Medium
+     - The specification states the relation (section 16.1). The models update the output after the
+       edge, and ``low_half_taken`` and ``high_half_taken`` hold each half to its own step edge with no
+       other edge on the macro between.
+     - Hold at FF at the read registers in the sign-off and in ``make TOP=wpe_w128 sram_clock``; the
+       bench with the project's model and with the kit's model of the wide macro.
+     - Passed (r31, r32)

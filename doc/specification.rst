@@ -1157,7 +1157,7 @@ The west pins keep their order, spread over the derivative's core height. The ID
 
 The limits of ``wpe_g3`` are those of ``wpe`` at 680 ps (clocks, uncertainties, modes, port budgets,
 layers, IR, Vt mix, macro power) with its own cell allowance, cycle goal (128) and power goal (133 mW,
-1.5 times ``wpe``'s for 1.5 times its rate). Its die-area goal joins the limits from its frozen netlist.
+1.5 times ``wpe``'s for 1.5 times its rate). Its die-area goal, at most 39,396 um2 from the die of its frozen netlist, is in the limits.
 The sections above hold for both blocks but where the table below says otherwise.
 
 ======================== ============================== ==============================
@@ -1172,4 +1172,132 @@ Power goal at TT         88.7 mW                        133 mW
 Configuration            ``wpe_1g6.toml``, ``wpe.toml`` ``wpe_g3.toml``
 Feed points              ``wpe.feed.toml``              ``wpe_g3.feed.toml``
 ID register              0x57504502                     0x57504503
+======================== ============================== ==============================
+
+16 The wide-memory derivative
+-----------------------------
+
+``wpe_w128`` is a third hard macro for the chip's next product, which wants the G = 2 block in the same
+slot at lower power. Its top module (``rtl/wpe_w128.v``) has the ports of ``wpe`` and instantiates it as
+``u_core`` with ``LANE_GROUPS`` = 2 and ``WORD_ROWS`` = 2, so that each memory word holds two rows and
+each lane group has three ``fakeram_256x128`` macros (16.72 x 84 um) in place of six ``fakeram_256x64``.
+It is closed at 1.47 GHz (680 ps) in ``wpe``'s die with ``wpe``'s pins, so that it drops into either
+instance's place, and ``make TOP=wpe_w128`` builds it beside the other two blocks from the same commit.
+At ``WORD_ROWS`` = 1 the RTL elaborates exactly as before, and ``wpe`` and ``wpe_g3`` synthesize to their
+released netlists byte for byte.
+
+16.1 Memory mapping
+~~~~~~~~~~~~~~~~~~~
+
+Slot s of a lane group uses the group's macro s. Rows 2k and 2k+1 of the group's share form word k at
+address k, the even row in bits 63:0. A share is 384/G rows, even at every G of the range (384, 192 and
+128), so every word is whole, and zero-filled rows are written like any other. The RTL synthesizes with
+the wide memory at G = 1 (31,723 cells) and G = 3 (75,015 cells), but only G = 2 is verified by the bench
+and laid out.
+
+Ingest writes one word per two rows. The write register takes each row at the step after it is
+presented, as in ``wpe``, and a 64-bit staging register takes the write register's row at the next step,
+so at the odd row's step the staging register holds the even row and the write register the odd one.
+The macro's chip and write enables are set for the odd row alone, and the macro writes the staging
+register into bits 63:0 and the write register into bits 127:64. The staging register adds 64 flops a
+group, and the three macros' control registers replace six.
+
+The candidate pass reads one word per two rows. The read is issued for the even row, and the macro is
+clocked at the step edge at which the even row's read would reach a 256x64 macro. The read register
+takes the low half at the next step edge, at which the macro's chip enable is low, so that its clock
+gate stays closed, and the high half at the step edge after that. Each row therefore reaches the read
+register at the same step as in ``wpe``, and the flags pipeline, the record latency and the bench's
+beat offsets are unchanged (run record r31 compares every beat, record and reset edge of the ten
+runs). The read mux keeps its six sources, half h of macro m being source 2m+h.
+
+The high half's capture falls on the edge at which the same macro may be clocked for its next read, a
+relation that ``wpe`` does not have, since there the two macros of a slot alternate. The read register
+must take the old word at that edge. It is a hold relation from the macro's clock pin to the read
+register, which the sign-off times at FF and ``make TOP=wpe_w128 sram_clock`` reports on its own. The
+project's model of the macro (``tb/models/fakeram_256x128.v``) writes plainly, reads before it writes,
+holds its output without ``ce_in`` and updates the output after the edge. The assertions
+``low_half_taken`` and ``high_half_taken`` (``wpe_lane_group``) hold that each half is taken at its own
+step edge with no edge on that macro between the read and the high half's capture, through stalls and
+resets, and ``macro_clocked_on_access`` in ``wpe_sram_256x128`` holds, as for the 256x64 wrapper, that a
+macro is clocked only in a step with its chip enable high. The bench also runs with the kit's model of
+the wide macro (``make TOP=wpe_w128 kit_model_bench``).
+
+16.2 Area budget
+~~~~~~~~~~~~~~~~
+
+The slot's core is 239.976 x 109.080 um (26,176.6 um2), and the six wide macros take 8,426.9 um2, as the
+twelve narrow ones do. The window of 62.5 to 63.5% starting utilisation therefore leaves the cells
+between 7,933 and 8,195 um2 as the floorplan counts them. The table below gives the first syntheses.
+
+=============================== ====================== ======================
+Quantity                        Synthesis at 680 ps    Synthesis at 625 ps
+=============================== ====================== ======================
+Cells (synthesis)               53,081                 55,819
+Cells, floorplan count          7,918.6 um2            8,146.7 um2
+Starting utilisation            62.44%                 63.31%
+=============================== ====================== ======================
+
+The estimate was about 56,500 cells. At the derivative's own period of 680 ps the netlist came 15 um2
+under the window, because synthesis at 680 ps saved about 200 um2 against ``wpe``'s netlist at 625 ps,
+more than the 142 um2 that release 2.0's adders had given, while the staging registers and the smaller
+macro control added only about 11 um2. The area in reserve (the candidate-row half of release 2.0's
+retiming) lowers the area and cannot help. ``wpe_w128`` is therefore synthesized at 625 ps, as ``wpe``'s
+netlist is for both its grades, and laid out and signed off at 680 ps. The outline does not move.
+
+16.3 Floorplan and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, core, rows, pins and grid are ``wpe``'s. Above an 84 um macro and its halo 88 rows (23.76 um)
+remain. Each group's three macros stand at its own end of the south edge, group 0's at the south-west
+corner under the stream pins and group 1's at the south-east corner, as a mirrored pair in the corner
+sharing one pin channel and the third macro beside it with its pins towards the logic. Only the macros
+are placed by hand. Putting the six together in the south-east under the record pins, the first plan,
+was judged at global route and lost: it took 10 to 15% more wire, three times as many overflowing edges
+at the first global route and more of M5 and M7 over the macros, and group 1's read data had to cross
+group 0's macros (run record r27).
+
+The north and west pins stand exactly where ``wpe``'s do (``make TOP=wpe_w128 north_pins`` compares the
+table with doc/north_pins.rst), and ``make TOP=wpe_w128 lef_pins`` compares every signal pin of the LEF
+view with ``wpe``'s. The supply pins are compared on M9, where the top joins them (integration notes,
+section 5). The M9 straps are ``wpe``'s and the feed points those of ``signoff/wpe.feed.toml``. Eight of
+the M8 straps' twelve ends at the east and west edges stop at the tall macros, which the top does not
+use, since the view blocks M1 to M8 over the whole die.
+
+The rows beside the macros no longer share one x range, so the spare stage lays its grid of 10 x 5 cells
+of 24.00 x 21.82 um over the rows that exist and gives no group to the 16 grid cells over macros and
+pin channels. ``wpe_w128`` has 612 spare cells in 36 groups, and its spare reach on the legal placement
+is 24.3 um over every register and 17.6 um over the register file (``wpe``: 24.5 and 21.2 um). ``wpe``'s
+and ``wpe_g3``'s spare groups are as released.
+
+16.4 Power
+~~~~~~~~~~
+
+The kit's Liberty view of the wide macro equals the 256x64's in everything but width and area: 1.345 pJ
+of internal energy at each clock edge, 128.9 uW of leakage and the same timing. One 128-bit macro for
+each slot gives the macros half the edges (one access per two rows) and half the leakage (six macros in
+place of twelve). The specification's limits assume 2.4 mW for each wide macro in the IR and power
+analysis, the requirements' 1.2 mW for a 256x64 macro scaled by its bits, so the six add the same 14.4 mW
+as the twelve. Power at TT on the workload run is held to 72 mW, at least 5 mW below ``wpe``'s 77.1 mW at
+680 ps at release 3.0.
+
+16.5 Figures by block
+~~~~~~~~~~~~~~~~~~~~~
+
+The limits of ``wpe_w128`` are those of ``wpe`` at 680 ps (clocks, uncertainties, modes, port budgets,
+layers, IR, Vt mix) with the wide macro's power, its own cell allowance (113,000), cycle goal (200, met at
+192), power goal (72 mW) and die-area goal (27,704 um2, ``wpe``'s slot). Its configuration names the wide
+macro and its model in place of the 256x64's. The table below extends that of section 15.5.
+
+======================== ============================== ==============================
+Item                     ``wpe``                        ``wpe_w128``
+======================== ============================== ==============================
+Memory word, SRAMs       one row, 12 ``fakeram_256x64`` two rows, 6 ``fakeram_256x128``
+Compute clock            625 ps and 680 ps              680 ps
+Cycles per RR, channels  192, 15 at 1.47 GHz            192, 15 at 1.47 GHz
+Outline, pins, grid      244.30 x 113.40 um             the same
+Macros                   one south row                  three at each end of the south edge
+Power goal at TT         88.7 mW                        72 mW
+Configuration            ``wpe_1g6.toml``, ``wpe.toml`` ``wpe_w128.toml``
+Feed points              ``wpe.feed.toml``              ``wpe.feed.toml``
+ID register              0x57504502                     0x57504506
 ======================== ============================== ==============================
