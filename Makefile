@@ -275,7 +275,7 @@ power_breakdown:
 # Sign-off power and IR drop with the top's Pad stripes moved by 5.8, 25 and
 # 30.8 um within their period, each in a copy of the checkout
 ir_placements: $(BUILD)/final.def $(BUILD)/final.gds
-	bash scripts/ir_placements.sh
+	FEED_FILE=$(FEED) bash scripts/ir_placements.sh
 
 # Which of the die's windows the sign-off DRC draws checked. DRC_RUNS lists
 # NAME=FOLDER for each draw's output folder, DRC_LAYOUT names the layout

@@ -9,7 +9,7 @@
 # the farthest place from it), this copies the checkout's tracked files into
 # build/ir_placements/MOVE, writes the feed points of the routed layout with
 # every row moved (FEED_SHIFT_UM of scripts/feed_points.py) into that copy's
-# signoff/TOP.feed.toml, links the copy's build/TOP to this build/TOP, and
+# feed file (FEED_FILE, signoff/TOP.feed.toml by default), links the copy's build/TOP to this build/TOP, and
 # runs the sign-off's power and IR checks of TOP (DESIGN_TOP, wpe by
 # default) there, one move after another.
 # It prints each run's verdict and IR items, and exits 1 if any run does
@@ -22,6 +22,8 @@ moves=("$@")
 threads=${IR_THREADS:-4}
 top=${DESIGN_TOP:-wpe}
 def=build/$top/final.def
+feed=signoff/${FEED_FILE:-$top.feed.toml}
+test -s "$feed" || { echo "ir_placements: no $feed"; exit 2; }
 test -s "$def" || { echo "ir_placements: no $def"; exit 2; }
 
 status=0
@@ -32,7 +34,7 @@ for move in "${moves[@]}"; do
     git ls-files -z | xargs -0 tar cf - | tar xf - -C "$dir" || exit 2
     ln -s "$(realpath build/$top)" "$dir/build/$top"
     FEED_SHIFT_UM=$move python3 scripts/feed_points.py "$def" "$dir/feed_points.toml" || exit 2
-    { sed -n '1,5p' signoff/$top.feed.toml; cat "$dir/feed_points.toml"; } > "$dir/signoff/$top.feed.toml"
+    { sed -n '1,5p' "$feed"; cat "$dir/feed_points.toml"; } > "$dir/$feed"
     echo "ir_placements: rows moved by $move um"
     (cd "$dir" && signoff run signoff/$top.toml --only power,ir -j "$threads" -v \
          --out "$(realpath ..)/$top-$move-signoff") > "$dir.log" 2>&1
