@@ -379,3 +379,34 @@ synthesized buffers without a load, so the reorder was not changed.
   sign-off were not run.
 - The seeds ran in copies of the checkout; only the default seed is in the
   flow.
+
+8 The netlist laid out
+======================
+
+The window of section 7 is met by synthesizing ``wpe_w128`` at 625 ps, as
+``wpe``'s netlist is for both its grades (commit 9130572; the
+specification, section 16.2, gives the derivation). That netlist has 55,819
+cells, and the floorplan stage counts 8,146.7 um2 of them, 63.31% of the
+core with the macros. The layout and the sign-off stay at 680 ps. Plan B
+was kept, since both plans were judged on one netlist and the new one
+differs only in the size of its cells. The flow as committed then ran
+without a lifted stop at 8 threads (``make TOP=wpe_w128 route gds`` on
+commit 4e74ac2 and again on 0d19a06, routed DEF 25463fb8, SHA-256, both
+times). The table below gives its figures from the stages' own reports.
+
+=========================================== ======================
+Figure                                      Plan B, 625 ps netlist
+=========================================== ======================
+Starting utilisation                        63.31%
+Spare groups, cells                         36, 612
+Reach over every register, legal placement  24.3 um
+Reach over the register file                17.6 um
+First global-route overflow                 1,031 tracks on 799 edges
+Setup / hold after global-route repair      +6.8 / +10.0 ps
+Routed wire                                 328,663 um
+Router violations                           0
+Routed setup at SS / hold at FF             +8.5 / +8.4 ps
+=========================================== ======================
+
+Sections 6 and 7 stand for the 680 ps netlist. The sign-off of this layout
+is run record r32.
