@@ -41,3 +41,17 @@ wpe_g3,setup_slack_ns,0.013726
 wpe_g3,synth_cells,74335
 wpe_g3,timed_endpoints,64116
 wpe_g3,wire_length_um,477930
+wpe_w128,bench_cycles_per_region_reference,192
+wpe_w128,cell_area_um2,9450.07
+wpe_w128,core_area_um2,26176.6
+wpe_w128,die_area_um2,27703.2
+wpe_w128,excepted_endpoints,248
+wpe_w128,exceptions,8
+wpe_w128,hold_slack_ns,0.008428
+wpe_w128,max_delays_ns,0.68
+wpe_w128,period_ns,0.68
+wpe_w128,power_mw,68.3557
+wpe_w128,setup_slack_ns,0.011434
+wpe_w128,synth_cells,55813
+wpe_w128,timed_endpoints,47890
+wpe_w128,wire_length_um,328663
