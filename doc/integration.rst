@@ -295,3 +295,47 @@ AHB outputs                     hclk    1.0 ns   +664.7 ps    +48.4 ps
 Scan chains 0 to 6, in and out  clk     300 ps   +88.4 ps     +35.1 ps
 Scan chain 7, in and out        hclk    1.0 ns   +797.2 ps    +18.7 ps
 =============================== ======= ======== ============ ===========
+
+10 The derivative wpe_w128
+--------------------------
+
+``wpe_w128`` is the G = 2 design with two rows to a memory word on six ``fakeram_256x128`` macros
+(Baddeck-WPE specification, section 16), a hard macro of its own for the next product, which wants the
+G = 2 block in the same slot at lower power. It drops into either instance's place of ``wpe``: the die
+(244.30 x 113.40 um), the 575 signal pins and the M9 supply straps are ``wpe``'s, and ``make
+TOP=wpe_w128 lef_pins`` compares its LEF view with ``wpe``'s (signal pins whole, supplies on M9). Its
+views are written by ``make TOP=wpe_w128 handoff`` into ``build/wpe_w128/handoff/`` under the names of
+section 1 with ``wpe_w128`` in place of ``wpe``, with SDC files for ``func`` and ``shift`` at 680 ps
+only. It differs from ``wpe`` in the items below, and everything else of these notes holds for it.
+
+- Grade: 1.47 GHz (680 ps) only, 15 channels of 2160p60 an instance, as ``wpe`` at that grade.
+- Memory: six 256x128 macros, three at each end of the south edge, in place of the SRAM row. The M8
+  straps reach the east and west edges at 8 places in place of 28; the view blocks M1 to M8 over the
+  whole die, so the top uses none of them.
+- Latency: the same as ``wpe``'s in every run of the bench, beat for beat and record for record (run
+  record r31).
+- Clock insertion in the models: ``clk`` 202.3 to 231.1 ps at SS (middle 216.7 ps) and 125.4 to 146.8
+  ps at FF, ``hclk`` 45.4 to 50.9 ps at SS. The SS model's minimum period is 668.6 ps.
+- Power: 68.4 mW at TT on the workload run at 1.47 GHz with 2.4 mW for each of its six macros, against
+  the specification's 72 mW and ``wpe``'s 77.1 mW. Its own IR drop is 1.19% under the feed points of
+  ``signoff/wpe.feed.toml``, within the block's 2% share.
+- ID register: 0x57504506 (bit 2 marks the wide memory).
+- Acceptance: the north-edge pin list is that of ``wpe``, so one acceptance by the motion-estimation
+  partition's owner covers the three blocks.
+
+The views were read back in a top of two ``wpe_w128`` instances (508.59 x 123.40 um) by ``make
+TOP=wpe_w128 check_views``, with the checks of section 8. The worst margins that its models leave at
+680 ps, setup at SS and hold at FF, are listed below.
+
+=============================== ======= ======== ============ ===========
+Interface                       Clock   Budget   Setup at SS  Hold at FF
+=============================== ======= ======== ============ ===========
+Pixel stream inputs             clk     300 ps   +108.8 ps    +30.6 ps
+``px_ready``                    clk     300 ps   +113.6 ps    +77.0 ps
+``rec_ready``                   clk     270 ps   +196.9 ps    +33.5 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +139.7 ps    +42.6 ps
+AHB inputs                      hclk    1.0 ns   +614.5 ps    +12.9 ps
+AHB outputs                     hclk    1.0 ns   +650.6 ps    +62.0 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +100.1 ps    +37.5 ps
+Scan chain 7, in and out        hclk    1.0 ns   +692.2 ps    +92.7 ps
+=============================== ======= ======== ============ ===========
