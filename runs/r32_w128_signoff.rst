@@ -126,3 +126,22 @@ read register takes the high half.
 the 59,916 placed cells, 217.2 um2), 1,343 of them for hold: 491 at D pins
 fed by input ports and 440 at the SRAM pins, whose 715 buffers in all
 serve 6 macros of 128 data pins each.
+
+``make TOP=wpe_w128 ir_placements`` ran the sign-off's power and IR checks
+with the top's Pad-layer rows moved within their 50 um period, in copies of
+the checkout whose ``signoff/wpe.feed.toml`` (the feed file of
+``wpe_w128``'s configuration) took the moved points. Every run passed; the
+drops are listed below, beside the signed-off figures.
+
+================ ============== ==============
+Rows moved by    VDD            VSS
+================ ============== ==============
+0 (sign-off)     1.19%          1.00%
+5.8 um           0.97%          1.20%
+25 um            0.99%          1.27%
+30.8 um          1.22%          1.04%
+================ ============== ==============
+
+The script wrote the moved points into ``signoff/TOP.feed.toml`` before,
+which ``wpe_w128``'s configuration does not read, so it now takes the feed
+file that the block's configuration names (commit 78c5cf7).
