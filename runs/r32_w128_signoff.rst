@@ -145,3 +145,54 @@ Rows moved by    VDD            VSS
 The script wrote the moved points into ``signoff/TOP.feed.toml`` before,
 which ``wpe_w128``'s configuration does not read, so it now takes the feed
 file that the block's configuration names (commit 78c5cf7).
+
+4 Beside wpe at 680 ps
+======================
+
+The power of both blocks by class (``make power_breakdown
+POWER_RUNS="RELEASE/build/signoff/wpe build/signoff/wpe_w128"``, where
+RELEASE is the clean clone of run record r33, whose ``wpe`` run at 680 ps
+read the layout 33b00fa3) is given below, from
+``runs/signoff/r32_power_breakdown.txt``.
+
+====================================  ===========  ============  ==================
+Class                                 ``wpe`` mW   ``wpe_w128``  Instances
+====================================  ===========  ============  ==================
+SRAM macros                           16.6         8.4           12, 6
+Registers                             24.0         24.0          11,478, 11,554
+Clock tree buffers and clock gates    10.4         10.2          471, 477
+Other logic                           11.3         11.1          47,365, 47,645
+Repair buffers                        0.4          0.3           310, 234
+Added to the macros (power.macro_mw)  14.4         14.4
+power_mw                              77.1         68.4
+Energy over the workload run          524.73 nJ    465.32 nJ
+====================================  ===========  ============  ==================
+
+The SRAM class falls by half, 8.2 mW, as the plan derived: six macros take
+one access per two rows, so they see half the clock edges, and they leak
+half as much; the kit's view gives each edge the same energy at either
+width. The registers gain 76 flops (128 staging flops less the control
+registers of six macros) at the same power, because the staging registers
+load once per two rows. The clock tree and clock gates lose 0.2 mW with six
+SRAM clock gates fewer, and the other logic 0.2 mW with the narrower
+address and enable multiplexing. The 14.4 mW that the limits add for the
+macros is the same for both, 1.2 mW for each of twelve and 2.4 mW for each
+of six. In all ``wpe_w128`` takes 8.7 mW less on the same workload.
+
+The stall-enable and weight-broadcast sets of ``wpe`` at 680 ps, from
+``scripts/critical_paths.tcl`` with ``CLK_PERIOD_PS=680`` on the same
+extraction, are given below beside ``wpe_w128``'s.
+
+============================================ ============== ==============
+Set                                          ``wpe``        ``wpe_w128``
+============================================ ============== ==============
+Step copies to clock gates                   +180.1, 56     +154.0, 50
+Step copies to their own terms               +261.8, 24     +295.2, 24
+Weight broadcast, table to group registers   +348.6, 48     +306.4, 48
+Weight broadcast, group registers to rows    +327.5, 56     +319.7, 56
+Weight copies into the multipliers           +102.3, 352    +48.4, 352
+============================================ ============== ==============
+
+Each set is positive. ``wpe_w128`` keeps less margin in most sets because
+it was laid out at 680 ps, where repair stops once the period is met,
+while ``wpe`` was laid out at 625 ps.

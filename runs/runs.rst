@@ -235,6 +235,33 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,436
+   * - `r28 <r28_drc_and_ir.rst>`_
+     - 166c21f
+     - DRC draws on the 3.0 layout, sign-off draw and seeds 1 to 12, 209 of 300 windows; IR with the mesh moved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,436
+   * - `r29 <r29_step_setup_trace.rst>`_
+     - 166c21f
+     - routed at 2.0 and 3.0, step copies to the clock gates traced (route stage's extraction)
+     - +116.2 (set, 3.0)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,436
+   * - `r33 <r33_release_4_0.rst>`_
+     - a2a14bd
+     - make release, sign-off PASS at both grades under the release bars (release 4.0)
+     - see r33
+     - see r33
+     - see r33
+     - 0
+     - see r33
+     - 9,436
 
 The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
 the same way. Overflow is that of the first global routes; the final
@@ -297,11 +324,30 @@ global routes had none.
      - 0
      - 0
      - 12,789
+   * - `r28 <r28_drc_and_ir.rst>`_
+     - 166c21f
+     - DRC draws, seeds 7, 10, 12 and 14, 281 of 420 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 12,789
+   * - `r33 <r33_release_4_0.rst>`_
+     - a2a14bd
+     - make release, sign-off PASS under the release bars (release 4.0)
+     - see r33
+     - see r33
+     - see r33
+     - 0
+     - see r33
+     - 12,789
 
 The runs of the derivative ``wpe_w128`` (G = 2 on six 256x128 SRAMs,
-680 ps) are listed below in the same way. Its first netlist starts at
-62.44%, below the floorplan stage's window, so these runs lifted that stop
-in copies of the checkout.
+680 ps) are listed below in the same way. Its first netlist, synthesized at
+680 ps, starts at 62.44%, below the floorplan stage's window, so the plan
+runs lifted that stop in copies of the checkout. The layout and sign-off
+runs take the netlist synthesized at 625 ps (63.31%).
 
 .. list-table:: Runs of the wpe_w128 level
    :header-rows: 1
@@ -333,6 +379,33 @@ in copies of the checkout.
      - 1,127 on 766 edges
      - 0
      - 9,263
+   * - `r27 <r27_w128_floorplan.rst>`_ section 8
+     - 0d19a06
+     - routed, GDS; plan B, netlist synthesized at 625 ps, committed flow
+     - +8.5
+     - 0
+     - +8.4
+     - 1,031 on 799 edges
+     - 0
+     - 9,450
+   * - `r32 <r32_w128_signoff.rst>`_
+     - a98892f
+     - sign-off PASS (routed DEF 25463fb8)
+     - +11.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,450
+   * - `r33 <r33_release_4_0.rst>`_
+     - a2a14bd
+     - make release, sign-off PASS under the release bars (release 4.0)
+     - see r33
+     - see r33
+     - see r33
+     - 0
+     - see r33
+     - 9,450
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
