@@ -173,9 +173,9 @@ one access per two rows, so they see half the clock edges, and they leak
 half as much; the kit's view gives each edge the same energy at either
 width. The registers gain 76 flops (128 staging flops less the control
 registers of six macros) at the same power, because the staging registers
-load once per two rows. The clock tree and clock gates lose 0.2 mW with six
-SRAM clock gates fewer, and the other logic 0.2 mW with the narrower
-address and enable multiplexing. The 14.4 mW that the limits add for the
+load once per two rows. The clock tree and clock gates lose 0.2 mW, with
+six SRAM clock gates fewer, and the other logic 0.2 mW; neither shift was
+traced further. The 14.4 mW that the limits add for the
 macros is the same for both, 1.2 mW for each of twelve and 2.4 mW for each
 of six. In all ``wpe_w128`` takes 8.7 mW less on the same workload.
 
