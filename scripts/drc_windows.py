@@ -6,14 +6,13 @@
 
 The sign-off's DRC runs the kit's deck on a draw of the die's windows, one
 clipped GDS (drc/windowN.gds) for each. The GDS names no window, so each is
-placed by its shapes, on the die of the DEF's DIEAREA. The cells and rails that cross the window are kept
-whole on some layers, so the window's extent is taken as the overlap of the
-bounding boxes of the drawn layers with 50 shapes or more (the die's
-boundary layer 235 left out). Where those boxes do not overlap, only
-the boxes that hold the median of their centres count. The window is the tile, of a grid of
-ceil(W/10) by ceil(H/10) tiles that divides the die evenly, that holds most
-of that extent; it must hold at least half of it, and no two files of one
-draw may fall on one tile.
+placed by its shapes on a grid of ceil(W/10) by ceil(H/10) tiles that
+divides the die of the DEF's DIEAREA evenly. Each drawn layer with 50
+shapes or more (the die's boundary layer 235 left out) votes for every tile
+that its bounding box covers over at least half of the tile's area, and
+the window is the tile with the most votes. The vote must not tie, the
+file's top cell must be the DEF's design, and no two files of one draw may
+fall on one tile.
 
 Prints a table of draws (windows, new windows, violations from the run's
 report.json) and the tiles that no draw covered, as reStructuredText, and
@@ -41,10 +40,12 @@ def fail(message):
     sys.exit(1)
 
 
-def window_extent(path):
+def window_tile(path, design, columns, rows, tile_w, tile_h):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    if top.name != design:
+        fail(f"{path} holds cell {top.name}, not {design}")
     boxes = []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == BOUNDARY_LAYER:
@@ -56,20 +57,26 @@ def window_extent(path):
         boxes.append([v * layout.dbu for v in (box.left, box.bottom, box.right, box.top)])
     if len(boxes) < 3:
         fail(f"{path} holds shapes on {len(boxes)} layers, too few to place it")
-    left, bottom = max(b[0] for b in boxes), max(b[1] for b in boxes)
-    right, top = min(b[2] for b in boxes), min(b[3] for b in boxes)
-    if left >= right or bottom >= top:
-        # Over a macro's pin channel a few layers hold only the channel's or
-        # one cell's shapes, which miss the rest. The boxes that hold the
-        # median of all centres are kept, and at least three must remain.
-        x = sorted((b[0] + b[2]) / 2 for b in boxes)[len(boxes) // 2]
-        y = sorted((b[1] + b[3]) / 2 for b in boxes)[len(boxes) // 2]
-        boxes = [b for b in boxes if b[0] <= x <= b[2] and b[1] <= y <= b[3]]
-        if len(boxes) < 3:
-            fail(f"{path}: the layers' bounding boxes do not overlap")
-        left, bottom = max(b[0] for b in boxes), max(b[1] for b in boxes)
-        right, top = min(b[2] for b in boxes), min(b[3] for b in boxes)
-    return [left, bottom, right, top]
+
+    # Layer vote
+    # Cells and rails that cross the window's edge are kept whole, so at a
+    # macro's outer edge the cell layers reach only into the next tile while
+    # M4 to M9 span the window. A common overlap of the boxes would then be
+    # empty or fall on the neighbour.
+    votes = {}
+    for left, bottom, right, top in boxes:
+        for column in range(max(0, int(left // tile_w)), min(columns, int(right // tile_w) + 1)):
+            for row in range(max(0, int(bottom // tile_h)), min(rows, int(top // tile_h) + 1)):
+                width = min(right, (column + 1) * tile_w) - max(left, column * tile_w)
+                height = min(top, (row + 1) * tile_h) - max(bottom, row * tile_h)
+                if width > 0 and height > 0 and width * height >= 0.5 * tile_w * tile_h:
+                    votes[(column, row)] = votes.get((column, row), 0) + 1
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    if not ranked:
+        fail(f"{path}: no layer covers half of any tile")
+    if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+        fail(f"{path}: tiles {ranked[0][0]} and {ranked[1][0]} tie at {ranked[0][1]} of {len(boxes)} layers")
+    return ranked[0][0]
 
 
 def die_size(def_path):
@@ -78,13 +85,14 @@ def die_size(def_path):
     except OSError as error:
         fail(f"cannot read {def_path}: {error}")
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
     area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    if not units or not area:
-        fail(f"{def_path} has no UNITS or DIEAREA line")
+    if not design or not units or not area:
+        fail(f"{def_path} has no DESIGN, UNITS or DIEAREA line")
     x0, y0, x1, y1 = (int(v) / int(units.group(1)) for v in area.groups())
     if x0 != 0 or y0 != 0:
         fail(f"{def_path}: the die does not start at the origin")
-    return x1, y1, int(units.group(1))
+    return design.group(1), x1, y1, int(units.group(1))
 
 
 def net_tiles(def_path, units, nets_path, tile_w, tile_h):
@@ -133,7 +141,7 @@ def main():
     if len(sys.argv) < 3 or any("=" not in a for a in sys.argv[2:]):
         print(__doc__)
         sys.exit(2)
-    die_w, die_h, units = die_size(sys.argv[1])
+    design, die_w, die_h, units = die_size(sys.argv[1])
     columns, rows = math.ceil(die_w / 10.0), math.ceil(die_h / 10.0)
     tile_w, tile_h = die_w / columns, die_h / rows
 
@@ -151,18 +159,7 @@ def main():
             fail(f"{report} has no figure drc_violations")
         tiles = {}
         for path in files:
-            left, bottom, right, top = window_extent(path)
-            best, best_overlap = None, 0.0
-            for column in range(columns):
-                for row in range(rows):
-                    width = min(right, (column + 1) * tile_w) - max(left, column * tile_w)
-                    height = min(top, (row + 1) * tile_h) - max(bottom, row * tile_h)
-                    if width > 0 and height > 0 and width * height > best_overlap:
-                        best, best_overlap = (column, row), width * height
-            area = (right - left) * (top - bottom)
-            if best is None or best_overlap < 0.5 * area:
-                fail(f"{path}: extent ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}) um lies in no one tile")
-            column, row = best
+            column, row = window_tile(path, design, columns, rows, tile_w, tile_h)
             if (column, row) in tiles:
                 fail(f"{path} and {tiles[(column, row)]} fall on one tile ({column}, {row})")
             tiles[(column, row)] = path
