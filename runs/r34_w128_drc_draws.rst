@@ -160,6 +160,15 @@ on column 5 or 19 and went to column 6 or 18 by the script's rule. Of the
 draw, one each in seeds 4, 5 and 10, three in seed 3). The rule was run
 outside the repository, and ``scripts/drc_windows.py`` is unchanged.
 
+``scripts/drc_windows.py`` has since taken this rule in place of the
+overlap and its fallback, so the table of section 2 and the map of section
+3 now come from ``make TOP=wpe_w128 drc_windows
+DRC_RUNS="full=build/signoff/wpe_w128 seed4=build/signoff/drc-w128-seed4
+seed5=build/signoff/drc-w128-seed5 seed10=build/signoff/drc-w128-seed10
+seed12=build/signoff/drc-w128-seed12 seed3=build/signoff/drc-w128-seed3
+seed7=build/signoff/drc-w128-seed7"``, which gives 198 of 300 windows
+and the same windows undrawn.
+
 5 Not checked
 =============
 
