@@ -61,8 +61,8 @@ of its stopped run.
 2 Draws
 =======
 
-The windows were placed as section 4 describes, since ``make TOP=wpe_w128
-drc_windows`` stops on these draws. The table below gives each draw's
+The windows were placed as section 4 describes (the script's rule at the
+time stopped on these draws). The table below gives each draw's
 windows with the figures of its report. The sign-off draw's time is that
 of the whole sign-off run's drc check, which shared the machine with the
 other checks.
@@ -158,7 +158,7 @@ more, and it equals the script's tile on every window but 16. All 16 lie
 on column 5 or 19 and went to column 6 or 18 by the script's rule. Of the
 420 windows of the seven draws, 7 are such windows (one in the sign-off
 draw, one each in seeds 4, 5 and 10, three in seed 3). The rule was run
-outside the repository, and ``scripts/drc_windows.py`` is unchanged.
+outside the repository first.
 
 ``scripts/drc_windows.py`` has since taken this rule in place of the
 overlap and its fallback, so the table of section 2 and the map of section
@@ -174,6 +174,6 @@ and the same windows undrawn.
 
 The deck has not run on the 14 logic-band windows and the 88 windows over
 the macros listed in section 3. Seeds above 12 were not sought.
-``make TOP=wpe_w128 drc_windows`` cannot give this layout's table until
-its window placement handles the macros' outer edges, and that change is
-not part of this record.
+The new placement was compared with the old on wpe's and wpe_g3's draws of
+r28 (the same tables and CSV files), not on r25's seed 2 nor on the ECO's
+draws of r17, whose folders were not kept.
