@@ -388,6 +388,15 @@ runs take the netlist synthesized at 625 ps (63.31%).
      - 1,031 on 799 edges
      - 0
      - 9,450
+   * - `r34 <r34_w128_drc_draws.rst>`_
+     - 25463fb8 (DEF)
+     - DRC draws, sign-off draw and seeds 3, 4, 5, 7, 10 and 12, 198 of 300 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,450
    * - `r32 <r32_w128_signoff.rst>`_
      - a98892f
      - sign-off PASS (routed DEF 25463fb8)
