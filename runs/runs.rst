@@ -389,7 +389,7 @@ runs take the netlist synthesized at 625 ps (63.31%).
      - 0
      - 9,450
    * - `r34 <r34_w128_drc_draws.rst>`_
-     - 581cf11
+     - 6c136d6
      - DRC draws, sign-off draw and seeds 3, 4, 5, 7, 10 and 12, 198 of 300 windows
      - n/a
      - n/a
