@@ -256,11 +256,11 @@ clocks. Hold is at the FF corner once the flow loads it.
    * - `r33 <r33_release_4_0.rst>`_
      - a2a14bd
      - make release, sign-off PASS at both grades under the release bars (release 4.0)
-     - see r33
-     - see r33
-     - see r33
+     - +11.4 (625), +66.4 (680)
      - 0
-     - see r33
+     - +8.5
+     - 0
+     - 0
      - 9,436
 
 The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
@@ -336,11 +336,11 @@ global routes had none.
    * - `r33 <r33_release_4_0.rst>`_
      - a2a14bd
      - make release, sign-off PASS under the release bars (release 4.0)
-     - see r33
-     - see r33
-     - see r33
+     - +13.7
      - 0
-     - see r33
+     - +8.4
+     - 0
+     - 0
      - 12,789
 
 The runs of the derivative ``wpe_w128`` (G = 2 on six 256x128 SRAMs,
@@ -409,11 +409,11 @@ runs take the netlist synthesized at 625 ps (63.31%).
    * - `r33 <r33_release_4_0.rst>`_
      - a2a14bd
      - make release, sign-off PASS under the release bars (release 4.0)
-     - see r33
-     - see r33
-     - see r33
+     - +11.4
      - 0
-     - see r33
+     - +8.4
+     - 0
+     - 0
      - 9,450
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
