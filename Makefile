@@ -16,21 +16,23 @@ SDC   := constraints/wpe.sdc
 # 625 ps), each derivative at its own 680 ps. MACRO_PLAN chooses where a
 # derivative's SRAMs stand (flow/floorplan.tcl): plan A for wpe_g3 (run
 # record r22), plan B for wpe_w128 (r27).
-SRAM_MACRO := fakeram_256x64
+SRAM_MACRO      := fakeram_256x64
+SRAMS_PER_GROUP := 6
 ifeq ($(TOP),wpe_g3)
 export CLK_PERIOD_PS := 680
 export MACRO_PLAN ?= A
 else ifeq ($(TOP),wpe_w128)
 export CLK_PERIOD_PS := 680
 export MACRO_PLAN ?= B
-SRAM_MACRO := fakeram_256x128
+SRAM_MACRO      := fakeram_256x128
+SRAMS_PER_GROUP := 3
 # Synthesised at 625 ps, as wpe's netlist is. At 680 ps its cells left
 # 62.46% of the core, under the window of flow/floorplan.tcl.
 SYNTH_PERIOD_PS := 625
 else ifneq ($(TOP),wpe)
 $(error TOP must be wpe, wpe_g3 or wpe_w128, not $(TOP))
 endif
-export SRAM_MACRO
+export SRAM_MACRO SRAMS_PER_GROUP
 
 export DESIGN_TOP := $(TOP)
 export BUILD_DIR := $(BUILD)
@@ -411,25 +413,21 @@ bench_wpe:  $(BENCH_WPE)/wpe_tb.sv
 bench_g3:   $(BENCH_G3)/wpe_tb.sv
 bench_w128: $(BENCH_W128)/wpe_tb.sv
 
-$(BENCH_WPE)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH)
-	@rm -rf $(BENCH_WPE)
-	@mkdir -p $(BENCH_WPE)
-	cp tb/wpe_tb.sv $(BENCH_WPE)/
-	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_WPE)) < $(BENCH_TAGS_PATCH)
+# The patches of each copy, in the order in which they apply
+$(BENCH_WPE)/wpe_tb.sv:  BENCH_PATCHES := $(BENCH_TAGS_PATCH)
+$(BENCH_G3)/wpe_tb.sv:   BENCH_PATCHES := $(BENCH_TAGS_PATCH) $(BENCH_G3_PATCH)
+$(BENCH_W128)/wpe_tb.sv: BENCH_PATCHES := $(BENCH_TAGS_PATCH) $(BENCH_W128_PATCH)
+$(BENCH_G3)/wpe_tb.sv:   $(BENCH_G3_PATCH)
+$(BENCH_W128)/wpe_tb.sv: $(BENCH_W128_PATCH)
 
-$(BENCH_G3)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH) $(BENCH_G3_PATCH)
-	@rm -rf $(BENCH_G3)
-	@mkdir -p $(BENCH_G3)
-	cp tb/wpe_tb.sv $(BENCH_G3)/
-	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_TAGS_PATCH)
-	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_G3)) < $(BENCH_G3_PATCH)
-
-$(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH) $(BENCH_W128_PATCH)
-	@rm -rf $(BENCH_W128)
-	@mkdir -p $(BENCH_W128)
-	cp tb/wpe_tb.sv $(BENCH_W128)/
-	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_W128)) < $(BENCH_TAGS_PATCH)
-	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(BENCH_W128)) < $(BENCH_W128_PATCH)
+$(BENCH_WPE)/wpe_tb.sv $(BENCH_G3)/wpe_tb.sv $(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp tb/wpe_tb.sv $(@D)/
+	@for patch in $(BENCH_PATCHES); do \
+	    echo "patch $$patch"; \
+	    patch -p1 -s -F 0 --no-backup-if-mismatch -d $(dir $(@D)) < $$patch || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off and integration

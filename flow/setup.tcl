@@ -13,9 +13,9 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/$::env(SRAM_MACRO).lef
 
-# Macros a lane group: six 256x64, or three 256x128 in the wide derivative
+# The block's SRAM macro and its count a lane group, from the Makefile
 set sram_macro      $::env(SRAM_MACRO)
-set srams_per_group [dict get {fakeram_256x64 6 fakeram_256x128 3} $sram_macro]
+set srams_per_group $::env(SRAMS_PER_GROUP)
 
 # Setup is repaired at SS and hold at FF. The SRAM has a typical view only,
 # which serves both corners.

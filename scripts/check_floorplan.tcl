@@ -3,12 +3,12 @@
 # ----------------------------------------------------------------------------
 # Run in openroad: FLOORPLAN_DEF and PLACE_DEF name the layouts of wpe,
 # wpe_g3 or wpe_w128, PLATFORM_DIR the kit's views, SRAM_MACRO the block's
-# SRAM macro, and MACRO_PLAN the plan of a derivative's SRAMs (when unset,
+# SRAM macro, SRAMS_PER_GROUP its count a lane group, and MACRO_PLAN the plan of a derivative's SRAMs (when unset,
 # A for wpe_g3 and B for wpe_w128, as the floorplan takes them).
 # Exits 1 on any miss.
 set platform $::env(PLATFORM_DIR)
 set sram_macro $::env(SRAM_MACRO)
-set srams_per_group [dict get {fakeram_256x64 6 fakeram_256x128 3} $sram_macro]
+set srams_per_group $::env(SRAMS_PER_GROUP)
 
 set target_utilisation 63.0
 set utilisation_margin 0.5

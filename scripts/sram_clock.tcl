@@ -2,7 +2,7 @@
 # sram_clock.tcl   Clock insertion and pin slack of the SRAM macros
 # ----------------------------------------------------------------------------
 # Run in openroad from the project's root with PLATFORM_DIR, SRAM_MACRO,
-# LAYOUT_DEF, LAYOUT_SPEF and CORNER (SS, TT or FF) set: one corner a
+# SRAMS_PER_GROUP, LAYOUT_DEF, LAYOUT_SPEF and CORNER (SS, TT or FF) set: one corner a
 # session. For each macro it prints the arrival of the rising clock at its
 # clk pin (the insertion delay from the clk port, propagated, func mode), the
 # worst hold and setup slack over its input pins, and the worst hold and
@@ -17,7 +17,7 @@ proc give_up {message} {
     exit 2
 }
 
-foreach name {PLATFORM_DIR SRAM_MACRO LAYOUT_DEF LAYOUT_SPEF CORNER} {
+foreach name {PLATFORM_DIR SRAM_MACRO SRAMS_PER_GROUP LAYOUT_DEF LAYOUT_SPEF CORNER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { give_up "$name must be set" }
 }
 set corner $::env(CORNER)

@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 # Sourced by the scripts that time or draw a layout in openroad. The layout
 # flow reads the same views in flow/setup.tcl. SRAM_MACRO names the block's
-# SRAM macro.
+# SRAM macro and SRAMS_PER_GROUP its count a lane group.
 set ::sram_macro      $::env(SRAM_MACRO)
-set ::srams_per_group [dict get {fakeram_256x64 6 fakeram_256x128 3} $::sram_macro]
+set ::srams_per_group $::env(SRAMS_PER_GROUP)
 
 proc read_kit_lefs {platform} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
