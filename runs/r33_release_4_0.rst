@@ -60,6 +60,12 @@ another, the steps would take about 2,100 s by the step times of r31,
 above CI's 30 minutes, which is why they run side by side.
 
 The commits after a2a14bd add run records, documents and the layout
-picture, and change ``scripts/drc_windows.py`` (run record r34), which no
-stage of the flow or sign-off reads. ``make release`` was not run again on
-them.
+picture, change ``scripts/drc_windows.py`` (run record r34), which no
+stage of the flow or sign-off reads, and in 0609589 set the SRAM count a
+lane group once in the Makefile, where three scripts had kept the same
+table, and give the three bench copies one rule. After 0609589 every flow
+stage of the three blocks ran again and gave the routed DEFs 33b00fa3,
+cc083e2b and 25463fb8, the bench copies were byte-identical, and
+``check_floorplan``, ``vt_share``, ``port_skew``, ``sram_clock``,
+``critical_paths`` and ``kit_model_bench`` gave the same results. ``make
+release`` was not run again on them.
