@@ -67,5 +67,7 @@ table, and give the three bench copies one rule. After 0609589 every flow
 stage of the three blocks ran again and gave the routed DEFs 33b00fa3,
 cc083e2b and 25463fb8, the bench copies were byte-identical, and
 ``check_floorplan``, ``vt_share``, ``port_skew``, ``sram_clock``,
-``critical_paths`` and ``kit_model_bench`` gave the same results. ``make
+``critical_paths`` and ``kit_model_bench`` gave the same results. CI was
+rehearsed again on 3765464 in the same way: 39 steps passed in 468 s, with
+nothing else running. ``make
 release`` was not run again on them.
