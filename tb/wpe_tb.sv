@@ -195,6 +195,7 @@ module wpe_tb;
   logic [11:0]  flash_b;
   logic [11:0]  fade_alt;
   logic [11:0]  flash_alt;
+  logic [11:0]  tag_xor;
 
   task automatic load_case(string name, bit with_alt);
     string folder;
@@ -218,6 +219,19 @@ module wpe_tb;
     flash_b      = threshold_mem[3];
     fade_alt     = threshold_mem[4];
     flash_alt    = threshold_mem[5];
+
+    // Every tag of the case is XORed with one constant, so equal tags stay
+    // equal and the framing and every other field of the records stand.
+    tag_xor = 12'h000;
+    void'($value$plusargs("tag_xor=%h", tag_xor));
+    for (int i = 0; i < MAX_BEATS; i++)
+      beat_mem[i][267:256] = beat_mem[i][267:256] ^ tag_xor;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      record_mem[i][11:0] = record_mem[i][11:0] ^ tag_xor;
+      if (with_alt)
+        record_alt_mem[i][11:0] = record_alt_mem[i][11:0] ^ tag_xor;
+    end
+
     if (n_beats <= 0 || n_beats > MAX_BEATS || n_records <= 0 || n_records > MAX_RECORDS
         || split_beat > n_beats || split_record > n_records)
       fail_stop($sformatf("case %s: count.hex is missing or out of range (%0d beats, %0d records)",
@@ -226,6 +240,8 @@ module wpe_tb;
              name, n_beats, n_records, split_beat, split_record);
     $display("case %s: thresholds A %03h/%03h, B %03h/%03h, alternative %03h/%03h",
              name, fade_a, flash_a, fade_b, flash_b, fade_alt, flash_alt);
+    if (tag_xor != 12'h000)
+      $display("case %s: every tag XORed with %03h", name, tag_xor);
   endtask
 
   // ===========================================================================
