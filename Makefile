@@ -393,10 +393,9 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py
 # Benches
 # ----------------------------------------------------------------------------
 # Every block is verified by a copy of the locked bench that its design file
-# names. The tag patch comes first in every copy, and each derivative's own
-# patch after it. A patch must apply exactly, so a changed context line stops
-# the build.
-BENCH_TAGS_PATCH := tb/wpe_tags.patch
+# names: wpe's is the locked bench as it stands, and each derivative's copy
+# takes its own patch. A patch must apply exactly, so a changed context line
+# stops the build.
 
 BENCH_WPE        := build/wpe/tb
 
@@ -414,13 +413,13 @@ bench_g3:   $(BENCH_G3)/wpe_tb.sv
 bench_w128: $(BENCH_W128)/wpe_tb.sv
 
 # The patches of each copy, in the order in which they apply
-$(BENCH_WPE)/wpe_tb.sv:  BENCH_PATCHES := $(BENCH_TAGS_PATCH)
-$(BENCH_G3)/wpe_tb.sv:   BENCH_PATCHES := $(BENCH_TAGS_PATCH) $(BENCH_G3_PATCH)
-$(BENCH_W128)/wpe_tb.sv: BENCH_PATCHES := $(BENCH_TAGS_PATCH) $(BENCH_W128_PATCH)
+$(BENCH_WPE)/wpe_tb.sv:  BENCH_PATCHES :=
+$(BENCH_G3)/wpe_tb.sv:   BENCH_PATCHES := $(BENCH_G3_PATCH)
+$(BENCH_W128)/wpe_tb.sv: BENCH_PATCHES := $(BENCH_W128_PATCH)
 $(BENCH_G3)/wpe_tb.sv:   $(BENCH_G3_PATCH)
 $(BENCH_W128)/wpe_tb.sv: $(BENCH_W128_PATCH)
 
-$(BENCH_WPE)/wpe_tb.sv $(BENCH_G3)/wpe_tb.sv $(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv $(BENCH_TAGS_PATCH)
+$(BENCH_WPE)/wpe_tb.sv $(BENCH_G3)/wpe_tb.sv $(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.sv
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	cp tb/wpe_tb.sv $(@D)/
