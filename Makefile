@@ -456,10 +456,12 @@ BENCH_wpe        := bench_wpe
 BENCH_wpe_g3     := bench_g3
 BENCH_wpe_w128   := bench_w128
 
-# One block's sign-off: every stage to GDS, the command under each of its
-# configurations (SIGNOFF_BARS adds the release bars), the own checks and
-# the hand-off views, read back once. wpe_w128 drops into wpe's place, so
-# its LEF's pins must equal those of wpe's view, which make signoff builds
+# One block's sign-off: every stage to GDS, the hand-off views from the
+# sign-off's extraction alone, the command under each of its configurations
+# (SIGNOFF_BARS adds the release bars), whose rebuilt check compares the
+# views with the committed ones and whose extraction must equal the views',
+# then the own checks and the views' checks. wpe_w128 drops into wpe's place,
+# so its LEF's pins must equal those of wpe's view, which make signoff builds
 # first. The top joins the supplies on the M9 straps alone (integration
 # notes, section 5), and wpe_w128's M8 straps end at its tall macros short
 # of the east and west edges, so its supply pins are compared on M9.
@@ -468,9 +470,11 @@ LEF_PIN_OPTIONS_wpe_w128 := --supply-layers M9
 .PHONY: block_signoff release
 SIGNOFF_BARS ?=
 block_signoff: gds route $(BENCH_$(TOP))
+	$(MAKE) handoff
 	@for config in $(CONFIGS_$(TOP)); do \
 	    echo "signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config"; \
 	    signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config || exit 1; \
+	    $(MAKE) same_spef CONFIG=$$config || exit 1; \
 	done
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
@@ -540,11 +544,14 @@ eco_locked_bench: $(ECO)/src.stamp
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every view of the released layout goes to $(HANDOFF). The SPEF files are
-# the sign-off run's own extraction, taken only when that run read this
-# layout.
+# the sign-off's own extraction, from a run of its parasitics alone on this
+# layout, so the views exist before the whole sign-off run that compares them
+# with the committed ones in views/$(TOP) (run record r41).
 VIEW_BUILD  := $(BUILD)
 HANDOFF     := $(VIEW_BUILD)/handoff
+VIEWS       := views/$(TOP)
 SIGNOFF_RUN := build/signoff/$(TOP)
+PARASITICS_RUN := build/signoff/$(TOP)-parasitics
 CORNERS     := SS TT FF
 MODES_wpe      := func shift 1g6_func 1g6_shift
 MODES_wpe_g3   := func shift
@@ -554,16 +561,26 @@ MODES          := $(MODES_$(TOP))
 HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef)
 HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib)
 HANDOFF_SDC   := $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc)
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
-                 $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
 
-.PHONY: handoff check_views
+# The committed views, and those built views that the manifest names by
+# their hash only
+VIEWS_COMMITTED := $(TOP).lef $(notdir $(HANDOFF_LIB) $(HANDOFF_SDC))
+VIEWS_BUILT     := $(TOP).gds $(TOP).v $(TOP).def $(notdir $(HANDOFF_SPEF))
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/,$(VIEWS_COMMITTED) $(VIEWS_BUILT)) $(HANDOFF)/manifest.txt
+
+.PHONY: handoff views views_verify same_spef check_views
 
 handoff: $(HANDOFF_VIEWS)
 
 $(VIEW_BUILD)/handoff.inputs: $(VIEW_BUILD)/final.odb $(SDC) tools/tools.mk $(VIEW_HOOK) flow/handoff.tcl scripts/views.tcl
 
-# The route stage's GDS and netlist, without fill and tap cells, are the
+# The writer's own stamp in the first lines of a view gives way to a header
+# that names the generator, so that committed views name no tool version.
+define view_header
+	python3 scripts/view_header.py $(1)
+endef
+
+# The route stage's GDS, netlist and DEF, without fill and tap cells, are the
 # views as they stand.
 $(HANDOFF)/$(TOP).gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -573,28 +590,71 @@ $(HANDOFF)/$(TOP).v: $(VIEW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Sign-off writes its own database from the DEF that it reads, with another
-# writer, so the two databases never match byte for byte. The DEF that it
-# writes back is compared instead, and must equal the route stage's.
-$(HANDOFF_SPEF) &: $(VIEW_BUILD)/final.def \
-                   $(wildcard $(SIGNOFF_RUN)/layout/final.def $(SIGNOFF_RUN)/parasitics/*.spef)
+$(HANDOFF)/$(TOP).def: $(VIEW_BUILD)/final.def
 	@mkdir -p $(@D)
-	@for file in layout/final.odb layout/final.def $(CORNERS:%=parasitics/%.spef); do \
-	    test -s $(SIGNOFF_RUN)/$$file \
-	        || { echo "handoff: no $(SIGNOFF_RUN)/$$file, run signoff on this layout first"; exit 1; }; \
+	cp $< $@
+
+# The extraction is run once a layout, with its own folder, and must have
+# read this layout. Sign-off writes its own database from the DEF that it
+# reads, with another writer, so the DEF that it writes back is compared.
+# The extractor dates its SPEF, and the copies carry an empty date so that
+# they rebuild byte for byte.
+$(PARASITICS_RUN)/layout/final.def: $(VIEW_BUILD)/final.def
+	signoff run signoff/$(TOP).toml --only parasitics -j 4 --out $(PARASITICS_RUN)
+
+$(HANDOFF_SPEF) &: $(VIEW_BUILD)/final.def $(PARASITICS_RUN)/layout/final.def
+	@mkdir -p $(@D)
+	@for file in layout/final.def $(CORNERS:%=parasitics/%.spef); do \
+	    test -s $(PARASITICS_RUN)/$$file \
+	        || { echo "handoff: no $(PARASITICS_RUN)/$$file"; exit 1; }; \
 	done
-	@cmp -s $(SIGNOFF_RUN)/layout/final.def $(VIEW_BUILD)/final.def \
-	    || { echo "handoff: the sign-off run read another layout than $(VIEW_BUILD)/final.def"; exit 1; }
-	for corner in $(CORNERS); do cp $(SIGNOFF_RUN)/parasitics/$$corner.spef $(HANDOFF)/$(TOP)_$$corner.spef; done
+	@cmp -s $(PARASITICS_RUN)/layout/final.def $(VIEW_BUILD)/final.def \
+	    || { echo "handoff: the extraction read another layout than $(VIEW_BUILD)/final.def"; exit 1; }
+	@for corner in $(CORNERS); do \
+	    sed -n '3p' $(PARASITICS_RUN)/parasitics/$$corner.spef | grep -q '^\*DATE "' \
+	        || { echo "handoff: line 3 of $(PARASITICS_RUN)/parasitics/$$corner.spef is not its date"; exit 1; }; \
+	    sed '3s/^\*DATE .*/*DATE ""/' $(PARASITICS_RUN)/parasitics/$$corner.spef > $(HANDOFF)/$(TOP)_$$corner.spef; \
+	done
+
+# The whole sign-off run of CONFIG must have extracted the same parasitics,
+# date aside, as the run that the views were built from.
+same_spef:
+	@test -n "$(CONFIG)" || { echo "same_spef: name the configuration in CONFIG"; exit 1; }
+	@for corner in $(CORNERS); do \
+	    test -s build/signoff/$(CONFIG)/parasitics/$$corner.spef \
+	        || { echo "same_spef: FAIL no build/signoff/$(CONFIG)/parasitics/$$corner.spef"; exit 1; }; \
+	    sed '3s/^\*DATE .*/*DATE ""/' build/signoff/$(CONFIG)/parasitics/$$corner.spef \
+	        | cmp -s - $(HANDOFF)/$(TOP)_$$corner.spef \
+	        || { echo "same_spef: FAIL $(CONFIG)'s $$corner.spef differs from $(HANDOFF)/$(TOP)_$$corner.spef"; exit 1; }; \
+	done
+	@echo "same_spef: PASS $(CONFIG)'s SS, TT and FF extraction equals the hand-off SPEF, date line aside"
+
+# The manifest names every view by its SHA-256
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(VIEWS_COMMITTED) $(VIEWS_BUILT)) scripts/views_manifest.py
+	python3 scripts/views_manifest.py write $(TOP) $(HANDOFF) $@ \
+	    --committed $(VIEWS_COMMITTED) --built $(VIEWS_BUILT)
+
+# The views to commit, from a hand-off build
+views: handoff
+	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/*
+	cp $(addprefix $(HANDOFF)/,$(VIEWS_COMMITTED)) $(HANDOFF)/manifest.txt $(VIEWS)/
+	python3 scripts/views_manifest.py verify $(VIEWS)
+
+# The committed views against their manifest, without building anything
+views_verify:
+	python3 scripts/views_manifest.py verify $(VIEWS)
 
 $(HANDOFF)/$(TOP).lef: $(VIEW_BUILD)/handoff.inputs
 	@mkdir -p $(@D)
 	$(call run,handoff_abstract,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
+	$(call view_header,$@)
 
 # One session a corner: with several corners loaded, the fast model would
 # take the slow corner's clock to output.
 $(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
+	$(call view_header,$@)
 
 # SDC of each grade: 1g6_ names wpe's 1.6 GHz grade (625 ps), the plain
 # name the 1.47 GHz grade (680 ps), wpe_g3's only one.
@@ -602,6 +662,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
 	    HANDOFF_MODE=$(patsubst 1g6_%,%,$*) HANDOFF_PERIOD=$(if $(filter 1g6_%,$*),625,680) \
 	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
+	$(call view_header,$@)
 
 # The views read back in a top of two instances
 check_views: handoff
