@@ -11,13 +11,17 @@ from a review of the plan of release 1.2's spare cells and metal-only ECO, befor
 G4 came from a review of the plan of release 2.0's 1.6 GHz grade, before it was started, and D1 to D6
 from a review of the plan of release 3.0's derivative ``wpe_g3`` (G = 3), before it was started. W1 to
 W3 came from a reading of the plan of release 4.0's derivative ``wpe_w128`` (two rows to a memory word),
-before it was started, and D7 from the release 3.0 run records.
+before it was started, and D7 from the release 3.0 run records. H1 to H5 came from a reading of the plan
+of release 4.1's hand-off set, before it was started.
 
 A finding is high when it loses or corrupts records or transfers, and medium when it corrupts status or
 classification only, or leaves a timing margin at zero. The table below gives each finding with its
 failing case, severity, fix and the test or run that covers it. The bench runs are named by their
 plusargs, and the status names the run record in runs/ that shows the result. For P1 to P5, high means
-that the plan would have accepted or rejected a change on a figure or a test that could not show it.
+that the plan would have accepted or rejected a change on a figure or a test that could not show it. For
+H1 to H5, high means that a view of the set as planned could not be matched to a rebuild, judged by the
+sign-off or reached by a top's router, and medium that a check or a view would pass a fault or add no
+path.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +455,9 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - An area budget in the specification (section 16.2), synthesis at the derivative's own period,
        and the candidate-row half of release 2.0's retiming in reserve. The first synthesis at 680 ps
        fell 15 um2 under the window instead (62.44%), which the reserve cannot mend, so the netlist is
-       synthesized at 625 ps, as ``wpe``'s is.
+       synthesized at 625 ps, as ``wpe``'s is. The 625 ps synthesis serves only to fill the 62.5 to 63.5%
+       window, whose lower edge means little for a block whose outline is fixed by its slot. Release 4.1
+       leaves the layout as released (routed DEF 25463fb8).
      - The first syntheses at 680 and 625 ps, counted before layout, and the floorplan stage's own check
        (63.31%).
      - Passed (r27, r32)
@@ -476,3 +482,58 @@ that the plan would have accepted or rejected a change on a figure or a test tha
      - Hold at FF at the read registers in the sign-off and in ``make TOP=wpe_w128 sram_clock``; the
        bench with the project's model and with the kit's model of the wide macro.
      - Passed (r31, r32)
+   * - H1
+     - The GDS writer kept the layout tool's default options, which put the write time in the GDS header,
+       so two writes of the same layout a second apart differ in SHA-256. A manifest that names its own
+       commit and sign-off run cannot equal one rebuilt at a later commit, and a Liberty file that passes
+       ``[[rebuilt]]`` within 1% may still differ in bytes. Under ``[[rebuilt]]`` the manifest would fail
+       at every release, and left out of it, its GDS hash would match no rebuilt GDS.
+     - High
+     - The GDS is written without timestamps, so that it rebuilds byte for byte as the DEF does. The
+       committed manifest names no commit or sign-off run (the build's commit file and the run records
+       hold them) and hashes only files that rebuild byte for byte. The trial top checks the built
+       netlist and SPEF against it before reading them.
+     - Two clean builds giving one GDS hash (r39), and ``rebuilt`` passing at the release (r41).
+     - Open (r39, r41)
+   * - H2
+     - The hand-off SPEF was to be copied from the whole sign-off run's parasitics, which that run
+       extracts afresh after emptying its folder, so in a clean clone none exists before it. The layout
+       tool's own extraction differs from the sign-off's by 5.6 to 11.7 ps on the same DEF (r29), so
+       views built from it would describe parasitics that the sign-off never judged.
+     - High
+     - The views are built from a partial run's extraction (``signoff run CONFIG --only parasitics`` with
+       its own ``--out``), and the whole run's SPEF must then equal that copy byte for byte.
+     - The byte comparison in ``make release`` (r41).
+     - Open (r41)
+   * - H3
+     - The abstract blocks every occupied layer over the whole die, and the read-back required a full-die
+       rectangle on M1 to M8, so each M4 west pin and M5 north pin lies inside an obstruction on its own
+       layer. A router finds no access point to such a pin, so the trial top fails, or passes only on a
+       lenient router.
+     - High
+     - The LEF step that opens M9 also cuts a window on each pin's own layer (the pin's depth and a
+       routing pitch either side), and the read-back requires the die covered except those windows.
+     - ``make check_views``: the trial top routes every pin to a top port with no violation (r38).
+     - Open (r38)
+   * - H4
+     - ``wpe``'s worst setup at 625 ps is internal (+11.4 ps), below the pixel inputs' +17.1 ps (r24). A
+       hand-off SDC that lost the pixel inputs' reference pin (about 245 ps easier at SS), the
+       clock-domain bounds or the reset's maximum delay re-times to the same worst slack per clock, so a
+       comparison per clock passes it.
+     - Medium
+     - The SDC is re-timed per interface (the read-back's port groups: worst setup, worst hold and
+       endpoint count) and per exception, within 0.5 ps at each corner, with the timer's constraint
+       check clean.
+     - ``make check_sdc``, which fails on an SDC with one budget changed (r39).
+     - Open (r39)
+   * - H5
+     - The constraints fix ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so no model of
+       either mode gives it an arc. The ``func`` models already carry the scan inputs' and outputs' arcs
+       and the clock trees are the same in ``shift``, so nine shift models may add no path.
+     - Medium
+     - The specification states that ``scan_en`` is static in both modes and that the top holds it by
+       case analysis. Shift models are kept only where they differ from the ``func`` ones, and the
+       integration notes say which model times scan.
+     - ``make check_models``, which times every port path on the model and on the flat routed block in
+       both modes (r37).
+     - Open (r37)
