@@ -461,10 +461,11 @@ BENCH_wpe_w128   := bench_w128
 # (SIGNOFF_BARS adds the release bars), whose rebuilt check compares the
 # views with the committed ones and whose extraction must equal the views',
 # then the own checks and the views' checks. wpe_w128 drops into wpe's place,
-# so its LEF's pins must equal those of wpe's view, which make signoff builds
-# first. The top joins the supplies on the M9 straps alone (integration
-# notes, section 5), and wpe_w128's M8 straps end at its tall macros short
-# of the east and west edges, so its supply pins are compared on M9.
+# so its LEF's pins must equal those of wpe's view (make signoff compares
+# them once both blocks are built). The top joins the supplies on the M9
+# straps alone (integration notes, section 5), and wpe_w128's M8 straps end
+# at its tall macros short of the east and west edges, so its supply pins
+# are compared on M9.
 LEF_REFERENCE_wpe_w128 := build/wpe/handoff/wpe.lef
 LEF_PIN_OPTIONS_wpe_w128 := --supply-layers M9
 .PHONY: block_signoff release
@@ -478,13 +479,25 @@ block_signoff: gds route $(BENCH_$(TOP))
 	done
 	$(MAKE) $(OWN_CHECKS)
 	$(MAKE) check_views
-	$(if $(LEF_REFERENCE_$(TOP)),$(MAKE) lef_pins LEF_REFERENCE=$(LEF_REFERENCE_$(TOP)) \
-	    LEF_PIN_OPTIONS="$(LEF_PIN_OPTIONS_$(TOP))")
 
-# The whole sign-off of the three blocks
-BLOCKS := wpe wpe_g3 wpe_w128
+# The whole sign-off of the three blocks. They share no build file, so they
+# run side by side, each block's steps one after another with its log in
+# build/<top>.signoff.log. wpe_w128's LEF pins are compared with wpe's view
+# once both are built.
+BLOCKS     := wpe wpe_g3 wpe_w128
+BLOCK_RUNS := $(BLOCKS:%=block_signoff_%)
+.PHONY: $(BLOCK_RUNS)
 signoff:
-	for top in $(BLOCKS); do $(MAKE) TOP=$$top block_signoff || exit 1; done
+	$(MAKE) -j 3 $(BLOCK_RUNS)
+	$(MAKE) TOP=wpe_w128 lef_pins LEF_REFERENCE=$(LEF_REFERENCE_wpe_w128) \
+	    LEF_PIN_OPTIONS="$(LEF_PIN_OPTIONS_wpe_w128)"
+
+$(BLOCK_RUNS): block_signoff_%:
+	@mkdir -p build
+	@echo "block_signoff $*: started, log in build/$*.signoff.log"
+	@start=$$(date +%s); $(MAKE) -j 1 TOP=$* block_signoff > build/$*.signoff.log 2>&1 \
+	    || { tail -40 build/$*.signoff.log; echo "block_signoff $*: FAIL"; exit 1; }; \
+	echo "block_signoff $*: passed in $$(( $$(date +%s) - start )) s"
 
 # A release: the same steps from a committed checkout with nothing changed,
 # the sign-off runs under the release bars, which fail on any open item and
@@ -493,7 +506,7 @@ signoff:
 release:
 	@test -z "$$(git status --porcelain)" \
 	    || { echo "release: the checkout has uncommitted or untracked files"; git status --short; exit 1; }
-	for top in $(BLOCKS); do $(MAKE) TOP=$$top block_signoff SIGNOFF_BARS=--release || exit 1; done
+	$(MAKE) signoff SIGNOFF_BARS=--release
 	for top in $(BLOCKS); do git rev-parse HEAD > build/$$top/handoff/commit; done
 	@echo "release: built from commit $$(git rev-parse HEAD)"
 
