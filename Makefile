@@ -49,7 +49,7 @@ export RTL_FILES := $(RTL)
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order unit_wires critical_paths feed_points north_pins \
         sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows \
-        repair_buffers signoff ci clean FORCE
+        repair_buffers sram_hold signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -261,6 +261,17 @@ repair_buffers: $(filter $(BUILD)/final.def,$(REPAIR_DEF))
 	@mkdir -p $(dir $(REPAIR_REPORT))
 	@LAYOUT_DEF=$(REPAIR_DEF) SYNTH_NETLIST=$(REPAIR_NETLIST) REPORT=$(REPAIR_REPORT) \
 	    $(OPENROAD) scripts/repair_buffers.tcl | grep '^repair_buffers'; exit $${PIPESTATUS[0]}
+
+# The hold buffers at the SRAM pins traced pin by pin at FF on a sign-off
+# run's extraction (HOLD_PARASITICS), one line a pin in HOLD_REPORT, then
+# counted by class, macro and cause against repair_buffers' own list. A
+# report: it fails when the two lists differ or a pin cannot be timed.
+HOLD_PARASITICS ?= build/signoff/$(TOP)/parasitics
+HOLD_REPORT     ?= $(BUILD)/sram_hold.csv
+sram_hold: repair_buffers
+	@CORNER=FF LAYOUT_DEF=$(BUILD)/final.def LAYOUT_SPEF=$(HOLD_PARASITICS)/FF.spef PINS_REPORT=$(HOLD_REPORT) \
+	    $(OPENROAD) scripts/sram_hold.tcl | grep '^sram_hold'; exit $${PIPESTATUS[0]}
+	@python3 scripts/sram_hold.py $(HOLD_REPORT) $(REPAIR_REPORT)
 
 # Worst setup and hold from the pixel and AHB inputs under the block's own
 # SDC, with a sign-off run's extraction (PORT_PARASITICS), at SS and FF
