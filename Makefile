@@ -49,7 +49,7 @@ export RTL_FILES := $(RTL)
 .PHONY: all synth floorplan place cts route gds units check_floorplan check_route targets \
         vt_share utilisation port_skew pin_order unit_wires critical_paths feed_points north_pins \
         sram_clock port_margins power_breakdown kit_model_bench throughput ir_placements drc_windows \
-        repair_buffers sram_hold signoff ci clean FORCE
+        repair_buffers signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all:       gds route units targets
@@ -268,6 +268,7 @@ repair_buffers: $(filter $(BUILD)/final.def,$(REPAIR_DEF))
 # report: it fails when the two lists differ or a pin cannot be timed.
 HOLD_PARASITICS ?= build/signoff/$(TOP)/parasitics
 HOLD_REPORT     ?= $(BUILD)/sram_hold.csv
+.PHONY: sram_hold
 sram_hold: repair_buffers
 	@CORNER=FF LAYOUT_DEF=$(BUILD)/final.def LAYOUT_SPEF=$(HOLD_PARASITICS)/FF.spef PINS_REPORT=$(HOLD_REPORT) \
 	    $(OPENROAD) scripts/sram_hold.tcl | grep '^sram_hold'; exit $${PIPESTATUS[0]}
