@@ -195,6 +195,22 @@ def main():
               f"{mean(p['skew'] for p in macro_pins):6.1f} {mean(p['natural'] for p in macro_pins):8.1f} "
               f"{mean(p['distance'] for p in macro_pins):6.1f}")
 
+    # Buffers that serve one macro, by its pins' class, and the shared ones
+    heading = f"{'needed':>6s} {'skew':>6s} {'wires':>6s}"
+    print(f"sram_hold: {'buffers of one macro or shared':58s} {'control pins':>20s} {'write data':>20s}")
+    print(f"sram_hold: {'':58s} {heading:>20s} {heading:>20s}")
+    where = Counter()
+    for name, indices in served.items():
+        served_macros = {pins[index]["macro"] for index in indices}
+        macro = served_macros.pop() if len(served_macros) == 1 else "shared by several macros"
+        data = "write data" if pins[indices[0]]["class"] == "wd_in" else "control pins"
+        where[(macro, data, cause[name])] += 1
+    for macro in sorted(macros) + ["shared by several macros"]:
+        columns = []
+        for data in ("control pins", "write data"):
+            columns.append(" ".join(f"{where[(macro, data, label)]:6d}" for label in CAUSES))
+        print(f"sram_hold: {macro:58s} {columns[0]:>20s} {columns[1]:>20s}")
+
     print(f"sram_hold: causes at {target:g} ps of hold slack: "
           + ", ".join(f"{totals[label]} {label}" for label in CAUSES) + f", {sum(totals.values())} in all")
     print(f"sram_hold: kept at {target:g} ps with the launching registers clocked later by "
