@@ -211,6 +211,9 @@ def main():
             columns.append(" ".join(f"{where[(macro, data, label)]:6d}" for label in CAUSES))
         print(f"sram_hold: {macro:58s} {columns[0]:>20s} {columns[1]:>20s}")
 
+    skews = [pin["skew"] for pin in pins]
+    print(f"sram_hold: skew over the {len(pins)} pins: mean {mean(skews):.1f} ps, "
+          f"least {min(skews):.1f} ps, most {max(skews):.1f} ps")
     print(f"sram_hold: causes at {target:g} ps of hold slack: "
           + ", ".join(f"{totals[label]} {label}" for label in CAUSES) + f", {sum(totals.values())} in all")
     print(f"sram_hold: kept at {target:g} ps with the launching registers clocked later by "
