@@ -238,6 +238,14 @@ r32). Each can spare 20 to 30 ps at FF, which is about 1.7 times as much
 at SS, the ratio of the macros' insertion at SS and at FF (254.8 and 149.7
 ps, ``make sram_clock``).
 
+Each SRAM gate takes its clock from a leaf buffer of the tree, whose
+output the clock reaches 0.5 to 2.7 ps before the gate's input. Along the
+same capture paths the buffer one level above the leaf puts out the clock
+11.8 to 15.8 ps before the gate's input, and the buffer two levels above
+21.9 to 32.5 ps before it (``make sram_hold``, the lines "capture clock
+of"). Taking the gate's clock from there would add a wire from that
+buffer, which these figures do not count.
+
 The text for the open list of ``wpe_w128``'s next layout follows.
 
     SRAM clock ahead of its launching registers. Each macro's clock pin
@@ -245,13 +253,14 @@ The text for the open list of ``wpe_w128``'s next layout follows.
     which the tree builder balances with the write-gate registers that
     launch into the macro, so the hold check at every SRAM pin carries -2 to
     17 ps of skew (7.1 ps on average). Take each of the six SRAM clock
-    gates' clock from one or two tree levels above its leaf buffer, so that
-    the macro clock arrives 20 to 30 ps before those registers at FF, and
-    repair hold after that. On the 4.1 layout this would leave 131 to 66 of
-    the 280 SRAM-pin hold buffers that the sign-off extraction needs at 15
-    ps (440 placed), from ``make sram_hold``. Judge it with ``make
-    sram_hold``, ``make sram_clock`` (SRAM-pin setup at SS, read-register
-    hold at FF) and the stall-enable set of ``make critical_paths``.
+    gates' clock from two tree levels above its leaf buffer (21.9 to 32.5 ps
+    earlier at FF on the 4.1 tree, less the added wire), so that the macro
+    clock arrives 20 to 30 ps earlier than now, and repair hold after that.
+    On the 4.1 layout this would leave 131 to 66 of the 280 SRAM-pin hold
+    buffers that the sign-off extraction needs at 15 ps (440 placed), from
+    ``make sram_hold``. Judge it with ``make sram_hold``, ``make
+    sram_clock`` (SRAM-pin setup at SS, read-register hold at FF) and the
+    stall-enable set of ``make critical_paths``.
 
 The two other causes stay as they are. The single macro facing the logic is
 plan B's, chosen in run record r27 for its wire and congestion, and its

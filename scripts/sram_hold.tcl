@@ -65,6 +65,7 @@ puts $file [join {group macro pin class register register_x register_y pin_x pin
 set macro_names [lsort [lmap macro $macros { get_full_name $macro }]]
 set served [dict create]
 set launching [dict create]
+set tree_of [dict create]
 set pins_measured 0
 foreach macro $macro_names {
     regexp {group\\?\[(\d+)\\?\]} $macro -> group
@@ -89,12 +90,19 @@ foreach macro $macro_names {
         set clock_register [ps [dict get $launch arrival]]
         set clock_macro    [ps [dict get [lindex $target end] arrival]]
 
-        # The macro's own clock gate, last before its clock pin
+        # The macro's own clock gate, last before its clock pin, and the
+        # tree buffers' outputs before it
         set clock_gate ""
+        set tree {}
         foreach point $target {
             if {[string match */CLK [dict get $point pin]]} { set clock_gate [ps [dict get $point arrival]] }
+            if {$clock_gate eq "" && [string match */Y [dict get $point pin]]} {
+                lappend tree [ps [dict get $point arrival]]
+            }
         }
         if {$clock_gate eq ""} { give_up "no clock gate in front of [get_full_name $cell]" }
+        if {[llength $tree] < 3} { give_up "fewer than three tree buffers in front of [get_full_name $cell]" }
+        dict set tree_of $macro [list $clock_macro $clock_gate {*}[lreverse [lrange $tree end-2 end]]]
         set clock_to_q [expr {[ps [dict get $output arrival]] - $clock_register}]
 
         set hold_delay 0.0
@@ -171,5 +179,9 @@ puts "sram_hold: $::env(LAYOUT_DEF), wires $::env(LAYOUT_SPEF), corner $corner, 
 puts "sram_hold: [llength $macros] macros, $pins_measured input pins, [dict size $served] hold buffers on their paths"
 puts [format "sram_hold: %d launching registers, %d D pins fed by them, %d from elsewhere with worst hold %.1f ps (%s)" \
     [dict size $launching] $inside [llength $outside] [lindex $outside 0] [join $under ", "]]
+foreach macro $macro_names {
+    puts [format "sram_hold: capture clock of %s: macro %.1f, gate %.1f, leaf buffer %.1f, one and two levels above %.1f, %.1f ps" \
+        $macro {*}[dict get $tree_of $macro]]
+}
 puts "sram_hold: one line a pin in $::env(PINS_REPORT)"
 exit 0
