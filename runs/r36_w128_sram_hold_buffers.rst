@@ -35,8 +35,9 @@ delay of each hold buffer on the path and the rest (wire, inverters, slew
 buffers). ``scripts/sram_hold.py`` then requires the hold buffers met on
 these paths to be exactly those that ``make repair_buffers`` classes as
 hold buffers at SRAM pins, and counts them by pin class, by macro and by
-cause. Every figure below comes from these two commands, whose whole output
-is in ``runs/signoff/r36_sram_hold.txt``::
+cause. Unless another command is named, the figures below come from these
+two runs, made with the scripts of commit 1f84f5f, whose whole output is in
+``runs/signoff/r36_sram_hold.txt``::
 
     make TOP=wpe_w128 -o build/wpe_w128/final.def OPENROAD="openroad -threads 1 -no_splash -exit" \
         HOLD_PARASITICS=SIGNOFF/wpe_w128-parasitics/parasitics sram_hold
