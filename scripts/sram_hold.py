@@ -16,9 +16,9 @@ serves keeps TARGET_PS of hold slack (15 ps: the route stage's 10 ps margin
 and 5 ps of added SRAM uncertainty). Of the rest, it is needed for the skew
 if it can be taken out once each pin is credited with the clock's arrival
 at its macro less the arrival at its launching register (after the
-reconvergence credit). The rest are needed at zero skew. Buffers are tried
-shared ones first, and each removal takes the buffer's delay off every pin
-that it serves.
+reconvergence credit). The rest are needed at zero skew. Buffers that
+serve the most pins are tried first, and each removal takes the buffer's
+delay off every pin that it serves.
 
 A last line gives the buffers that would stay, by the same rule, if the
 launching registers were clocked later by 10 to 40 ps.
@@ -195,17 +195,17 @@ def main():
               f"{mean(p['skew'] for p in macro_pins):6.1f} {mean(p['natural'] for p in macro_pins):8.1f} "
               f"{mean(p['distance'] for p in macro_pins):6.1f}")
 
-    # Buffers that serve one macro, by its pins' class, and the shared ones
+    # Buffers that serve one macro, by its pins' class, and those of several
     heading = f"{'needed':>6s} {'skew':>6s} {'wires':>6s}"
-    print(f"sram_hold: {'buffers of one macro or shared':58s} {'control pins':>20s} {'write data':>20s}")
+    print(f"sram_hold: {'buffers of one macro or of several':58s} {'control pins':>20s} {'write data':>20s}")
     print(f"sram_hold: {'':58s} {heading:>20s} {heading:>20s}")
     where = Counter()
     for name, indices in served.items():
         served_macros = {pins[index]["macro"] for index in indices}
-        macro = served_macros.pop() if len(served_macros) == 1 else "shared by several macros"
+        macro = served_macros.pop() if len(served_macros) == 1 else "several macros"
         data = "write data" if pins[indices[0]]["class"] == "wd_in" else "control pins"
         where[(macro, data, cause[name])] += 1
-    for macro in sorted(macros) + ["shared by several macros"]:
+    for macro in sorted(macros) + ["several macros"]:
         columns = []
         for data in ("control pins", "write data"):
             columns.append(" ".join(f"{where[(macro, data, label)]:6d}" for label in CAUSES))
