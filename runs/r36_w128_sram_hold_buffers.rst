@@ -36,7 +36,7 @@ buffers). ``scripts/sram_hold.py`` then requires the hold buffers met on
 these paths to be exactly those that ``make repair_buffers`` classes as
 hold buffers at SRAM pins, and counts them by pin class, by macro and by
 cause. Unless another command is named, the figures below come from these
-two runs, made with the scripts of commit 1f84f5f, whose whole output is in
+two runs, made with the scripts of commit 74c7149, whose whole output is in
 ``runs/signoff/r36_sram_hold.txt``::
 
     make TOP=wpe_w128 -o build/wpe_w128/final.def OPENROAD="openroad -threads 1 -no_splash -exit" \
@@ -137,21 +137,21 @@ w128 group 1, pair        140.2       141.4-141.9 160.4-161.3 -10.9 9.3-10.2  60
 ========================= =========== =========== =========== ===== ========= =========
 
 Arrivals, CRPR and skew are in ps, and each is the mean over a macro's pins
-(a range where a row holds several macros). Buffers shared by several macros
-count a share to each macro. ``make sram_clock`` on the same extraction (at
-one thread) gives the insertion at the macros as 149.9 / 154.9 / 158.3 ps
-(min, mean, max) at FF for ``wpe`` and 147.3 / 149.7 / 152.7 ps for
-``wpe_w128``, the latter equal to run record r32. The skew left after the
-reconvergence credit averages 14.9 ps over ``wpe``'s pins (6.7 to 19.8 ps)
-and 7.1 ps over ``wpe_w128``'s (-1.8 to 17.0 ps), and it is largest at group
-1's single macro, whose gate takes its clock about 6 ps after its pair's.
-Skew is thus a cause in both blocks, and smaller in ``wpe_w128``.
+(a range where a row holds several macros). Buffers that serve several
+macros count a share to each macro. ``make sram_clock`` on the same
+extraction (at one thread) gives the insertion at the macros as 149.9 /
+154.9 / 158.3 ps (min, mean, max) at FF for ``wpe`` and 147.3 / 149.7 /
+152.7 ps for ``wpe_w128``, the latter equal to run record r32. The skew left
+after the reconvergence credit averages 14.9 ps over ``wpe``'s pins (6.7 to
+19.8 ps) and 7.1 ps over ``wpe_w128``'s (-1.8 to 17.0 ps), and it is largest
+at group 1's single macro, whose gate takes its clock about 6 ps after its
+pair's. Skew is thus a cause in both blocks, and smaller in ``wpe_w128``.
 
 4 Wire length and the registers' places
 =======================================
 
 Plan B stands each group's macros at its end of the south edge, a mirrored
-pair in the corner sharing a pin channel and a single macro beside it with
+pair in the corner with one pin channel and a single macro beside it with
 its pins towards the logic (x = 57.7 um for group 0's, 186.6 um for group
 1's, from the DEF's placement). Every write-data net reaches all three
 macros of its group, so the placer puts its register near the nearest pins,
@@ -169,7 +169,7 @@ Macros of ``wpe_w128``     Pins  Own  cq+wire Distance  Own, write
 Group 0, single macro      138   70   68.8    34.3      57
 Group 1, single macro      138   144  71.1    56.8      117
 Four macros of the pairs   552   77   87.6-88 65.1-70.7 31
-Shared by several macros         149                    149
+Serving several macros           149                    149
 ========================== ===== ==== ======= ========= ==========
 
 The two single macros take 214 buffers of their own. ``wpe``'s twelve
@@ -184,8 +184,8 @@ serve.
 5 Causes
 ========
 
-The table below gives every buffer its cause, from ``make sram_hold`` at
-15 ps (the table "buffers of one macro or shared" of each run). It adds up
+The table below gives every buffer its cause, from ``make sram_hold`` at 15
+ps (the table "buffers of one macro or of several" of each run). It adds up
 to the two counts.
 
 ============================================================ ======= ============
@@ -204,9 +204,9 @@ The 100 more of ``wpe_w128`` come from the single macros' short branches
 the other write data (+6), less the halved control pins (-55) and the
 smaller skew (-7). The buffers not needed on the extracted wires are the
 repair's estimates, its margin and the step of one buffer's delay. Their
-write-data part is 149 against 90, of which 104 against 55 are root
-buffers shared by a net's macros, one chain for each of 256 nets in place
-of 128. Judged at 10 ps the three causes count 167, 53 and 220 buffers for
+write-data part is 149 against 90, of which 104 against 55 are root buffers
+that serve all of a net's macros, one chain for each of 256 nets in place of
+128. Judged at 10 ps the three causes count 167, 53 and 220 buffers for
 ``wpe_w128`` and 117, 86 and 137 for ``wpe``, and at 0 ps 125, 44 and 271
 and 100, 37 and 203.
 
@@ -279,8 +279,8 @@ repair's view of the wires is the flow's for all three blocks and would move
   margin and the step of one buffer's delay, which are not told apart.
 - Taking a buffer out is modelled by its delay alone. The load that its
   driver would then see, and the wire that it splits, are not re-timed.
-  Trying the single-pin buffers first in place of the shared ones moved
-  the counts by up to 10 in a trial outside the checkout.
+  Trying the single-pin buffers first, in place of those serving several,
+  moved the counts by up to 10 in a trial outside the checkout.
 - The fix of section 6 was not tried. Its figures come from crediting
   the pins, not from a tree built that way.
 - Only FF was traced, where the sign-off judges hold. The stall-enable
