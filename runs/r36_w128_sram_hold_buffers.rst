@@ -204,9 +204,8 @@ The 100 more of ``wpe_w128`` come from the single macros' short branches
 the other write data (+6), less the halved control pins (-55) and the
 smaller skew (-7). The buffers not needed on the extracted wires are the
 repair's estimates, its margin and the step of one buffer's delay. Their
-write-data part is 149 against 90, of which 104 against 55 are root buffers
-that serve all of a net's macros, one chain for each of 256 nets in place of
-128. Judged at 10 ps the three causes count 167, 53 and 220 buffers for
+write-data part is 149 against 90, of which 104 against 55 serve two or
+more macros of a net, in chains on 256 nets in place of 128. Judged at 10 ps the three causes count 167, 53 and 220 buffers for
 ``wpe_w128`` and 117, 86 and 137 for ``wpe``, and at 0 ps 125, 44 and 271
 and 100, 37 and 203.
 
