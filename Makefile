@@ -262,6 +262,18 @@ repair_buffers: $(filter $(BUILD)/final.def,$(REPAIR_DEF))
 	@LAYOUT_DEF=$(REPAIR_DEF) SYNTH_NETLIST=$(REPAIR_NETLIST) REPORT=$(REPAIR_REPORT) \
 	    $(OPENROAD) scripts/repair_buffers.tcl | grep '^repair_buffers'; exit $${PIPESTATUS[0]}
 
+# The hold buffers at the SRAM pins traced pin by pin at FF on a sign-off
+# run's extraction (HOLD_PARASITICS), one line a pin in HOLD_REPORT, then
+# counted by class, macro and cause against repair_buffers' own list. A
+# report: it fails when the two lists differ or a pin cannot be timed.
+HOLD_PARASITICS ?= build/signoff/$(TOP)/parasitics
+HOLD_REPORT     ?= $(BUILD)/sram_hold.csv
+.PHONY: sram_hold
+sram_hold: repair_buffers
+	@CORNER=FF LAYOUT_DEF=$(BUILD)/final.def LAYOUT_SPEF=$(HOLD_PARASITICS)/FF.spef PINS_REPORT=$(HOLD_REPORT) \
+	    $(OPENROAD) scripts/sram_hold.tcl | grep '^sram_hold'; exit $${PIPESTATUS[0]}
+	@python3 scripts/sram_hold.py $(HOLD_REPORT) $(REPAIR_REPORT)
+
 # Worst setup and hold from the pixel and AHB inputs under the block's own
 # SDC, with a sign-off run's extraction (PORT_PARASITICS), at SS and FF
 PORT_PARASITICS ?= build/signoff/$(TOP)/parasitics
