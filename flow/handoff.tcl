@@ -30,6 +30,68 @@ proc write_text {path text} {
     close $file
 }
 
+# LEF number of a length in database units
+proc lef_number {value unit} {
+    regsub {\.?0+$} [format %.4f [expr {double($value) / $unit}]] {} text
+    return [expr {$text eq "" ? 0 : $text}]
+}
+
+# Intervals of low to high that none of the intervals given covers
+proc interval_gaps {low high intervals} {
+    set gaps {}
+    set at $low
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval start end
+        if {$start > $at} { lappend gaps [list $at $start] }
+        set at [expr {max($at, $end)}]
+    }
+    if {$at < $high} { lappend gaps [list $at $high] }
+    return $gaps
+}
+
+# Rectangles that cover the box except the windows, cut in slabs along x or
+# along y, whichever gives fewer; neighbouring slabs with the same gaps are
+# merged.
+proc open_windows {box windows} {
+    lassign $box left bottom right top
+    set best {}
+    foreach axis {x y} {
+        if {$axis eq "x"} {
+            set cuts [list $left $right]
+            foreach window $windows { lappend cuts [lindex $window 0] [lindex $window 2] }
+        } else {
+            set cuts [list $bottom $top]
+            foreach window $windows { lappend cuts [lindex $window 1] [lindex $window 3] }
+        }
+        set cuts [lsort -integer -unique $cuts]
+        set slabs {}
+        foreach start [lrange $cuts 0 end-1] end [lrange $cuts 1 end] {
+            set across {}
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {$axis eq "x" && $x0 <= $start && $x1 >= $end} { lappend across [list $y0 $y1] }
+                if {$axis eq "y" && $y0 <= $start && $y1 >= $end} { lappend across [list $x0 $x1] }
+            }
+            set gaps [expr {$axis eq "x" ? [interval_gaps $bottom $top $across] : [interval_gaps $left $right $across]}]
+            if {[llength $slabs] && [lindex $slabs end 2] eq $gaps} {
+                lset slabs end 1 $end
+            } else {
+                lappend slabs [list $start $end $gaps]
+            }
+        }
+        set rects {}
+        foreach slab $slabs {
+            lassign $slab start end gaps
+            foreach gap $gaps {
+                lassign $gap low high
+                lappend rects [expr {$axis eq "x" ? [list $start $low $end $high] : [list $low $start $high $end]}]
+            }
+        }
+        if {![llength $best] || [llength $rects] < [llength $best]} { set best $rects }
+    }
+    return $best
+}
+
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
@@ -45,6 +107,46 @@ if {$view eq "abstract"} {
     set lef [read_text $handoff/$top.lef]
     if {![regsub {\n    LAYER M9 ;\n(     RECT [^\n]*\n)+} $lef "\n" lef]} {
         error "handoff: no M9 obstruction in $handoff/$top.lef"
+    }
+
+    # The whole-die obstruction of a pin's own layer would leave the top's
+    # router no way in, so each signal pin gets a window in it: the pin's
+    # depth, and one routing pitch either side across the layer's direction.
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set windows {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set pitch [$layer getPitch]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set y0 [expr {$y0 - $pitch}]
+                    set y1 [expr {$y1 + $pitch}]
+                } else {
+                    set x0 [expr {$x0 - $pitch}]
+                    set x1 [expr {$x1 + $pitch}]
+                }
+                dict lappend windows [$layer getName] [list \
+                    [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+                    [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
+            }
+        }
+    }
+    set unit [$block getDefUnits]
+    set tech [ord::get_db_tech]
+    dict for {layer boxes} $windows {
+        set rects [lmap box [open_windows [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $boxes] {
+            format "     RECT  %s ;" [join [lmap value $box { lef_number $value $unit }]]
+        }]
+        set pattern "\n    LAYER $layer ;\n     RECT  [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { lef_number $value $unit }]] ;\n"
+        set at [string first $pattern $lef]
+        if {$at < 0} { error "handoff: no whole-die $layer obstruction in $handoff/$top.lef" }
+        set lef [string replace $lef $at [expr {$at + [string length $pattern] - 1}] \
+            "\n    LAYER $layer DESIGNRULEWIDTH [lef_number [[$tech findLayer $layer] getWidth] $unit] ;\n[join $rects \n]\n"]
+        puts "handoff: $layer obstruction opened at [llength $boxes] pins, [llength $rects] rectangles"
     }
     write_text $handoff/$top.lef $lef
 

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 # Run in openroad from the project's root with HANDOFF_DIR, CHECK_DIR and
 # PLATFORM_DIR set. Exits 1 on a missing view, a view that does not load,
-# ports that differ between netlist, LEF and Liberty, a port without its arcs,
-# a model slower than the clock or a port budget that the model overruns.
+# ports that differ between netlist, LEF and Liberty, LEF obstructions that
+# differ from the die less the pin windows, a port without its arcs, a model
+# slower than the clock or a port budget that the model overruns.
 # The netlist cannot be linked beside the Liberty cell of the same name, so
 # the script links it, with each mode's SDC, in a session of its own
 # (VIEWS_MODE set).
@@ -239,23 +240,93 @@ foreach {name use} {VDD POWER VSS GROUND} {
 }
 verdict lef_supplies $ok [join $text {, }]
 
-# Every routing layer below M9 must be blocked over the whole die, so that the
-# top routes nothing through the block.
-set covered {}
+# Every routing layer below M9 must be blocked over the whole die except a
+# window at each signal pin of that layer: the pin's depth, and one routing
+# pitch either side across the layer's direction. The check runs slab by
+# slab along x, so that each slab's blocked spans can be compared exactly.
+proc merged {intervals} {
+    set spans {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval low high
+        if {$high <= $low} continue
+        if {[llength $spans] && $low <= [lindex $spans end 1]} {
+            lset spans end 1 [expr {max([lindex $spans end 1], $high)}]
+        } else {
+            lappend spans [list $low $high]
+        }
+    }
+    return $spans
+}
+
+proc gaps {low high intervals} {
+    set open {}
+    set at $low
+    foreach span [merged $intervals] {
+        lassign $span start end
+        if {$start > $at} { lappend open [list $at $start] }
+        set at [expr {max($at, $end)}]
+    }
+    if {$at < $high} { lappend open [list $at $high] }
+    return $open
+}
+
+set windows {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            set pitch [$layer getPitch]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set y0 [expr {max(0, $y0 - $pitch)}]
+                set y1 [expr {min($height, $y1 + $pitch)}]
+            } else {
+                set x0 [expr {max(0, $x0 - $pitch)}]
+                set x1 [expr {min($width, $x1 + $pitch)}]
+            }
+            dict lappend windows [$layer getName] [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+set blocked {}
 foreach box [$master getObstructions] {
     set layer [$box getTechLayer]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-        dict set covered [$layer getName] 1
-    }
+    dict lappend blocked [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set open {}
+set faults {}
+set counts {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
-    if {![dict exists $covered $layer]} { lappend open $layer }
+    set open  [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]
+    set rects [expr {[dict exists $blocked $layer] ? [dict get $blocked $layer] : {}}]
+    set cuts [list 0 $width]
+    foreach box [concat $open $rects] {
+        foreach x [list [lindex $box 0] [lindex $box 2]] {
+            if {$x > 0 && $x < $width} { lappend cuts $x }
+        }
+    }
+    set cuts [lsort -integer -unique $cuts]
+    set wrong 0
+    foreach start [lrange $cuts 0 end-1] end [lrange $cuts 1 end] {
+        set across {}
+        foreach box $open {
+            if {[lindex $box 0] <= $start && [lindex $box 2] >= $end} { lappend across [list [lindex $box 1] [lindex $box 3]] }
+        }
+        set covers {}
+        foreach box $rects {
+            if {[lindex $box 0] <= $start && [lindex $box 2] >= $end} {
+                lappend covers [list [expr {max(0, [lindex $box 1])}] [expr {min($height, [lindex $box 3])}]]
+            }
+        }
+        if {[merged $covers] ne [merged [gaps 0 $height $across]]} { incr wrong }
+    }
+    if {$wrong} { lappend faults "$layer $wrong slabs" }
+    lappend counts "$layer [llength $open]"
 }
-verdict lef_obstructions [expr {![llength $open]}] [format "%s x %s um, %s blocked over the die%s" \
-    [expr {double($width) / $unit}] [expr {double($height) / $unit}] [lsort [dict keys $covered]] \
-    [expr {[llength $open] ? ", open: $open" : ""}]]
+verdict lef_obstructions [expr {![llength $faults]}] [format "%s x %s um, M1 to M8 blocked over the die except the pin windows (%s)%s" \
+    [expr {double($width) / $unit}] [expr {double($height) / $unit}] [join $counts {, }] \
+    [expr {[llength $faults] ? ", wrong in $faults" : ""}]]
 
 # ----------------------------------------------------------------------------
 # Liberty
