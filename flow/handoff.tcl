@@ -112,6 +112,11 @@ if {$view eq "abstract"} {
     # The whole-die obstruction of a pin's own layer would leave the top's
     # router no way in, so each signal pin gets a window in it: the pin's
     # depth, and one routing pitch either side across the layer's direction.
+    # As drawn metal the obstruction would be wide and ask 0.072 um of any
+    # wire, more than the window leaves beside the pin, so it carries the
+    # layer's minimum width as its design-rule width. The block's route
+    # already keeps its own spacing to the pin, and the top's wire lies on
+    # the pin's track.
     set block [ord::get_db_block]
     set die   [$block getDieArea]
     set windows {}
