@@ -664,10 +664,20 @@ $(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
 	$(call view_header,$@)
 
-# The views read back in a top of two instances
+# The views read back in a top of two instances, then a trial top of two
+# instances built from the views alone: placed, fed from a Pad grid, routed
+# and timed with the models and flat. It reads the committed views from
+# VIEWS_DIR and the built ones from $(HANDOFF), each against the manifest of
+# VIEWS_DIR; VIEWS_DIR=$(HANDOFF) takes the manifest that make handoff
+# writes there. The trial top pins its threads at 4.
+VIEWS_DIR ?= $(VIEWS)
 check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+	@mkdir -p $(BUILD)/check_views
+	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
+	    $(LAYOUT) scripts/trial_top.tcl > $(BUILD)/check_views/trial_top.log 2>&1; \
+	    status=$$?; grep '^trial_top' $(BUILD)/check_views/trial_top.log; exit $$status
 
 # The LEF's pins against another release's or block's LEF, LEF_REFERENCE
 LEF_REFERENCE   ?=
