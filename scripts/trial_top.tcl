@@ -429,7 +429,7 @@ foreach net {VDD VSS} {
         lappend text "$net: no straps or no stripes"
         continue
     }
-    set rows [lsort -unique [dict get $stripes $net]]
+    set rows [lsort -unique -integer -index 0 [dict get $stripes $net]]
     set joined 0
     set short 0
     set total 0
@@ -615,6 +615,41 @@ foreach net [$block getNets] {
 }
 verdict pins [expr {$joined > 0 && ![llength $apart]}] \
     "$pin_count pins on $joined nets, each net's pins joined by its own wires[expr {[llength $apart] ? "; apart on [llength $apart] nets: [lrange $apart 0 4]" : ""}]"
+
+# No wire or via of the top may overlap an instance's obstruction on the
+# same layer. This router reaches a pin even where an obstruction covers it,
+# which another router would refuse, so the shapes themselves are judged.
+set obstructions {}
+foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    dict lappend obstructions [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set crossings {}
+set inside 0
+dict for {name shapes} $wires {
+    foreach shape $shapes {
+        foreach piece $shape {
+            lassign $piece layer x0 y0 x1 y1
+            if {![dict exists $obstructions $layer]} continue
+            foreach inst $instances {
+                lassign [dict get $origins $inst] dx dy
+                lassign [list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 - $dx}] [expr {$y1 - $dy}]] rx0 ry0 rx1 ry1
+                if {$rx1 <= 0 || $rx0 >= $width || $ry1 <= 0 || $ry0 >= $height} continue
+                incr inside
+                foreach box [dict get $obstructions $layer] {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$rx0 < $bx1 && $bx0 < $rx1 && $ry0 < $by1 && $by0 < $ry1} {
+                        lappend crossings "$name on $layer in $inst"
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+verdict obstructions [expr {$inside > 0 && ![llength $crossings]}] \
+    "$inside wire and via pieces of the top inside the instances, [llength $crossings] of them on an obstruction[expr {[llength $crossings] ? ": [lrange $crossings 0 4]" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Wires of the top
