@@ -456,12 +456,13 @@ foreach net {VDD VSS} {
 }
 verdict grid $ok "[llength $arrays] V9 arrays; [join $text {; }]"
 
-# The layout tool's own check, from the grid's Pad pins alone
+# The layout tool's own check, from the grid's Pad pins alone. It names
+# each instance whose supply pin no shape of the grid reaches.
 foreach net {VDD VSS} {
     set status [catch { check_power_grid -net $net -error_file $work/power_grid_$net.rpt } message]
-    set instances_on 0
-    foreach iterm [[$block findNet $net] getITerms] { incr instances_on }
-    verdict power_grid_$net [expr {!$status}] "$net reaches the supply pins of $instances_on instances from the Pad stripes[expr {$status ? ": $message" : ""}]"
+    set pins [lmap iterm [[$block findNet $net] getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    verdict power_grid_$net [expr {!$status && [llength $pins] == [llength $instances]}] \
+        [expr {$status ? "$net: $message, see $work/power_grid_$net.rpt" : "$net: every shape joined to the Pad stripes, [join $pins { and }] reached"}]
 }
 
 # ----------------------------------------------------------------------------
