@@ -305,8 +305,9 @@ dict for {name origin} $origins {
 # Each west pin of the west instance and each north pin of both meets a port
 # straight across the margin, in the pin's own layer and size. The shared
 # pins take the west instance's place. The east instance's own west pins go
-# to the south edge under the channel, three M5 tracks apart, the lowest pin
-# nearest that instance.
+# to the nearer of the south and north edges along the channel, three M5
+# tracks apart, the pin nearest that edge taking the port nearest the
+# instance, so that no two wires cross.
 proc port_at {name layer x0 y0 x1 y1} {
     global um
     place_pin -pin_name $name -layer $layer \
@@ -336,14 +337,23 @@ set m5 [$tech findLayer M5]
 set m5_pitch [$m5 getPitch]
 set m5_width [$m5 getWidth]
 set m5_offset [expr {round(0.012 * $unit)}]
-set x [expr {$x_east - 2 * $unit}]
-set x [expr {$x - ($x - $m5_offset) % $m5_pitch}]
-foreach entry [lsort -integer -index 1 $channel] {
-    set port [lindex $entry 0]
-    port_at $port M5 [expr {$x - $m5_width / 2}] 0 [expr {$x + $m5_width / 2}] [expr {round(0.432 * $unit)}]
-    set x [expr {$x - 3 * $m5_pitch}]
+set depth [expr {round(0.432 * $unit)}]
+set start [expr {$x_east - 2 * $unit}]
+set start [expr {$start - ($start - $m5_offset) % $m5_pitch}]
+set sorted [lsort -integer -index 1 $channel]
+set lower {}
+set upper {}
+foreach entry $sorted {
+    if {[lindex $entry 1] < $height / 2} { lappend lower $entry } else { lappend upper $entry }
 }
-if {$x < $margin + $width} { give_up ports "the channel holds too few ports for [llength $channel] pins" }
+foreach {entries y0 y1} [list $lower 0 $depth [lreverse $upper] [expr {$die_y - $depth}] $die_y] {
+    set x $start
+    foreach entry $entries {
+        port_at [lindex $entry 0] M5 [expr {$x - $m5_width / 2}] $y0 [expr {$x + $m5_width / 2}] $y1
+        set x [expr {$x - 3 * $m5_pitch}]
+    }
+    if {$x < $margin + $width} { give_up ports "the channel holds too few ports for [llength $entries] pins" }
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -775,10 +785,9 @@ foreach {view mode} {model func model shift flat func flat shift} {
 # ----------------------------------------------------------------------------
 # Every interface must be timed with the models at both corners in both
 # modes, and flat at SS on the same ports, with every loaded net of the
-# flat reading annotated. The slacks are reported, not judged: they carry the
-# trial top's own wires, which no budget covers (the read-back judges the
-# budgets). The difference of each flat worst slack from the model's is set
-# beside it.
+# flat reading annotated and no slack below zero. The difference of each
+# flat worst slack from the model's is reported beside it, not judged: the
+# model validation holds the tolerance.
 proc shown {value} {
     if {$value eq "none"} { return "   none" }
     return [format %+7.1f $value]
@@ -802,7 +811,7 @@ foreach mode {func shift} {
     foreach corner $corners {
         foreach {title patterns clock budget} $interfaces {
             lassign [dict get $readings model $mode $corner $title] setup_count setup hold_count hold
-            set ok [expr {$setup_count > 0 && $hold_count > 0 && $setup ne "none" && $hold ne "none"}]
+            set ok [expr {$setup_count > 0 && $hold_count > 0 && $setup ne "none" && $hold ne "none" && $setup >= 0 && $hold >= 0}]
             verdict model_${mode}_$corner $ok [format "%-16s %-4s ports %3d  setup %s  hold %s" \
                 $title $clock $setup_count [shown $setup] [shown $hold]]
         }
@@ -810,7 +819,8 @@ foreach mode {func shift} {
     foreach {title patterns clock budget} $interfaces {
         lassign [dict get $readings model $mode SS $title] model_setup_count model_setup model_hold_count model_hold
         lassign [dict get $readings flat $mode SS $title] flat_setup_count flat_setup flat_hold_count flat_hold
-        set ok [expr {$flat_setup_count == $model_setup_count && $flat_hold_count == $model_hold_count}]
+        set ok [expr {$flat_setup_count == $model_setup_count && $flat_hold_count == $model_hold_count &&
+                      $flat_setup ne "none" && $flat_hold ne "none" && $flat_setup >= 0 && $flat_hold >= 0}]
         verdict flat_${mode}_SS $ok [format "%-16s %-4s ports %3d of %3d  setup %s against %s (%s)  hold %s against %s (%s)" \
             $title $clock $flat_setup_count $model_setup_count \
             [shown $flat_setup] [shown $model_setup] [less $flat_setup $model_setup] \
