@@ -168,6 +168,11 @@ Placement                   VDD stripes at 19.2 um and 69.2 um, VSS stripes at 4
 Bumps                       Power bumps of each net on its stripes
 =========================== ===============================================================================
 
+The trial top of section 8 builds this mesh from the views: Pad stripes 2 um wide at the heights above,
+with a V9 array at each crossing of a stripe and an M9 strap of its net, 708 arrays over two ``wpe``
+instances. The layout tool's power-grid check reaches both supply pins of each instance from the
+stripes alone. It joins the grid and does not analyse its drop.
+
 The 3% IR limit of the requirements is shared out between the levels, because their drops add. From these
 crossings the block holds its static IR drop within 2% of the supply on each rail (14 mV at 0.7 V), with
 1.2 mW assumed for each of its twelve SRAMs, at any height of the stripes within one 50 um period of the
@@ -222,7 +227,8 @@ pins equal release 1.2's, supplies included (``make lef_pins`` with 1.2's LEF as
   SPEF annotates every net that has a load, and the four SDC files load with their clock periods.
 - The LEF, the netlist and the three models name the same 575 ports in the same directions. The LEF
   holds 107 pins on M4 on the west edge and 468 on M5 on the north edge, VDD and VSS on their M9
-  straps, and obstructions over M1 to M8 across the whole die.
+  straps, and obstructions over M1 to M8 across the whole die except exactly one window at each
+  signal pin on the pin's own layer (section 8.1).
 - Every model has setup arcs on 310 inputs, hold arcs on 309 and clock-to-output arcs on 225 outputs,
   each on its interface's clock. The 38 ports without arcs are the unread inputs and constant outputs
   that the sign-off configuration lists, and ``scan_en``, which ``func`` holds at 0. ``rst_n`` has a
@@ -247,10 +253,110 @@ Scan chains 0 to 6, in and out  clk     300 ps   +87.7 ps     +26.7 ps    +155.6
 Scan chain 7, in and out        hclk    1.0 ns   +801.8 ps    +15.2 ps    +797.7 ps    +23.5 ps
 =============================== ======= ======== ============ =========== ============ ===========
 
-Not checked on the views: the GDS beyond its presence, the lines of the SDC files other than their
-clocks, a top grid landing V9 on the M9 straps, and routing into the pins through the obstructions. The
-models cover ``func`` only and carry no power. The timing writer leaves out the exceptions with ``-to``,
-which are the bounds of the clock-domain crossings, and no port path crosses clocks.
+8.1 Pin windows
+~~~~~~~~~~~~~~~
+
+A router finds no way into a pin that lies inside an obstruction of its own layer, so the LEF opens the
+M4 and M5 obstructions at each signal pin. A window spans the pin's depth (0.432 um) and one routing pitch
+(0.048 um) beyond each side of the pin across the layer's direction, so it is 0.120 um wide for a pin of
+0.024 um. As drawn metal the obstruction next to a window would be wide and would ask 0.072 um of
+spacing, more than the window leaves, so it carries the layer's minimum width (0.024 um) as its
+design-rule width. The block's route keeps its own spacing to each pin, and the top's wire lies on the
+pin's track inside the window. The read-back requires M1 to M8 covered over the whole die except exactly
+those windows, and ``make TOP=wpe_w128 lef_pins`` still finds the signal pins of ``wpe_w128`` equal to
+those of ``wpe``.
+
+8.2 Trial top
+~~~~~~~~~~~~~
+
+After the read-back, ``make check_views`` builds a trial top of two instances as a chip team would,
+from the views alone: the LEF, the models and the SDC from ``views/<top>/`` (``VIEWS_DIR``), and the
+netlist and SPEF that ``make handoff`` builds, each read only once its SHA-256 equals the manifest's. It
+is a check of the views and not a deliverable. The two instances stand side by side and unmirrored,
+4.8 um inside the outline, with a channel of about 20 um between them. Each west pin of the west
+instance and each north pin of both meets a top port straight across the margin, in the pin's layer
+and size, and the east instance's west pins go to ports on the nearer of the south and north edges
+along the channel. The instances share ``rst_n``, ``hresetn`` and ``scan_en``. Every other pin has a
+port of its own, and one clock drives the two ports of each domain, so that the top adds no skew that a
+chip's clock tree would balance. The grid is the Pad mesh of section 5. The router routes every net on
+M2 to M7, globally and in detail.
+
+The trial top fails on any item below.
+
+========================= ===========================================================================
+Item                      Requirement
+========================= ===========================================================================
+Manifest                  Each view read equals its hash in the manifest, and the manifest and its
+                          checker exist
+Straps                    One M9 strap of each net every 2.7 um across the LEF
+Grid                      A V9 array from each stripe onto every M9 strap of its net that it crosses,
+                          and none onto the other net
+Power-grid check          The layout tool's check reaches the supply pins of both instances from the
+                          Pad stripes alone
+Route                     No violation left by the router
+Pins                      Every pin of every net, the instances' and the top's, joined by the net's
+                          own wires and vias
+Obstructions              No wire or via of the top on an obstruction of an instance, judged on the
+                          shapes, because this router reaches a pin that an obstruction covers
+Timing                    Every interface timed with the models in both modes at SS and FF and flat at
+                          SS on the same ports, every loaded net of the flat reading annotated, and
+                          no slack below zero
+========================= ===========================================================================
+
+Each mode is timed with the clocks, uncertainties and ``scan_en`` value of the block's SDC of that mode
+(``wpe`` at its 1.6 GHz grade), at 5 ns for ``shift``. Inputs are driven by a BUFx2, outputs see 4 fF, and
+each budget counts from the middle of the model's clock tree paths at the corner, as in the read-back.
+The models carry the block's derates in their arcs, so the model reading derates only the top's wires,
+and the flat reading takes the block's derates from its SDC. The flat reading places each instance's
+netlist under its instance with that instance's SPEF and the top's own wires as the layout tool
+extracts them. A ``shift`` model is used where the views hold one (``<top>_shift_<corner>.lib``), and
+the ``func`` model otherwise. The results of release 4.1's views (run record r38) are listed below.
+
+=============================== =============== =============== ===============
+Figure                          ``wpe``         ``wpe_g3``      ``wpe_w128``
+=============================== =============== =============== ===============
+Outline                         518.40 x        613.44 x        518.40 x
+                                123.12 um       144.72 um       123.12 um
+Nets, pins joined               1,147, 2,297    1,147, 2,297    1,147, 2,297
+Router violations               0               0               0
+V9 arrays                       708             864             708
+Worst setup, models at SS       +35.3 ps        +67.5 ps        +87.6 ps
+Worst hold, models at FF        +15.1 ps        +16.0 ps        +13.1 ps
+=============================== =============== =============== ===============
+
+The flat reading against the models' at SS in ``func`` is listed below for ``wpe``: the flat worst slack,
+and in brackets the flat slack less the model's. ``wpe_g3`` and ``wpe_w128`` give the same pattern
+(run record r38).
+
+=============================== ======= ==================== ====================
+Interface                       Clock   Setup at SS          Hold at SS
+=============================== ======= ==================== ====================
+Pixel stream inputs             clk     +35.3 ps (+0.0)      +77.6 ps (-0.3)
+``px_ready``                    clk     +63.1 ps (-21.8)     +158.8 ps (-20.4)
+``rec_ready``                   clk     +84.6 ps (+0.1)      +100.2 ps (-0.1)
+``rec_valid``, ``rec_data``     clk     +87.3 ps (-22.1)     +74.1 ps (-15.9)
+AHB inputs                      hclk    +557.2 ps (+0.0)     +47.0 ps (-0.1)
+AHB outputs                     hclk    +568.6 ps (-22.3)    +100.6 ps (-9.6)
+Scan chains 0 to 6, in          clk     +48.4 ps (+0.6)      +105.9 ps (-0.5)
+Scan chains 0 to 6, out         clk     +91.2 ps (-20.1)     +97.2 ps (-16.9)
+Scan chain 7, in                hclk    +868.8 ps (+0.8)     +45.6 ps (-0.7)
+Scan chain 7, out               hclk    +785.6 ps (-12.5)    +145.8 ps (-11.7)
+=============================== ======= ==================== ====================
+
+The inputs agree within 1 ps (within 3.7 ps on ``wpe_w128``). Every output reads 9 to 25 ps worse flat
+than with the models, for setup and for hold. On the path from ``wpe_0``'s reset synchroniser to
+``rec_valid`` the model gives an arrival of 436.2 ps at the port and the flat netlist 457.7 ps, a ratio
+of 1.05, which is the block's late derate. Timed flat without the derates the same path arrives at
+435.9 ps. The models' clock-to-output arcs hold no derate, so a top that times the outputs on the
+models is optimistic by about 5% of each clock-to-output path. The trial top reports these differences
+and does not judge them, since the model validation holds the tolerance.
+
+Not checked on the views: the GDS beyond its presence and the lines of the SDC files other than their
+clocks and the values that the trial top takes from them. The trial top checks the routing against the
+router's own rules only, without the sign-off's DRC, and it neither analyses the top's IR drop nor
+times the top with the sign-off's extraction of its wires. A strap missing at either end of the block is
+not seen by the strap check. The timing writer leaves out the exceptions with ``-to``, which are the
+bounds of the clock-domain crossings, and no port path crosses clocks.
 
 9 The derivative wpe_g3
 -----------------------

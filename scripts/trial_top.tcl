@@ -9,6 +9,7 @@ set work     $::env(CHECK_DIR)/trial_top
 set top      $::env(DESIGN_TOP)
 set pair     ${top}_pair
 set step     [expr {[info exists ::env(TRIAL_STEP)] ? $::env(TRIAL_STEP) : "layout"}]
+set started  [clock seconds]
 file mkdir $work
 source scripts/views.tcl
 
@@ -828,8 +829,9 @@ foreach mode {func shift} {
     }
 }
 
+set seconds [expr {[clock seconds] - $started}]
 if {$failures} {
-    puts "trial_top: FAIL ($failures)"
+    puts "trial_top: FAIL ($failures) in $seconds s"
     exit 1
 }
-puts "trial_top: PASS"
+puts "trial_top: PASS in $seconds s"
