@@ -669,14 +669,15 @@ $(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 # and timed with the models and flat. It reads the committed views from
 # VIEWS_DIR and the built ones from $(HANDOFF), each against the manifest of
 # VIEWS_DIR; VIEWS_DIR=$(HANDOFF) takes the manifest that make handoff
-# writes there. The trial top pins its threads at 4.
-VIEWS_DIR ?= $(VIEWS)
+# writes there. The trial top runs on 4 threads whatever THREADS says.
+VIEWS_DIR    ?= $(VIEWS)
+TRIAL_LAYOUT := $(subst -threads $(THREADS),-threads 4,$(LAYOUT))
 check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 	@mkdir -p $(BUILD)/check_views
 	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
-	    $(LAYOUT) scripts/trial_top.tcl > $(BUILD)/check_views/trial_top.log 2>&1; \
+	    $(TRIAL_LAYOUT) scripts/trial_top.tcl > $(BUILD)/check_views/trial_top.log 2>&1; \
 	    status=$$?; grep '^trial_top' $(BUILD)/check_views/trial_top.log; exit $$status
 
 # The LEF's pins against another release's or block's LEF, LEF_REFERENCE
