@@ -272,9 +272,9 @@ set tech  [ord::get_db_tech]
 # Outline and placement
 # ----------------------------------------------------------------------------
 # Side by side and unmirrored, in a margin of 4.8 um for the ports, with a
-# channel between them that takes the west pins of the east instance down
-# to ports on the south edge. Places step by 0.24 um, a whole number of the
-# M4, M5 and Pad pitches, so the pins of both instances stay on the tracks.
+# channel of about 20 um between them for the west pins of the east
+# instance. Places step by 0.24 um, a whole number of the M4, M5 and Pad
+# pitches, so the pins of both instances stay on the tracks.
 set width  [$master getWidth]
 set height [$master getHeight]
 set step   [expr {round(0.24 * $unit)}]
@@ -329,7 +329,7 @@ dict for {name shape} $pins {
             port_at $port $layer 0 [expr {$dy + $y0}] [expr {$x1 - $x0}] [expr {$dy + $y1}]
         } elseif {$x0 == 0} {
             lappend channel [list $port $y0]
-        } elseif {$x0 != 0} {
+        } else {
             give_up ports "pin $name of $top.lef is on neither the west nor the north edge"
         }
     }
@@ -471,9 +471,9 @@ verdict grid $ok "[llength $arrays] V9 arrays; [join $text {; }]"
 # each instance whose supply pin no shape of the grid reaches.
 foreach net {VDD VSS} {
     set status [catch { check_power_grid -net $net -error_file $work/power_grid_$net.rpt } message]
-    set pins [lmap iterm [[$block findNet $net] getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-    verdict power_grid_$net [expr {!$status && [llength $pins] == [llength $instances]}] \
-        [expr {$status ? "$net: $message, see $work/power_grid_$net.rpt" : "$net: every shape joined to the Pad stripes, [join $pins { and }] reached"}]
+    set supply_pins [lmap iterm [[$block findNet $net] getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    verdict power_grid_$net [expr {!$status && [llength $supply_pins] == [llength $instances]}] \
+        [expr {$status ? "$net: $message, see $work/power_grid_$net.rpt" : "$net: every shape joined to the Pad stripes, [join $supply_pins { and }] reached"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -489,7 +489,8 @@ write_def $work/$pair.def
 
 if {![file exists $work/route_drc.rpt]} { give_up route "the router wrote no violation report" }
 set violations [regexp -all -line {^\s*violation type} [read_text $work/route_drc.rpt]]
-verdict route [expr {$violations == 0}] "[llength [$block getNets]] nets routed on M2 to M7, $violations violations"
+set signals [llength [lsearch -all -inline -not [lmap net [$block getNets] { $net getSigType }] {[PG]*}]]
+verdict route [expr {$violations == 0}] "$signals signal nets routed on M2 to M7, $violations violations"
 
 # ----------------------------------------------------------------------------
 # Pins reached
@@ -799,10 +800,11 @@ proc less {flat model} {
     return [format %+6.1f [expr {$flat - $model}]]
 }
 
-foreach mode {func shift} {
-    lassign [read_text $work/annotation_flat_$mode.txt] count loaded names
-    verdict annotation_$mode [expr {$loaded == 0}] \
-        "flat $mode: the SPEFs of both instances and the top's wires annotate every loaded net, $count drivers without a load left out[expr {$loaded ? "; missing $loaded: $names" : ""}]"
+foreach {view mode} {model func model shift flat func flat shift} {
+    lassign [read_text $work/annotation_${view}_$mode.txt] count loaded names
+    set source [expr {$view eq "flat" ? "the SPEFs of both instances and the top's wires" : "the top's wires"}]
+    verdict annotation_${view}_$mode [expr {$loaded == 0}] \
+        "$view $mode: $source annotate every loaded net, $count drivers without a load left out[expr {$loaded ? "; missing $loaded: $names" : ""}]"
 }
 
 foreach mode {func shift} {
