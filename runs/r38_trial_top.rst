@@ -9,7 +9,7 @@ taken from each block's extraction-only sign-off run with the date line
 cleared. No view was committed yet, so ``make check_views`` read the
 committed views from the hand-off folder and its manifest, which ``make
 handoff`` writes there (``VIEWS_DIR=build/<top>/handoff``). The commands
-below ran at commit 9aeb495 with the logs in the check folder of each
+below ran at commit febe1ec with the logs in the check folder of each
 block.
 
 .. code-block:: text
@@ -19,8 +19,8 @@ block.
 
 The read-back and the trial top passed on all three blocks, and ``make
 lef_pins`` found the 577 pins of ``wpe_w128`` equal to those of ``wpe``
-with the supplies compared on M9. Each block took 59 to 89 s in all, of
-which the trial top took 7 to 8 s and the read-back the rest.
+with the supplies compared on M9. Each block took 69 to 95 s in all, of
+which the trial top took 7 to 12 s and the read-back the rest.
 
 1 Pin windows
 =============
@@ -88,11 +88,11 @@ Some lines of ``wpe``'s run:
 
    trial_top: grid PASS 708 V9 arrays; VDD stripes at 19.20 and 69.20 um, 176 of 176 straps joined from each, 0 arrays of the other net; VSS stripes at 44.20 and 94.20 um, 178 of 178 straps joined from each, 0 arrays of the other net
    trial_top: power_grid_VDD PASS VDD: every shape joined to the Pad stripes, wpe_0/VDD and wpe_1/VDD reached
-   trial_top: route PASS 1149 nets routed on M2 to M7, 0 violations
+   trial_top: route PASS 1147 signal nets routed on M2 to M7, 0 violations
    trial_top: pins PASS 2297 pins on 1147 nets, each net's pins joined by its own wires
    trial_top: obstructions PASS 2086 wire and via pieces of the top inside the instances, 0 of them on an obstruction
    trial_top: annotation_func PASS flat func: the SPEFs of both instances and the top's wires annotate every loaded net, 1796 drivers without a load left out
-   trial_top: PASS in 8 s
+   trial_top: PASS in 7 s
 
 The first trial top shared one port of each clock between both instances,
 and hold at FF read -45.3 ps on ``wpe``'s pixel inputs, the clock reaching
