@@ -149,12 +149,15 @@ LEF changed, manifest as built              ``manifest FAIL ... wpe.lef differs 
 V9 arrays removed over the east instance    ``grid FAIL ... 88 of 176 straps joined``;
                                             ``power_grid_VDD FAIL`` with PSM-0039, unconnected
                                             instance ``wpe_1/VDD``
+Wire of ``wpe_0_clk`` removed after routing ``pins FAIL ... apart on 1 nets: {wpe_0_clk
+                                            (wpe_0_clk)}``
 =========================================== ====================================================
 
-The last case ran in a copy of the script that deletes the VDD arrays over
-the east instance after the grid is built. With the block connection left
-out of the grid's definition instead, the layout tool joined the stripes
-to the straps on its own (PDN-0260), so that case cannot fail.
+The last two cases ran in copies of the script that delete the VDD arrays
+over the east instance after the grid is built, or the routed wire of one
+net before the DEF is written. With the block connection left out of the
+grid's definition instead, the layout tool joined the stripes to the straps
+on its own, so that case cannot fail.
 
 5 Unchecked
 ===========
