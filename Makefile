@@ -282,12 +282,18 @@ ir_placements: $(BUILD)/final.def $(BUILD)/final.gds
 # Which of the die's windows the sign-off DRC draws checked. DRC_RUNS lists
 # NAME=FOLDER for each draw's output folder, DRC_LAYOUT names the layout
 # that they read, and DRC_NETS a file of nets whose windows are listed with
-# the draws that picked them.
-DRC_RUNS   ?= full=build/signoff/$(TOP)
-DRC_LAYOUT ?= $(BUILD)/final.def
-DRC_NETS   ?=
+# the draws that picked them. DRC_BEFORE (NAME=CSV) names earlier draws'
+# windows, as the CSV of an earlier run record, and DRC_STOPPED=1 takes the
+# folders of runs stopped as their deck started.
+DRC_RUNS    ?= full=build/signoff/$(TOP)
+DRC_LAYOUT  ?= $(BUILD)/final.def
+DRC_NETS    ?=
+DRC_MACROS  ?= $(FLOW_HOME)/platforms/asap7/lef/$(SRAM_MACRO).lef
+DRC_BEFORE  ?=
+DRC_STOPPED ?=
 drc_windows: $(DRC_LAYOUT)
-	python3 scripts/drc_windows.py $(if $(DRC_NETS),--nets $(DRC_NETS)) $< $(DRC_RUNS)
+	python3 scripts/drc_windows.py $(if $(DRC_NETS),--nets $(DRC_NETS)) --macros $(DRC_MACROS) \
+	  $(if $(DRC_BEFORE),--before $(DRC_BEFORE)) $(if $(DRC_STOPPED),--stopped) $< $(DRC_RUNS)
 
 # The block's bench with the kit's behavioural model of its SRAM macro, in
 # a copy of the checkout (a derivative's bench is patched there)

@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # drc_windows.py   Which of the die's windows each sign-off DRC draw checked
 # ----------------------------------------------------------------------------
-"""Usage: drc_windows.py [--nets NETS] LAYOUT.def NAME=RUN_FOLDER [NAME=RUN_FOLDER ...]
+"""Usage: drc_windows.py [--nets NETS] [--macros LEF] [--before NAME=CSV] [--stopped]
+                      LAYOUT.def NAME=RUN_FOLDER [NAME=RUN_FOLDER ...]
 
 The sign-off's DRC runs the kit's deck on a draw of the die's windows, one
 clipped GDS (drc/windowN.gds) for each. The GDS names no window, so each is
@@ -19,8 +20,17 @@ report.json) and the tiles that no draw covered, as reStructuredText, and
 writes build/drc_windows.csv (draw, column, row). With --nets, a file that
 names one net a line, it also lists every window that the wiring of those
 nets crosses in LAYOUT.def, the draws that picked it, and those that no
-draw picked. Exits 1 when a file can't be read or placed, or a listed net
-has no wiring, 2 on wrong arguments.
+draw picked.
+
+With --macros, the LEF of the block's SRAM macro, a window lies over the
+macros when their instances in LAYOUT.def cover a quarter of it or more,
+and the other windows form the logic band. The table then counts the new windows in
+the logic band, the undrawn windows are listed by band, and a map marks
+them. With --before, the windows of earlier draws (a CSV that this script
+wrote) count as drawn before the first run folder. With --stopped, the
+folders are runs stopped when their deck started, which hold their window
+files but no report. Exits 1 when a file can't be read or placed, or a
+listed net has no wiring, 2 on wrong arguments.
 """
 import csv
 import glob
@@ -95,6 +105,42 @@ def die_size(def_path):
     return design.group(1), x1, y1, int(units.group(1))
 
 
+def macro_tiles(def_path, lef_path, units, columns, rows, tile_w, tile_h):
+    """Tiles that the placed instances of the LEF's macro cover by a quarter or more."""
+    try:
+        lef = open(lef_path).read()
+        text = open(def_path).read()
+    except OSError as error:
+        fail(f"cannot read: {error}")
+    macro = re.search(r"^MACRO (\S+)", lef, re.M)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.M)
+    if not macro or not size:
+        fail(f"{lef_path} has no MACRO or SIZE line")
+    width, height = float(size.group(1)), float(size.group(2))
+    boxes = []
+    pattern = rf"^\s*- \S+ {re.escape(macro.group(1))} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;"
+    for x, y, orient in re.findall(pattern, text, re.M):
+        w, h = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+        boxes.append((int(x) / units, int(y) / units, int(x) / units + w, int(y) / units + h))
+    if not boxes:
+        fail(f"{def_path} places no {macro.group(1)}")
+
+    # The gaps between a group's macros leave the band's edge windows about
+    # 0.3 covered, and a macro top just inside the next row covers 0.11.
+    tiles = set()
+    for column in range(columns):
+        for row in range(rows):
+            area = 0.0
+            for left, bottom, right, top in boxes:
+                overlap_w = min(right, (column + 1) * tile_w) - max(left, column * tile_w)
+                overlap_h = min(top, (row + 1) * tile_h) - max(bottom, row * tile_h)
+                if overlap_w > 0 and overlap_h > 0:
+                    area += overlap_w * overlap_h
+            if area >= 0.25 * tile_w * tile_h:
+                tiles.add((column, row))
+    return macro.group(1), len(boxes), tiles
+
+
 def net_tiles(def_path, units, nets_path, tile_w, tile_h):
     """Tiles that the routed wiring of each listed net crosses."""
     try:
@@ -134,16 +180,46 @@ def net_tiles(def_path, units, nets_path, tile_w, tile_h):
 
 
 def main():
-    nets_path = None
-    if len(sys.argv) > 2 and sys.argv[1] == "--nets":
-        nets_path = sys.argv[2]
-        del sys.argv[1:3]
-    if len(sys.argv) < 3 or any("=" not in a for a in sys.argv[2:]):
+    options = {"--nets": None, "--macros": None, "--before": None}
+    stopped = False
+    while len(sys.argv) > 1 and sys.argv[1].startswith("--"):
+        if sys.argv[1] == "--stopped":
+            stopped = True
+            del sys.argv[1]
+        elif sys.argv[1] in options and len(sys.argv) > 2:
+            options[sys.argv[1]] = sys.argv[2]
+            del sys.argv[1:3]
+        else:
+            print(__doc__)
+            sys.exit(2)
+    nets_path = options["--nets"]
+    if (len(sys.argv) < 3 or any("=" not in a for a in sys.argv[2:])
+            or (options["--before"] and "=" not in options["--before"])):
         print(__doc__)
         sys.exit(2)
     design, die_w, die_h, units = die_size(sys.argv[1])
     columns, rows = math.ceil(die_w / 10.0), math.ceil(die_h / 10.0)
     tile_w, tile_h = die_w / columns, die_h / rows
+
+    over_macros = set()
+    if options["--macros"]:
+        macro, count, over_macros = macro_tiles(sys.argv[1], options["--macros"], units, columns, rows,
+                                                tile_w, tile_h)
+        print(f"{len(over_macros)} windows lie over the {count} instances of {macro}")
+
+    before = None
+    if options["--before"]:
+        before_name, before_path = options["--before"].split("=", 1)
+        before_draws = {}
+        try:
+            with open(before_path, newline="") as handle:
+                for entry in csv.DictReader(handle):
+                    before_draws.setdefault(entry["draw"], set()).add((int(entry["column"]), int(entry["row"])))
+        except (OSError, KeyError, ValueError) as error:
+            fail(f"cannot read {before_path}: {error}")
+        if not before_draws:
+            fail(f"{before_path} names no window")
+        before = (before_name, before_draws)
 
     draws = []
     for argument in sys.argv[2:]:
@@ -152,11 +228,16 @@ def main():
         if not files:
             fail(f"{folder}/drc holds no window GDS")
         report = os.path.join(folder, "report.json")
-        if not os.path.isfile(report):
-            fail(f"no {report}")
-        figures = json.load(open(report)).get("figures", {})
-        if "drc_violations" not in figures:
-            fail(f"{report} has no figure drc_violations")
+        if stopped:
+            if os.path.exists(report):
+                fail(f"{folder} holds a report, so its run was not stopped")
+            figures = {"drc_violations": "not run"}
+        else:
+            if not os.path.isfile(report):
+                fail(f"no {report}")
+            figures = json.load(open(report)).get("figures", {})
+            if "drc_violations" not in figures:
+                fail(f"{report} has no figure drc_violations")
         tiles = {}
         for path in files:
             column, row = window_tile(path, design, columns, rows, tile_w, tile_h)
@@ -167,27 +248,61 @@ def main():
 
     covered = set()
     lines = []
+    if before:
+        for tiles in before[1].values():
+            covered |= tiles
+        line = [before[0], sum(len(tiles) for tiles in before[1].values()), len(covered), len(covered)]
+        if over_macros:
+            line[3:3] = [len(covered - over_macros)]
+            line.append(len(covered - over_macros))
+        lines.append(tuple(line + ["-"]))
     for name, tiles, violations in draws:
         new = set(tiles) - covered
         covered |= set(tiles)
-        lines.append((name, len(tiles), len(new), len(covered), violations))
+        line = [name, len(tiles), len(new), len(covered)]
+        if over_macros:
+            line[3:3] = [len(new - over_macros)]
+            line.append(len(covered - over_macros))
+        lines.append(tuple(line + [violations]))
 
     total = columns * rows
     print(f"Die {die_w} x {die_h} um in {columns} x {rows} = {total} windows of {tile_w:.3f} x {tile_h:.3f} um")
     print()
     header = ("Draw", "Windows", "New", "Covered so far", "Violations")
+    if over_macros:
+        header = ("Draw", "Windows", "New", "New, logic band", "Covered so far", "Logic band so far",
+                  "Violations")
     widths = [max(len(str(x)) for x in col) for col in zip(header, *lines)]
     rule = "  ".join("=" * w for w in widths)
     print(rule)
-    print("  ".join(str(h).ljust(w) for h, w in zip(header, widths)))
+    print("  ".join(str(h).ljust(w) for h, w in zip(header, widths)).rstrip())
     print(rule)
     for line in lines:
-        print("  ".join(str(c).ljust(w) for c, w in zip(line, widths)))
+        print("  ".join(str(c).ljust(w) for c, w in zip(line, widths)).rstrip())
     print(rule)
-    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - covered)
+    tiles_all = [(c, r) for c in range(columns) for r in range(rows)]
+    missing = sorted(set(tiles_all) - covered)
     print()
-    print(f"{len(covered)} of {total} windows covered; {len(missing)} not covered"
-          + (": " + ", ".join(f"({c},{r})" for c, r in missing) if missing else ""))
+    if over_macros:
+        for label, tiles in (("Logic band", set(tiles_all) - over_macros), ("Over the macros", over_macros)):
+            left = [tile for tile in missing if tile in tiles]
+            print(f"{label}: {len(tiles) - len(left)} of {len(tiles)} windows covered; {len(left)} not covered"
+                  + (": " + ", ".join(f"({c},{r})" for c, r in left) if left else ""))
+    else:
+        print(f"{len(covered)} of {total} windows covered; {len(missing)} not covered"
+              + (": " + ", ".join(f"({c},{r})" for c, r in missing) if missing else ""))
+
+    # Map, top row first
+    print()
+    for row in reversed(range(rows)):
+        marks = ""
+        for column in range(columns):
+            drawn = (column, row) in covered
+            if (column, row) in over_macros:
+                marks += "M" if drawn else "-"
+            else:
+                marks += "#" if drawn else "."
+        print(f"{row:>4}  {marks}")
 
     if nets_path:
         found = net_tiles(sys.argv[1], units, nets_path, tile_w, tile_h)
