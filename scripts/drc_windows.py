@@ -24,10 +24,10 @@ draw picked.
 
 With --macros, the LEF of the block's SRAM macro, a window lies over the
 macros when their instances in LAYOUT.def cover a quarter of it or more,
-and the other windows form the logic band. The table then counts the new windows in
-the logic band, the undrawn windows are listed by band, and a map marks
-them. With --before, the windows of earlier draws (a CSV that this script
-wrote) count as drawn before the first run folder. With --stopped, the
+and the other windows form the logic band. The table then counts the new
+windows in the logic band, the undrawn windows are listed by band, and a
+map marks them. With --before, the windows of earlier draws (a CSV that
+this script wrote) count as drawn before the first run folder. With --stopped, the
 folders are runs stopped when their deck started, which hold their window
 files but no report. Exits 1 when a file can't be read or placed, or a
 listed net has no wiring, 2 on wrong arguments.
@@ -219,6 +219,9 @@ def main():
             fail(f"cannot read {before_path}: {error}")
         if not before_draws:
             fail(f"{before_path} names no window")
+        for tiles in before_draws.values():
+            if any(not (0 <= c < columns and 0 <= r < rows) for c, r in tiles):
+                fail(f"{before_path} names a window outside the {columns} x {rows} grid")
         before = (before_name, before_draws)
 
     draws = []
