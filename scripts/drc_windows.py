@@ -125,8 +125,8 @@ def macro_tiles(def_path, lef_path, units, columns, rows, tile_w, tile_h):
     if not boxes:
         fail(f"{def_path} places no {macro.group(1)}")
 
-    # The gaps between a group's macros leave the band's edge windows about
-    # 0.3 covered, and a macro top just inside the next row covers 0.11.
+    # A window at the band's edge over the gap between two macros is still
+    # 0.28 covered, and a macro top just inside the next row covers 0.11.
     tiles = set()
     for column in range(columns):
         for row in range(rows):
