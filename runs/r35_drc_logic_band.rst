@@ -6,10 +6,11 @@ The DRC draws of run records r28 and r34 left windows of the logic band
 undrawn: four of ``wpe`` and fourteen of ``wpe_w128``. Further seeds were
 chosen here to draw exactly those windows, on the released layouts, routed
 DEFs 33b00fa3 (``wpe``) and 25463fb8 (``wpe_w128``), SHA-256, and their GDS
-as released (2ccc47c8 and ec9e9042). A GDS written without the writer's
-timestamps differs from these only in its header records, so the draws
-stand for it. The runs were made from commit 80aae88. Every draw passed
-with no violation. The 18 rules that stock
+as released (2ccc47c8 and ec9e9042). The GDS writer of release 4.1 drops
+the timestamps of the header records and leaves the shapes alone, so the
+draws stand for its GDS too. The first stopped runs were made from commit 80aae88 and
+the rest from d379d1d, which changes only the hand-off's rules and
+scripts. Every draw passed with no violation. The 18 rules that stock
 blocks break too are not judged, and their markers are given for
 completeness.
 
@@ -219,5 +220,6 @@ when it is wrong:
 The deck has not run on the windows over the macros listed in section 4,
 82 of ``wpe`` and 82 of ``wpe_w128``. The earlier draws' windows come
 from stopped runs on the same layouts, which reproduced r28's and r34's
-tables exactly, not from those records' own folders. ``wpe_g3`` was not drawn
+tables exactly, not from those records' own folders. The GDS written
+without timestamps was not compared with the released one here. ``wpe_g3`` was not drawn
 again, since r28 left none of its logic band undrawn.
