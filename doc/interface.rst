@@ -240,8 +240,9 @@ G = 2 with two rows to a memory word (``wpe_w128``). The fields behave as follow
   section 4.3). A write marks both values for sending to the compute side, and the fit samples the
   compute side's copy once per RR, when that RR's classification starts.
 - SYNC_BUSY is 1 from the end of a threshold write, or from a reset, until the compute side holds the
-  register file's values and the handshake is idle. Once SYNC_BUSY reads 0 after a write, every RR whose
-  classification starts later uses the written values.
+  register file's values and the handshake is back at rest, with the request and the acknowledge low on
+  both sides. Once SYNC_BUSY reads 0 after a write, every RR whose classification starts later uses the
+  written values, and the next write starts a whole transfer. Section 6.3 gives the timing.
 - ERROR is set by every record sent with the error flag, and a write of 1 to bit 0 clears it. A record
   with the error flag sent up to edge A+1 of a compute reset sets it too, also where ERRORS never counts
   that record (section 8.1). The clear of the counts by a compute reset does not set it.
@@ -249,6 +250,34 @@ G = 2 with two rows to a memory word (``wpe_w128``). The fields behave as follow
   counts a record sent at a ``clk`` edge if its data phase begins at the fourth ``hclk`` edge after that
   edge or later. ERROR is set at the ``hclk`` edge at which ERRORS advances, or one edge earlier, because
   the record's error flag also crosses in a synchroniser of its own.
+
+6.3 Threshold transfer timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges here are ``hclk`` edges. A threshold write ends at edge e, the end of its data phase, and a read of
+STATUS returns the state after the edge at which its data phase begins. A transfer starts only from
+rest, at the first edge at which values are marked, so no sooner than e + 1. The request passes two
+``clk`` flops into the acknowledge, which therefore rises after the edge that raised the request, and
+the acknowledge passes two ``hclk`` flops, so the request falls no sooner than three edges after it rose.
+Its fall returns the same way, and the handshake is back at rest no sooner than the fifth edge after the
+transfer started, whatever the ``clk`` period. The next transfer can start one edge later.
+
+The table below gives the last edge up to which SYNC_BUSY must read 1. After a single write made at
+rest, SYNC_BUSY reads 0 from edge e + 6 when three ``clk`` periods are shorter than one ``hclk`` period
+(625 ps), and from e + 6 to e + 8 at 680 ps, where either direction can take one edge more.
+
+=============================================== ==========================
+Writes before the read                          SYNC_BUSY reads 1 up to
+=============================================== ==========================
+Any write, ending at edge e                     e + 5
+After a read of 0 and no reset since, a write   e1 + 11
+ending at e1 and another ending at e1 + 1 or
+later
+=============================================== ==========================
+
+The second row holds because the first write finds the handshake at rest and starts its transfer at
+e1 + 1, which does not carry the later write, and the later write's transfer starts only after the first
+is back at rest.
 
 7 Requests that meet
 --------------------
