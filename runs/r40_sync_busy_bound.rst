@@ -83,6 +83,19 @@ The check passed in every run of every configuration:
    signoff run signoff/wpe_w128.toml --only bench -j 4 --out build/signoff/bench-wpe_w128
    PASS  bench        16 of 16 items passed, 43 s
 
+The netlist simulation passed as well under the four configurations
+(``signoff run signoff/<config>.toml --only gatesim -j 4 --out
+build/signoff/gatesim-<config>``, on copies of each block's synthesized
+netlist and routed DEF, 33b00fa3, cc083e2b and 25463fb8), every run on
+both netlists from three random starts and from all ones:
+
+.. code-block:: text
+
+   wpe_1g6   PASS  gatesim      24 of 24 items passed, 415 s
+   wpe       PASS  gatesim      24 of 24 items passed, 443 s
+   wpe_g3    PASS  gatesim      24 of 24 items passed, 538 s
+   wpe_w128  PASS  gatesim      24 of 24 items passed, 424 s
+
 In the twelve runs the first rule is what fails. The second never has two
 writes after a read of 0 followed by a STATUS read within eleven edges, so
 in these runs it only passes. It was seen to fail in the scratch probe of
@@ -177,12 +190,9 @@ stays at 86.7%. The runs took 366 s (``wpe_w128``), 253 s (``wpe``) and
 5 Not done
 ==========
 
-The check was not run on the netlists (gatesim), which the full sign-off
-does. It reads ports only and counts ``hclk`` edges, so a netlist with the
-RTL's cycle behaviour is expected to give the same reads. Coverage was not
-rerun, since the check adds no stimulus, and the mutant check was not run
-under ``wpe_1g6``, whose RTL and bench are ``wpe``'s; the hand run above
-covers that grade's period.
+Coverage was not rerun, since the check adds no stimulus. The mutant check
+was not run under ``wpe_1g6``, whose RTL and bench are ``wpe``'s, and the
+hand run of section 3 covers that grade's period.
 
 The second rule is not driven to failure by any of the twelve runs, which
 hold no STATUS read soon after two writes made at rest. It fails only in
