@@ -924,6 +924,39 @@ Weight broadcast, group registers to rows      +351.7 ps        +348.2 ps       
 Weight copies into the multipliers             +50.5 ps         +55.5 ps         352
 ============================================== ================ ================ =========
 
+10.6 Timing models
+~~~~~~~~~~~~~~~~~~
+
+Each block is handed to the top with a Liberty timing model at each corner of section 10.3, written from
+the routed database with the sign-off run's extraction, one corner in a session. ``scan_en`` is static in
+both modes, 0 in ``func`` and 1 in ``shift``. The block's constraints hold it by case analysis and the top
+must hold it the same way, so no model gives ``scan_en`` an arc. The ``func`` model carries the arcs of
+the scan inputs and outputs, and it also serves ``shift`` unless a model written in ``shift`` differs from
+it in some figure by more than 0.5 ps or 1%, whichever is larger. Each model carries the block's leakage
+at its corner as the cell's leakage power.
+
+A model is accepted when the worst setup slack and the worst hold slack of every port on the model lie
+within the tolerance of those of the flat routed block (its netlist with the hand-off SPEF), at SS, TT and
+FF in each mode that the model serves. The context of that comparison is listed below.
+
+=================== =====================================================================================
+Item                Value
+=================== =====================================================================================
+Budgets             Section 10.2, counted from the block's mean register arrival of the port's clock,
+                    measured on the flat block at each corner and mode and given to the model as a
+                    delay from the clock pin
+Drivers and loads   BUFx2_ASAP7_75t_R on every input, clocks included, and 4 fF on every output
+Clocks              Section 10.1, propagated, with its uncertainties
+Derates             5% early and late on the block's cells and nets, 10% on the SRAM's cells, none
+                    on the model, whose arcs carry them
+Tolerance           max(2 ps, 1% of the path delay), where the path delay is that of the block's worst
+                    path at the port, from the input pin to the register or from the clock edge to the
+                    output pin
+=================== =====================================================================================
+
+``rst_n`` has no budget, and its bound ignores clock latency, which a model's setup arc holds inside it,
+so its figures are reported and not held to the tolerance.
+
 11 Sign-off levels
 ------------------
 
