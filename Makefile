@@ -592,10 +592,15 @@ $(HANDOFF)/$(TOP).lef: $(VIEW_BUILD)/handoff.inputs
 	@mkdir -p $(@D)
 	$(call run,handoff_abstract,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
 
-# One session a corner: with several corners loaded, the fast model would
-# take the slow corner's clock to output.
-$(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
-	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
+# One session a corner and mode: with several corners loaded, the fast
+# model would take the slow corner's clock to output.
+$(HANDOFF_LIB): $(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
+	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
+	    HANDOFF_MODE=func $(LAYOUT) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP)_shift_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
+	$(call run,handoff_shift_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
+	    HANDOFF_MODE=shift $(LAYOUT) flow/handoff.tcl)
 
 # SDC of each grade: 1g6_ names wpe's 1.6 GHz grade (625 ps), the plain
 # name the 1.47 GHz grade (680 ps), wpe_g3's only one.
@@ -603,6 +608,24 @@ $(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
 	    HANDOFF_MODE=$(patsubst 1g6_%,%,$*) HANDOFF_PERIOD=$(if $(filter 1g6_%,$*),625,680) \
 	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
+
+# Timing models against the flat routed block, in both modes, at every
+# corner. VIEWS_DIR holds the models (the committed ones by default) and
+# HANDOFF the netlist and SPEF. Shift models are written only to compare them
+# with the func models arc by arc: they add no arc (run record r37), so the
+# func models time scan shift too.
+VIEWS_DIR ?= views/$(TOP)
+STA       := sta -threads 4 -no_splash -exit
+HANDOFF_SHIFT_LIB := $(CORNERS:%=$(HANDOFF)/$(TOP)_shift_%.lib)
+.PHONY: check_models shift_models
+check_models: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF) $(if $(filter $(HANDOFF),$(VIEWS_DIR)),$(HANDOFF_LIB))
+	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_models \
+	    $(STA) scripts/check_models.tcl
+
+shift_models: $(HANDOFF_LIB) $(HANDOFF_SHIFT_LIB)
+	for corner in $(CORNERS); do \
+	    python3 scripts/compare_models.py $(HANDOFF)/$(TOP)_$$corner.lib $(HANDOFF)/$(TOP)_shift_$$corner.lib || exit 1; \
+	done
 
 # The views read back in a top of two instances
 check_views: handoff
