@@ -400,6 +400,7 @@ puts $report "Tolerance: max(2 ps, 1% of the block's path delay) on setup and ho
 puts $report ""
 set margins {}
 set worst {}
+set worst_free {}
 foreach mode $modes {
     foreach corner $corners {
         set block [parse $work/block_${mode}_$corner.txt]
@@ -460,11 +461,11 @@ foreach mode $modes {
                 }
                 set difference [expr {$mdl - $blk}]
                 set limit [tolerance $delay]
+                set ideal_block [lindex [dict get $block ideal_port $name] [expr {$kind eq "hold"}]]
+                set ideal_model [lindex [dict get $model ideal_port $name] [expr {$kind eq "hold"}]]
                 lappend differences [format %+.2f $difference] [format %.2f $limit]
                 if {abs($difference) > $limit} {
                     if {$verdict eq "ok"} { set verdict "$kind outside" }
-                    set ideal_block [lindex [dict get $block ideal_port $name] [expr {$kind eq "hold"}]]
-                    set ideal_model [lindex [dict get $model ideal_port $name] [expr {$kind eq "hold"}]]
                     set free none
                     if {$ideal_block ne "-" && $ideal_model ne "-"} { set free [expr {$ideal_model - $ideal_block}] }
                     lappend driven $free $limit
@@ -473,15 +474,22 @@ foreach mode $modes {
                 if {![dict exists $listed $name] && (![dict exists $worst $key] || abs($difference) > abs([dict get $worst $key]))} {
                     dict set worst $key $difference
                 }
+                if {![dict exists $listed $name] && $ideal_block ne "-" && $ideal_model ne "-"} {
+                    set free [expr {$ideal_model - $ideal_block}]
+                    if {![dict exists $worst_free $key] || abs($free) > abs([dict get $worst_free $key])} {
+                        dict set worst_free $key $free
+                    }
+                }
             }
             if {$verdict ne "ok" && ![string match listed* $verdict]} {
-                set capacitance [expr {[dict exists $model capacitance $name] ? [dict get $model capacitance $name] : 0}]
+                set pin [expr {$direction eq "input" ? $name : $clock}]
+                set capacitance [expr {[dict exists $model capacitance $pin] ? [dict get $model capacitance $pin] : 0}]
                 if {[dict exists $listed $name]} {
                     set verdict "listed: [dict get $listed $name]"
                 } elseif {[string match *outside $verdict] && [llength $driven] && \
                           ![llength [lmap {free limit} $driven { expr {$free eq "none" || abs($free) > $limit ? 1 : [continue]} }]]} {
-                    set verdict [format "%s, listed: driver's load, %s ps without drivers (pin %.1f fF)" $verdict \
-                        [join [lmap {free limit} $driven { format %+.2f $free }] /] $capacitance]
+                    set verdict [format "%s, listed: driver's load, %s ps without drivers (%s %.1f fF)" $verdict \
+                        [join [lmap {free limit} $driven { format %+.2f $free }] /] $pin $capacitance]
                 }
             }
             if {$verdict ne "ok" && ![string match *listed* $verdict]} { lappend outside "$name ($verdict)" }
@@ -517,19 +525,26 @@ foreach mode $modes {
     }
 }
 
-# Worst difference by interface
-puts $report "Worst difference of slack, model minus block, in ps, by interface (listed ports left out)"
-puts $report [format "%-6s %-3s %-16s %8s %8s" mode corner interface setup hold]
+# Worst difference by interface, with drivers and without
+puts $report "Worst difference of slack, model minus block, in ps, by interface (rst_n left out), with the"
+puts $report "BUFx2 drivers of the context and with ideal drivers"
+puts $report [format "%-6s %-3s %-16s %8s %8s %10s %10s" mode corner interface setup hold "setup, id" "hold, id"]
 foreach mode $modes {
     foreach corner $corners {
         foreach {title patterns clock budget} $interfaces {
             if {$title eq "reset"} continue
             set values {}
-            foreach kind {setup hold} {
-                set key [list $mode $corner $title $kind]
-                lappend values [expr {[dict exists $worst $key] ? [format %+.2f [dict get $worst $key]] : "-"}]
+            foreach table [list $worst $worst_free] {
+                foreach kind {setup hold} {
+                    set key [list $mode $corner $title $kind]
+                    if {[dict exists $table $key]} {
+                        lappend values [format %+.2f [dict get $table $key]]
+                    } else {
+                        lappend values -
+                    }
+                }
             }
-            puts $report [format "%-6s %-3s %-16s %8s %8s" $mode $corner $title {*}$values]
+            puts $report [format "%-6s %-3s %-16s %8s %8s %10s %10s" $mode $corner $title {*}$values]
         }
     }
 }
