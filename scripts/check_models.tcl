@@ -114,7 +114,7 @@ if {[info exists ::env(CHECK_SIDE)]} {
 
         # Input pin capacitance, which holds a port's whole routed net
         set text [read_text [model_path $mode $corner]]
-        foreach {-> name capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*capacitance : ([0-9.]+);} $text] {
+        foreach {-> name capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;\s*(?:clock : true;\s*)?capacitance : ([0-9.]+);} $text] {
             puts $out "capacitance $name $capacitance"
         }
     }
