@@ -339,3 +339,128 @@ AHB outputs                     hclk    1.0 ns   +650.6 ps    +62.0 ps
 Scan chains 0 to 6, in and out  clk     300 ps   +100.1 ps    +37.5 ps
 Scan chain 7, in and out        hclk    1.0 ns   +692.2 ps    +92.7 ps
 =============================== ======= ======== ============ ===========
+
+11 Timing models
+----------------
+
+Each block is handed over with a Liberty model at SS, TT and FF (``<top>_SS.lib``, ``<top>_TT.lib``,
+``<top>_FF.lib``), written by ``make handoff`` from the routed database with the sign-off run's
+extraction, one corner in a session, from the constraints of ``func`` without their driving cells. The
+same model times ``func`` and scan shift. ``scan_en`` has no arc in any model, because the block's
+constraints hold it by case analysis, 0 in ``func`` and 1 in ``shift``, and the top must hold it the same
+way (Baddeck-WPE specification, section 10.6). The ``func`` model already carries the setup and hold
+arcs of ``scan_in[7:0]`` and the clock-to-output arcs of ``scan_out[7:0]``, and the clock trees are the
+same in both modes. Models written with ``scan_en`` held at 1 (``make shift_models``) came out equal to
+the ``func`` models in every arc of every block at every corner, within 0.2 ps, so no ``shift`` model is
+handed over. The top times scan shift at 5 ns on both clocks with the ``func`` model.
+
+The model's writer gives its setup and hold arcs the constraints' 5% on-chip variation, but writes the
+clock tree paths and the clock-to-output arcs at nominal delay. Those tables are therefore scaled by the
+constraints' early and late derates (0.95 and 1.05) when the model is written, since every cell and net
+on those paths carries that derate in the block's own timing.
+
+11.1 Leakage
+~~~~~~~~~~~~
+
+Each model carries the block's leakage at its corner as the cell's leakage power
+(``cell_leakage_power``, in the library's unit of 1 pW). It is summed over every instance of the routed
+database that has a Liberty view, at the timer's default signal probabilities. The SRAM macros have a
+typical view only, which is read at every corner, so their share is the same at each corner and the
+figure is an estimate. The leakage of each model is listed below.
+
+=============== =========== =========== =========== ============================================
+Block           SS (mW)     TT (mW)     FF (mW)     Of which SRAMs, at every corner (mW)
+=============== =========== =========== =========== ============================================
+``wpe``         2.310       1.644       1.605       1.547 (12 x 128.9 uW)
+``wpe_g3``      3.235       2.433       2.388       2.320 (18 x 128.9 uW)
+``wpe_w128``    1.393       0.847       0.818       0.773 (6 x 128.9 uW)
+=============== =========== =========== =========== ============================================
+
+11.2 Dynamic power
+~~~~~~~~~~~~~~~~~~
+
+Dynamic power is not modelled per pin. The block's power is that of the sign-off power analysis at TT
+with the activity of the workload run, which carries 48 region-references (RRs), with the power that the
+specification assumes for each SRAM added (1.2 mW for a 256x64 macro, 2.4 mW for a 256x128 macro). The
+table below gives it per block and grade, with that allowance apart, the leakage of the TT model, and
+the energy of one RR as the run's energy over its 48 RRs.
+
+===================== ========== ========== ========== ========== ============ ==================
+Block and grade       Power      SRAM       Leakage    Dynamic    Energy per   Of which SRAM
+                      (mW)       allowance  at TT      power      RR (nJ)      allowance (nJ)
+                                 (mW)       (mW)       (mW)
+===================== ========== ========== ========== ========== ============ ==================
+``wpe``, 625 ps       82.30      14.4       1.64       66.26      10.76        1.88
+``wpe``, 680 ps       77.08      14.4       1.64       61.04      10.93        2.04
+``wpe_g3``, 680 ps    110.07     21.6       2.43       86.04      10.74        2.11
+``wpe_w128``, 680 ps  68.36      14.4       0.85       53.11      9.69         2.04
+===================== ========== ========== ========== ========== ============ ==================
+
+The power figures are those of ``runs/signoff.csv`` (run records r24 and r32), and the energies those of
+the same runs (516.3, 524.7, 515.7 and 465.3 nJ over the whole run). The SRAMs' own share of the dynamic
+power comes from the kit's typical view, which charges 1.345 pJ at each clock edge, and is an estimate.
+
+11.3 Input margins against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the block's registers, which sign-off measures with a
+BUFx2 driving the clock pin. A top that knows only the model times the ports from the clock pin through
+the model's clock tree paths, and takes the neighbours' clock at the middle of the shortest and longest
+of those paths, at an ideal edge. The two references differ by the driver's delay on the clock pin and
+by the gap between the mean of the registers' arrivals and the middle of the tree's extremes, so every
+input gains that difference in setup and loses it in hold, and every output the reverse. The table below
+gives the difference, the model's margin less the block's, measured by ``make check_models`` in the
+specification's context (section 10.6 of the specification).
+
+===================== ======= ======================== ======================== ========================
+Interface             Clock   ``wpe`` (ps)             ``wpe_g3`` (ps)          ``wpe_w128`` (ps)
+                              setup SS / hold FF       setup SS / hold FF       setup SS / hold FF
+===================== ======= ======================== ======================== ========================
+Pixel stream inputs   clk     +35.0 / -14.9            +22.6 / -11.2            +40.9 / -16.6
+``px_ready``          clk     -35.7 / +14.7            -23.4 / +11.4            -41.7 / +16.4
+``rec_ready``         clk     +35.0 / -15.1            +22.6 / -11.3            +40.7 / -16.4
+``rec_valid``,        clk     -35.8 / +14.7            -23.3 / +11.3            -42.0 / +16.3
+``rec_data``
+AHB inputs            hclk    +13.9 / -6.3             +13.9 / -6.5             +19.0 / -8.3
+AHB outputs           hclk    -14.4 / +6.4             -14.4 / +6.6             -19.5 / +8.4
+Scan in 0 to 6        clk     +34.6 / -14.2            +21.7 / -10.8            +39.4 / -14.0
+Scan out 0 to 6       clk     -35.7 / +14.7            -23.1 / +11.3            -41.3 / +16.3
+Scan in 7             hclk    +13.2 / -5.8             +12.9 / -5.6             +16.3 / -5.0
+Scan out 7            hclk    -14.2 / +6.3             -14.2 / +6.6             -19.0 / +8.5
+===================== ======= ======================== ======================== ========================
+
+The mean register arrival and the middle of the model's clock tree paths are listed below for
+``clk`` and ``hclk`` at SS and FF.
+
+=============== ======================================== ========================================
+Block           ``clk`` mean / middle (ps), SS and FF    ``hclk`` mean / middle (ps), SS and FF
+=============== ======================================== ========================================
+``wpe``         255.8 / 222.2, 154.1 / 141.1             89.3 / 75.4, 53.9 / 47.6
+``wpe_g3``      272.6 / 249.9, 165.3 / 154.2             91.9 / 77.9, 55.9 / 49.4
+``wpe_w128``    257.7 / 217.4, 151.8 / 136.6             67.2 / 48.3, 38.4 / 30.2
+=============== ======================================== ========================================
+
+Timed that way, the model shows the ``clk`` inputs 22 to 42 ps more setup margin at SS, and 11 to 17
+ps less hold margin at FF, than the block keeps against its budgets, and the outputs the reverse. The top
+should place the neighbours' clock at the mean arrival given above, or judge the ports by the budgets,
+which the block meets in every mode and corner.
+
+11.4 Validation
+~~~~~~~~~~~~~~~
+
+``make TOP=<top> check_models`` times every port on the flat routed block (netlist with the hand-off
+SPEF) and on the model, one instance in a top, in the context of the specification, section 10.6, at SS,
+TT and FF in ``func`` and ``shift``. It reports the worst setup and hold slack of each port and their
+difference in ``build/<top>/check_models/``. Every port of the three blocks lies within the tolerance,
+max(2 ps, 1% of the path delay), except the ports listed below, each with its cause (run record r37).
+The worst difference by interface is 2.8 ps on ``wpe``, 2.2 ps on ``wpe_g3`` and 3.5 ps on
+``wpe_w128``.
+
+- ``rst_n`` has no budget, and its bound ignores clock latency, which the model's setup arc holds
+  inside it. The model reads 28 to 79 ps more slack than the block.
+- Ports whose difference comes from the driver's load. The model holds a pin's routed net as one pin
+  capacitance, so the top's BUFx2 sees another load than on the routed net. The scan inputs of
+  ``wpe_w128`` (10 to 15 fF) and ``scan_in[4]`` of ``wpe_g3`` (6.5 fF) differ by up to 3.5 ps at
+  every corner, and the ``clk`` pin of ``wpe`` moves its 445 ``clk`` ports by about 2 ps at FF, where
+  the tolerance is 2 ps. Timed again with ideal drivers on both sides, each of these ports lies within
+  0.6 ps of the block.
