@@ -48,6 +48,7 @@ proc read_text {path} {
     return $text
 }
 
+# The shift model where one is kept, the func model otherwise
 proc model_path {mode corner} {
     global views top
     set shift $views/${top}_shift_$corner.lib
