@@ -681,10 +681,16 @@ $(HANDOFF)/$(TOP).lef: $(VIEW_BUILD)/handoff.inputs
 	$(call run,handoff_abstract,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
 	$(call view_header,$@)
 
-# One session a corner: with several corners loaded, the fast model would
-# take the slow corner's clock to output.
-$(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
-	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl)
+# One session a corner and mode: with several corners loaded, the fast
+# model would take the slow corner's clock to output.
+$(HANDOFF_LIB): $(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
+	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
+	    HANDOFF_MODE=func $(LAYOUT) flow/handoff.tcl)
+	$(call view_header,$@)
+
+$(HANDOFF)/$(TOP)_shift_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
+	$(call run,handoff_shift_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
+	    HANDOFF_MODE=shift $(LAYOUT) flow/handoff.tcl)
 	$(call view_header,$@)
 
 # SDC of each grade: 1g6_ names wpe's 1.6 GHz grade (625 ps), the plain
@@ -695,13 +701,30 @@ $(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
 	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
 	$(call view_header,$@)
 
+# Timing models against the flat routed block, in both modes, at every
+# corner. VIEWS_DIR holds the models (the committed ones by default) and
+# HANDOFF the netlist and SPEF. Shift models are written only to compare them
+# with the func models arc by arc: they add no arc (run record r37), so the
+# func models time scan shift too.
+VIEWS_DIR ?= $(VIEWS)
+STA       := sta -threads 4 -no_splash -exit
+HANDOFF_SHIFT_LIB := $(CORNERS:%=$(HANDOFF)/$(TOP)_shift_%.lib)
+.PHONY: check_models shift_models
+check_models: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF) $(if $(filter $(HANDOFF),$(VIEWS_DIR)),$(HANDOFF_LIB))
+	VIEWS_DIR=$(VIEWS_DIR) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_models \
+	    $(STA) scripts/check_models.tcl
+
+shift_models: $(HANDOFF_LIB) $(HANDOFF_SHIFT_LIB)
+	for corner in $(CORNERS); do \
+	    python3 scripts/compare_models.py $(HANDOFF)/$(TOP)_$$corner.lib $(HANDOFF)/$(TOP)_shift_$$corner.lib || exit 1; \
+	done
+
 # The views read back in a top of two instances, then a trial top of two
 # instances built from the views alone: placed, fed from a Pad grid, routed
 # and timed with the models and flat. It reads the committed views from
 # VIEWS_DIR and the built ones from $(HANDOFF), each against the manifest of
 # VIEWS_DIR; VIEWS_DIR=$(HANDOFF) takes the manifest that make handoff
 # writes there. The trial top runs on 4 threads whatever THREADS says.
-VIEWS_DIR    ?= $(VIEWS)
 TRIAL_LAYOUT := $(subst -threads $(THREADS),-threads 4,$(LAYOUT))
 check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
