@@ -70,5 +70,11 @@ for cell in stream.each_cell():
 if missing:
     fail("cells without layout: " + " ".join(sorted(missing)))
 
-stream.write(gds_file)
+# The writer would stamp the library and every cell with the time of the
+# write, so two writes of one layout would differ. Without the stamps the GDS
+# rebuilds byte for byte, as the DEF does.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)
 print(f"stream_gds: {gds_file}, {stream.cells()} cells, black boxes: {' '.join(black_boxes)}")
