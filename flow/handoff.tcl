@@ -100,6 +100,15 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
     write_sdc $::env(HANDOFF_SDC)
 
+    # The writer names the SS library of each driving cell, which a session
+    # at TT or FF does not hold, so read_sdc stops there. The cell's name
+    # alone finds it at every corner.
+    set sdc [read_text $::env(HANDOFF_SDC)]
+    if {![regsub -all {(\nset_driving_cell) -library \S+} $sdc {\1} sdc]} {
+        error "handoff: no set_driving_cell -library in $::env(HANDOFF_SDC)"
+    }
+    write_text $::env(HANDOFF_SDC) $sdc
+
 } else {
     error "handoff: HANDOFF_VIEW must be abstract, liberty or sdc, not $view"
 }
