@@ -669,6 +669,22 @@ check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 
+# The GDS against the sign-off runs that judged it and the LEF; each SDC
+# re-timed on the routed block against the sign-off's own constraints.
+# VIEWS_DIR holds the committed views, SIGNOFF_DIR the sign-off runs.
+VIEWS_DIR   ?= views/$(TOP)
+SIGNOFF_DIR ?= build/signoff
+.PHONY: check_gds check_sdc
+
+check_gds: $(HANDOFF)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
+	HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	    SIGNOFF_CONFIGS="$(CONFIGS_$(TOP))" klayout -b -r scripts/check_gds.py
+
+check_sdc: $(MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(HANDOFF_SPEF) $(VIEW_BUILD)/final.def
+	HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	    LAYOUT_DEF=$(VIEW_BUILD)/final.def CHECK_DIR=$(BUILD)/check_sdc \
+	    $(OPENROAD) scripts/check_sdc.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
 # The LEF's pins against another release's or block's LEF, LEF_REFERENCE
 LEF_REFERENCE   ?=
 LEF_PIN_OPTIONS ?=
