@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 # HANDOFF_VIEW selects the views of one session: abstract (LEF),
 # liberty (timing model of HANDOFF_CORNER) or sdc (constraints of
-# HANDOFF_MODE at the period HANDOFF_PERIOD, written to HANDOFF_SDC). The
-# SPEF copies in HANDOFF_DIR must be there beforehand.
+# HANDOFF_MODE at the period HANDOFF_PERIOD, written to HANDOFF_SDC, at
+# HANDOFF_CORNER alone where it is set). The SPEF copies in HANDOFF_DIR
+# must be there beforehand.
 set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
 set handoff  $::env(HANDOFF_DIR)
@@ -14,8 +15,11 @@ set top      $::env(DESIGN_TOP)
 set_thread_count 4
 source scripts/views.tcl
 
-# Timer settings of the layout tool, so that the views agree with sign-off
-source $::env(VIEW_HOOK)
+# Timer settings of the layout tool, so that the views agree with sign-off.
+# An openroad session takes none.
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+    source $::env(VIEW_HOOK)
+}
 
 proc read_text {path} {
     set file [open $path]
@@ -83,14 +87,25 @@ if {$view eq "abstract"} {
 # ----------------------------------------------------------------------------
 # Constraints of one mode
 # ----------------------------------------------------------------------------
-# The port budgets refer to the register nearest the mean clock arrival at
-# all three corners, so every corner's parasitics are read first.
+# The port budgets refer to the register nearest the mean clock arrival, so
+# the parasitics are read first. With HANDOFF_CORNER set, that corner alone
+# is loaded, as in the sign-off's session of that corner, and the register
+# is the one the sign-off takes there. Otherwise it is the register nearest
+# the mean at all three corners.
 } elseif {$view eq "sdc"} {
     set mode $::env(HANDOFF_MODE)
-    read_kit_liberty $platform {SS TT FF}
-    read_db $build/final.odb
-    foreach corner {SS TT FF} {
-        read_spef -corner $corner $handoff/${top}_$corner.spef
+    if {[info exists ::env(HANDOFF_CORNER)] && $::env(HANDOFF_CORNER) ne ""} {
+        set corner $::env(HANDOFF_CORNER)
+        read_kit_liberty $platform $corner
+        read_kit_lefs $platform
+        read_def $build/final.def
+        read_spef $handoff/${top}_$corner.spef
+    } else {
+        read_kit_liberty $platform {SS TT FF}
+        read_db $build/final.odb
+        foreach corner {SS TT FF} {
+            read_spef -corner $corner $handoff/${top}_$corner.spef
+        }
     }
 
     set ::clock_tree_built 1
@@ -100,13 +115,17 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
     write_sdc $::env(HANDOFF_SDC)
 
-    # The writer names the SS library of each driving cell, which a session
-    # at TT or FF does not hold, so read_sdc stops there. The cell's name
-    # alone finds it at every corner.
+    # With several corners loaded, the writer names the SS library of each
+    # driving cell, which a session at TT or FF does not hold, so read_sdc
+    # stops there. The cell's name alone finds it at every corner.
     set sdc [read_text $::env(HANDOFF_SDC)]
-    if {![regsub -all {(\nset_driving_cell) -library \S+} $sdc {\1} sdc]} {
-        error "handoff: no set_driving_cell -library in $::env(HANDOFF_SDC)"
+    regsub -all {(\nset_driving_cell) -library \S+} $sdc {\1} sdc
+    if {[string match "*-library*" $sdc]} {
+        error "handoff: a library is still named in $::env(HANDOFF_SDC)"
     }
+
+    # openroad dates the file, which would then never rebuild byte for byte.
+    regsub {\n# \w{3} \w{3} +\d+ \d\d:\d\d:\d\d \d{4}\n} $sdc "\n" sdc
     write_text $::env(HANDOFF_SDC) $sdc
 
 } else {
