@@ -669,6 +669,24 @@ check_views: handoff
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(BUILD)/check_views \
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 
+# SDC of each mode at each corner, written in a session of that corner
+# alone, as the sign-off reads its constraints, so that every port budget
+# counts from the register that the sign-off takes at that corner. The
+# layout tool picks another register, which moved port slacks by up to
+# 0.73 ps (run record r39), so openroad writes them, from the DEF.
+HANDOFF_CORNER_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
+.PHONY: handoff_corner_sdc
+handoff_corner_sdc: $(HANDOFF_CORNER_SDC)
+
+define corner_sdc
+$(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(VIEW_BUILD)/final.def $(HANDOFF)/$(TOP)_$(2).spef $(SDC) \
+                                 flow/handoff.tcl scripts/views.tcl
+	$$(call run,handoff_$(1)_$(2),BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
+	    HANDOFF_MODE=$(patsubst 1g6_%,%,$(1)) HANDOFF_PERIOD=$(if $(filter 1g6_%,$(1)),625,680) \
+	    HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ VIEW_HOOK= $(OPENROAD) flow/handoff.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call corner_sdc,$(mode),$(corner)))))
+
 # The GDS against the sign-off runs that judged it and the LEF; each SDC
 # re-timed on the routed block against the sign-off's own constraints.
 # VIEWS_DIR holds the committed views, SIGNOFF_DIR the sign-off runs.

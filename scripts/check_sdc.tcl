@@ -140,7 +140,7 @@ if {[info exists ::env(CHECK_SDC_SIDE)]} {
     read_spef $handoff/${top}_$corner.spef
 
     if {$side eq "handoff"} {
-        if {[catch { read_sdc $views/${top}_$view.sdc } message]} {
+        if {[catch { read_sdc $::env(CHECK_SDC_FILE) } message]} {
             puts $out "error\t[string map {\n { }} $message]"
             close $out
             file rename -force $result.part $result
@@ -344,35 +344,45 @@ set known_commands {current_design create_clock create_generated_clock set_clock
 dict for {view config} $sdc_views {
     set mode [regsub {^1g6_} $view {}]
     set run  $signoff/$config
-    set sdc  $views/${top}_$view.sdc
-    foreach path [list $sdc $run/report.json signoff/$config.toml $layout] {
+    foreach path [list $run/report.json signoff/$config.toml $layout] {
         if {![file isfile $path]} { give_up "no $path" }
     }
     set entry [lsearch -inline -index 0 [config_modes $config] $mode]
     if {$entry eq ""} { give_up "no \[\[mode\]\] $mode in signoff/$config.toml" }
     lassign $entry -> files vars
     set reported [report_slack $run/report.json]
-
-    # Every command of the SDC is one the writer makes, and it carries each
-    # exception of the sign-off's constraints once.
-    set counts {}
-    foreach command [sdc_commands $sdc] {
-        set name [lindex [split $command] 0]
-        if {$name ni $known_commands} { give_up "unparsed line in $sdc: $command" }
-        dict incr counts $name
-    }
     if {[catch { exceptions_of $files } exceptions]} { give_up $exceptions }
     set expected {}
     foreach exception $exceptions { dict incr expected [lindex $exception 1] }
-    set ok 1
-    set text {}
-    foreach name {set_false_path set_max_delay set_min_delay set_multicycle_path} {
-        set want [expr {[dict exists $expected $name] ? [dict get $expected $name] : 0}]
-        set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
-        if {$want != $have} { set ok 0 }
-        if {$want || $have} { lappend text "$name $have of $want" }
+
+    # One SDC a corner where the set holds them, else one for the view
+    set sdc_files {}
+    foreach corner $corners {
+        set path $views/${top}_${view}_$corner.sdc
+        if {![file isfile $path]} { set path $views/${top}_$view.sdc }
+        if {![file isfile $path]} { give_up "no $path" }
+        dict set sdc_files $corner $path
     }
-    verdict "$view exceptions" $ok "${top}_$view.sdc against [join $files {, }]: [join $text {, }]"
+
+    # Every command of the SDC is one the writer makes, and it carries each
+    # exception of the sign-off's constraints once.
+    foreach sdc [lsort -unique [dict values $sdc_files]] {
+        set counts {}
+        foreach command [sdc_commands $sdc] {
+            set name [lindex [split $command] 0]
+            if {$name ni $known_commands} { give_up "unparsed line in $sdc: $command" }
+            dict incr counts $name
+        }
+        set ok 1
+        set text {}
+        foreach name {set_false_path set_max_delay set_min_delay set_multicycle_path} {
+            set want [expr {[dict exists $expected $name] ? [dict get $expected $name] : 0}]
+            set have [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+            if {$want != $have} { set ok 0 }
+            if {$want || $have} { lappend text "$name $have of $want" }
+        }
+        verdict "$view exceptions" $ok "[file tail $sdc] against [join $files {, }]: [join $text {, }]"
+    }
 
     foreach corner $corners {
         # Both sessions at once
@@ -383,6 +393,7 @@ dict for {view config} $sdc_views {
             set ::env(CHECK_SDC_SIDE)   $side
             set ::env(CHECK_SDC_CORNER) $corner
             set ::env(CHECK_SDC_VIEW)   $view
+            set ::env(CHECK_SDC_FILE)   [dict get $sdc_files $corner]
             set ::env(CHECK_SDC_RUN)    $run
             set ::env(CHECK_SDC_RESULT) $result
             set ::env(CHECK_SDC_FILES)  $files
@@ -401,7 +412,7 @@ dict for {view config} $sdc_views {
             }
             set figures($side) [session_figures $result]
         }
-        foreach name {CHECK_SDC_SIDE CHECK_SDC_CORNER CHECK_SDC_VIEW CHECK_SDC_RUN CHECK_SDC_RESULT CHECK_SDC_FILES CHECK_SDC_VARS} {
+        foreach name {CHECK_SDC_SIDE CHECK_SDC_CORNER CHECK_SDC_VIEW CHECK_SDC_FILE CHECK_SDC_RUN CHECK_SDC_RESULT CHECK_SDC_FILES CHECK_SDC_VARS} {
             unset ::env($name)
         }
 
@@ -427,6 +438,7 @@ dict for {view config} $sdc_views {
             lappend text [format "%s %.2f (report %.2f)" $item $value [dict get $reported $name]]
         }
         verdict "$view $corner reference" $ok [join $text ", "]
+        puts "check_sdc: $view $corner hand-off [file tail [dict get $sdc_files $corner]]"
 
         # Constraint check
         set found {}
