@@ -44,6 +44,8 @@ def give_up(text):
     sys.exit(1)
 
 
+if not configs:
+    give_up("SIGNOFF_CONFIGS names no sign-off configuration")
 for path in (gds_path, lef_path):
     if not os.path.isfile(path):
         give_up(f"no {path}")
