@@ -670,10 +670,11 @@ check_views: handoff
 	    $(OPENROAD) scripts/check_views.tcl | $(QUIET); exit $${PIPESTATUS[0]}
 
 # SDC of each mode at each corner, written in a session of that corner
-# alone, as the sign-off reads its constraints, so that every port budget
-# counts from the register that the sign-off takes at that corner. The
-# layout tool picks another register, which moved port slacks by up to
-# 0.73 ps (run record r39), so openroad writes them, from the DEF.
+# alone, as the sign-off reads its constraints and with the Liberty copies
+# of the extraction run, so that every port budget counts from the
+# register that the sign-off takes at that corner. The layout tool picks
+# another register, which moved port slacks by up to 0.73 ps (run record
+# r39), so openroad writes them, from the DEF.
 HANDOFF_CORNER_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
 .PHONY: handoff_corner_sdc
 handoff_corner_sdc: $(HANDOFF_CORNER_SDC)
@@ -683,7 +684,9 @@ $(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(VIEW_BUILD)/final.def $(HANDOFF)/$(TOP)_$(2).
                                  flow/handoff.tcl scripts/views.tcl
 	$$(call run,handoff_$(1)_$(2),BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
 	    HANDOFF_MODE=$(patsubst 1g6_%,%,$(1)) HANDOFF_PERIOD=$(if $(filter 1g6_%,$(1)),625,680) \
-	    HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ VIEW_HOOK= $(OPENROAD) flow/handoff.tcl)
+	    HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(PARASITICS_RUN)/liberty HANDOFF_SDC=$$@ VIEW_HOOK= \
+	    $(OPENROAD) flow/handoff.tcl)
+	$$(call view_header,$$@)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call corner_sdc,$(mode),$(corner)))))
 

@@ -94,6 +94,13 @@ if {$view eq "abstract"} {
 # the mean at all three corners.
 } elseif {$view eq "sdc"} {
     set mode $::env(HANDOFF_MODE)
+
+    # The sign-off's copies of the kit's Liberty files, where HANDOFF_LIBERTY
+    # names them, so that the mean arrival counts the registers behind the
+    # clock gates in shift as the sign-off does
+    if {[info exists ::env(HANDOFF_LIBERTY)] && $::env(HANDOFF_LIBERTY) ne ""} {
+        set ::liberty_copies $::env(HANDOFF_LIBERTY)
+    }
     if {[info exists ::env(HANDOFF_CORNER)] && $::env(HANDOFF_CORNER) ne ""} {
         set corner $::env(HANDOFF_CORNER)
         read_kit_liberty $platform $corner
@@ -125,7 +132,10 @@ if {$view eq "abstract"} {
     }
 
     # openroad dates the file, which would then never rebuild byte for byte.
-    regsub {\n# \w{3} \w{3} +\d+ \d\d:\d\d:\d\d \d{4}\n} $sdc "\n" sdc
+    # The date gives way to a stamp of the writer, as the layout tool's own,
+    # which the view's header replaces.
+    regsub {\n# \w{3} \w{3} +\d+ \d\d:\d\d:\d\d \d{4}\n} $sdc \
+        "\n# generated-by: openroad [ord::openroad_version]\n" sdc
     write_text $::env(HANDOFF_SDC) $sdc
 
 } else {

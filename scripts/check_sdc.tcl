@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------------
 # Run in openroad from the project's root with PLATFORM_DIR, DESIGN_TOP,
 # SRAM_MACRO, SRAMS_PER_GROUP and CHECK_DIR set. VIEWS_DIR holds the SDC
-# under test, HANDOFF_DIR the SPEF copies, LAYOUT_DEF the routed DEF and
-# SIGNOFF_DIR the sign-off runs, one folder a configuration.
+# files under test (a view's file of each corner where the set has one),
+# HANDOFF_DIR the SPEF copies, LAYOUT_DEF the routed DEF and SIGNOFF_DIR the
+# sign-off runs, one folder a configuration. CHECK_VIEWS and CHECK_CORNERS
+# narrow the run, CHECK_THREADS sets each session's threads.
 #
 # Each SDC and corner is timed twice on the flat routed block, in two
 # sessions run side by side: once with the hand-off SDC, once with the
@@ -125,15 +127,8 @@ if {[info exists ::env(CHECK_SDC_SIDE)]} {
     suppress_message STA 1140
     set out [open $result.part w]
 
-    # The sign-off reads its own copy of a kit Liberty file where it made one
-    # (the clock gates' views), so both sessions read that copy.
-    rename read_liberty read_kit_file
-    proc read_liberty {args} {
-        set path [lindex $args end]
-        set copy $::run/liberty[file normalize $path]
-        if {[file exists $copy]} { set path $copy }
-        read_kit_file {*}[lrange $args 0 end-1] $path
-    }
+    # Both sessions read the Liberty files that the sign-off read.
+    set ::liberty_copies $run/liberty
     read_kit_lefs $platform
     read_def $layout
     read_kit_liberty $platform $corner

@@ -17,7 +17,10 @@ proc read_kit_lefs {platform} {
 
 # Liberty of the kit's corners named in kinds (SS, FF, TT). With more than
 # one, each gets a corner of its own name. The SRAM's one typical view
-# serves every corner.
+# serves every corner. Where ::liberty_copies names a sign-off run's
+# liberty folder, a kit file of which the run made a copy is read from that
+# copy: the run drops the conditions of the clock gates' arcs, without
+# which the timer clocks no register behind a gate held open (shift).
 proc read_kit_liberty {platform kinds} {
     set groups {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                 AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
@@ -28,7 +31,11 @@ proc read_kit_liberty {platform kinds} {
         if {[llength $kinds] > 1} { set corner [list -corner $kind] }
         foreach vt {LVT RVT SLVT} {
             foreach group $groups {
-                read_liberty {*}$corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $kind]
+                set path $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $kind]
+                if {[info exists ::liberty_copies] && [file exists $::liberty_copies[file normalize $path]]} {
+                    set path $::liberty_copies[file normalize $path]
+                }
+                read_liberty {*}$corner $path
             }
         }
         read_liberty {*}$corner $platform/lib/NLDM/$::sram_macro.lib
