@@ -672,9 +672,11 @@ check_views: handoff
 # SDC of each mode at each corner, written in a session of that corner
 # alone, as the sign-off reads its constraints and with the Liberty copies
 # of the extraction run, so that every port budget counts from the
-# register that the sign-off takes at that corner. The layout tool picks
-# another register, which moved port slacks by up to 0.73 ps (run record
-# r39), so openroad writes them, from the DEF.
+# register that the sign-off takes at that corner. A file for all corners
+# names one register and missed the sign-off's port slacks by up to
+# 0.73 ps, and the layout tool's session of one corner takes another
+# register than the sign-off (run record r39), so openroad writes these,
+# from the DEF.
 HANDOFF_CORNER_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
 .PHONY: handoff_corner_sdc
 handoff_corner_sdc: $(HANDOFF_CORNER_SDC)
