@@ -16,7 +16,8 @@ views serves both grades of the compute clock, and only the SDC differs between 
 View        File                                    Content                                           Corners
                                                                                                       or modes
 =========== ======================================= ================================================= ==========
-GDS         ``wpe.gds``                             Routed layout, with each SRAM as an empty cell
+GDS         ``wpe.gds``                             Routed layout without time stamps, with each
+                                                    SRAM as a cell without layout
 LEF         ``wpe.lef``                             Die outline, 575 signal pins with layer and
                                                     place, VDD and VSS pins on the 88 and 89 M9
                                                     straps, M1 to M8 blocked over the whole die
@@ -32,6 +33,9 @@ SPEF        ``wpe_SS.spef``, ``wpe_TT.spef``,       The sign-off run's extractio
 SDC         ``wpe_1g6_func.sdc``,                   Constraints of the block as the timer writes      ``func``,
             ``wpe_1g6_shift.sdc``,                  them, at 625 ps for the 1.6 GHz grade and at      ``shift``
             ``wpe_func.sdc``, ``wpe_shift.sdc``     680 ps for the 1.47 GHz grade
+SDC         ``wpe_func_SS.sdc`` and so on, one      The same constraints written at one corner,       ``func``,
+            for each of the files above and         as the sign-off reads them                        ``shift``;
+            each corner                                                                               SS, TT, FF
 =========== ======================================= ================================================= ==========
 
 Each timing model is written in a session of its own, because with several corners loaded the fast model
@@ -40,10 +44,22 @@ written from the constraints without their driving cells, so that no arc counts 
 drivers, and the top times the ports with its own. The SPEF is copied from the sign-off run only when
 that run read the same layout, and ``make handoff`` stops otherwise.
 
-The kit has no layout for ``fakeram_256x64``, so the GDS holds each of the twelve macros as an empty cell
-of that name, and the top's GDS merge must accept it as the kit's flow does. The macro has a typical
-timing view only, read at every corner with a 10% derate, so the figures of paths through it are
-estimates. Each Liberty file says so in its header.
+The kit has no layout for ``fakeram_256x64``, so the GDS references each of the twelve macros by that
+name without defining it, and the top's GDS merge must fill or accept that cell as the kit's flow does.
+The macro has a typical timing view only, read at every corner with a 10% derate, so the figures of
+paths through it are estimates. Each Liberty file says so in its header.
+
+The hand-off GDS is a copy of the GDS that the sign-off run judged, and its SHA-256 equals the one in
+that run's record. It is streamed from the routed DEF without the writer's time stamps, so two builds
+of one DEF give the same file.
+
+The port budgets in the SDC count from the register whose clock arrival is nearest the mean, and the
+sign-off picks that register in each corner's session of its own. Registers within a fraction of a
+picosecond of the mean share different lengths of clock tree with the port registers, so the slack
+of a port path moves by up to 3.5 ps with the pick. A file for all corners (``wpe_func.sdc``) names
+one register and reproduces the sign-off's port slacks within 0.73 ps. The files by corner name the
+sign-off's own register and reproduce them exactly (section 8), so they are the ones to time the block
+at one corner as the sign-off did.
 
 2 Clocks and resets
 -------------------
@@ -247,10 +263,41 @@ Scan chains 0 to 6, in and out  clk     300 ps   +87.7 ps     +26.7 ps    +155.6
 Scan chain 7, in and out        hclk    1.0 ns   +801.8 ps    +15.2 ps    +797.7 ps    +23.5 ps
 =============================== ======= ======== ============ =========== ============ ===========
 
-Not checked on the views: the GDS beyond its presence, the lines of the SDC files other than their
-clocks, a top grid landing V9 on the M9 straps, and routing into the pins through the obstructions. The
-models cover ``func`` only and carry no power. The timing writer leaves out the exceptions with ``-to``,
-which are the bounds of the clock-domain crossings, and no port path crosses clocks.
+``make check_gds`` holds the hand-off GDS to the sign-off and to the LEF (run record r39). It fails
+unless each of the items below holds.
+
+- Its SHA-256 equals the one that each sign-off run of the block read as ``build/<top>/final.gds``
+  (``wpe`` and ``wpe_1g6`` for ``wpe``).
+- Its one top cell is named after the block, and its bounding box equals the LEF's outline, with the
+  LEF's ``ORIGIN`` and ``FOREIGN`` points applied.
+- Every cell under the top has layout, except the SRAM macro, which is referenced without layout.
+- Every label stands inside a shape of the LEF pin of its name on its own layer, and every LEF pin, signal
+  and supply, has such a label on each layer of its shapes (575 signal pins on M4 and M5, VDD and VSS
+  on M8 and M9).
+
+``make check_sdc`` times the routed block (DEF and hand-off SPEF, one corner a session) twice for each
+SDC file and corner, once with the hand-off SDC and once with the sign-off's own constraints and
+``[[mode]]`` variables, both with the Liberty files that the sign-off read. The second reading must
+reproduce the worst setup and hold slack at register and port endpoints that the sign-off run
+records. For every interface group of the read-back above, for the register-to-register paths and for
+each ``set_false_path``, ``set_max_delay`` and ``set_multicycle_path`` of the constraints, the two
+readings must agree within 0.5 ps in worst setup and worst hold slack and exactly in the number of
+endpoints. The hand-off SDC must carry each exception once and hold no command that the timer does not
+write, and ``check_setup`` must report on it exactly what it reports on the sign-off's constraints.
+There it is not empty: the clock pins of the 84 spare flops are tied, the first stages of the two reset
+synchronisers are timed only by the bound on ``rst_n``, and ``rst_n`` has that bound in place of an
+input delay.
+
+On the layouts of release 4.0 and that release's sign-off runs, the files by corner of all three blocks
+gave exactly the reference's figures in every view and corner, and the reference reproduced
+every slack of the runs' reports within the rounding of the report (run record r39). The files for
+all corners of ``wpe`` missed the reference by up to 0.73 ps at TT, because they name one register for
+all corners (section 1).
+
+Not checked on the views: a top grid landing V9 on the M9 straps, and routing into the pins through the
+obstructions. The models cover ``func`` only and carry no power. The timing writer leaves out the
+exceptions with ``-to``, which are the bounds of the clock-domain crossings, and no port path crosses
+clocks. The SDC check compares neither the minimum pulse width nor the minimum period.
 
 9 The derivative wpe_g3
 -----------------------
