@@ -242,6 +242,10 @@ lines of ``wpe`` at 625 ps, TT:
    check_sdc: 1g6_func TT set_max_delay -from clk -to hclk PASS  setup   522.67   522.67 ps    34    34 ends   hold     none     none ps     0     0 ends
    check_sdc: PASS
 
+Two of the files, ``wpe_func_SS.sdc`` and ``wpe_shift_TT.sdc``, were
+written again by hand half an hour after ``make`` and equalled the built
+ones byte for byte (8af543ca, 04e1329c).
+
 The table below compares the files of ``wpe`` by their worst difference from
 the reference over the 17 figures.
 
@@ -308,3 +312,9 @@ equal in every session.
   TT (section 3.2).
 - The check compares neither the minimum pulse width nor the minimum
   period, and it checks no SDC in a session of several corners.
+- The files for all corners and the timing models are still written on
+  the kit's own Liberty files. In ``shift`` the timer there clocks no
+  register behind a clock gate (section 3.3).
+- The figures of this record rest on the sign-off runs of release 4.0,
+  whose inputs equal those of 4.1 but for the GDS's dates. The release's
+  own runs must repeat both checks.
