@@ -242,6 +242,10 @@ lines of ``wpe`` at 625 ps, TT:
    check_sdc: 1g6_func TT set_max_delay -from clk -to hclk PASS  setup   522.67   522.67 ps    34    34 ends   hold     none     none ps     0     0 ends
    check_sdc: PASS
 
+The check later also fails a group that the reference finds no path in
+and an exception that matches none. ``make TOP=wpe_w128 check_sdc`` passed
+again with that rule, in 5.3 minutes at two threads a session.
+
 Two of the files, ``wpe_func_SS.sdc`` and ``wpe_shift_TT.sdc``, were
 written again by hand half an hour after ``make`` and equalled the built
 ones byte for byte (8af543ca, 04e1329c).

@@ -463,10 +463,20 @@ dict for {view config} $sdc_views {
             lassign [dict get $figures(handoff) $key] got_setup got_setup_count got_hold got_hold_count
             set ok [expr {![differ $setup $got_setup] && ![differ $hold $got_hold] \
                           && $setup_count == $got_setup_count && $hold_count == $got_hold_count}]
+
+            # A group that the reference finds no path in, or an exception
+            # that matches none, would pass on two empty readings.
+            set empty ""
+            if {[lindex $key 0] eq "group" && ($setup_count == 0 || $hold_count == 0)} {
+                set empty ", no endpoints in the reference"
+            } elseif {$setup_count + $hold_count == 0} {
+                set empty ", matches no path in the reference"
+            }
+            if {$empty ne ""} { set ok 0 }
             verdict "$view $corner [lindex $key 1]" $ok [format \
-                "setup %8s %8s ps %5d %5d ends   hold %8s %8s ps %5d %5d ends" \
+                "setup %8s %8s ps %5d %5d ends   hold %8s %8s ps %5d %5d ends%s" \
                 [show $got_setup] [show $setup] $got_setup_count $setup_count \
-                [show $got_hold] [show $hold] $got_hold_count $hold_count]
+                [show $got_hold] [show $hold] $got_hold_count $hold_count $empty]
         }
     }
 }
