@@ -244,7 +244,7 @@ lines of ``wpe`` at 625 ps, TT:
 
 The check later also fails a group that the reference finds no path in
 and an exception that matches none. ``make TOP=wpe_w128 check_sdc`` passed
-again with that rule, in 5.3 minutes at two threads a session.
+again with that rule, in 8.9 minutes at two threads a session.
 
 Two of the files, ``wpe_func_SS.sdc`` and ``wpe_shift_TT.sdc``, were
 written again by hand half an hour after ``make`` and equalled the built
