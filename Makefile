@@ -734,6 +734,45 @@ check_views: handoff
 	    $(TRIAL_LAYOUT) scripts/trial_top.tcl > $(BUILD)/check_views/trial_top.log 2>&1; \
 	    status=$$?; grep '^trial_top' $(BUILD)/check_views/trial_top.log; exit $$status
 
+# SDC of each mode at each corner, written in a session of that corner
+# alone, as the sign-off reads its constraints and with the Liberty copies
+# of the extraction run, so that every port budget counts from the
+# register that the sign-off takes at that corner. A file for all corners
+# names one register and missed the sign-off's port slacks by up to
+# 0.73 ps, and the layout tool's session of one corner takes another
+# register than the sign-off (run record r39), so openroad writes these,
+# from the DEF.
+HANDOFF_CORNER_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
+.PHONY: handoff_corner_sdc
+handoff_corner_sdc: $(HANDOFF_CORNER_SDC)
+
+define corner_sdc
+$(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(VIEW_BUILD)/final.def $(HANDOFF)/$(TOP)_$(2).spef $(SDC) \
+                                 flow/handoff.tcl scripts/views.tcl
+	$$(call run,handoff_$(1)_$(2),BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
+	    HANDOFF_MODE=$(patsubst 1g6_%,%,$(1)) HANDOFF_PERIOD=$(if $(filter 1g6_%,$(1)),625,680) \
+	    HANDOFF_CORNER=$(2) HANDOFF_LIBERTY=$(PARASITICS_RUN)/liberty HANDOFF_SDC=$$@ VIEW_HOOK= \
+	    $(OPENROAD) flow/handoff.tcl)
+	$$(call view_header,$$@)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call corner_sdc,$(mode),$(corner)))))
+
+# The GDS against the sign-off runs that judged it and the LEF; each SDC
+# re-timed on the routed block against the sign-off's own constraints.
+# VIEWS_DIR holds the committed views, SIGNOFF_DIR the sign-off runs.
+VIEWS_DIR   ?= views/$(TOP)
+SIGNOFF_DIR ?= build/signoff
+.PHONY: check_gds check_sdc
+
+check_gds: $(HANDOFF)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
+	HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	    SIGNOFF_CONFIGS="$(CONFIGS_$(TOP))" klayout -b -r scripts/check_gds.py
+
+check_sdc: $(MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(HANDOFF_SPEF) $(VIEW_BUILD)/final.def
+	HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	    LAYOUT_DEF=$(VIEW_BUILD)/final.def CHECK_DIR=$(BUILD)/check_sdc \
+	    $(OPENROAD) scripts/check_sdc.tcl | $(QUIET); exit $${PIPESTATUS[0]}
+
 # The LEF's pins against another release's or block's LEF, LEF_REFERENCE
 LEF_REFERENCE   ?=
 LEF_PIN_OPTIONS ?=
