@@ -27,7 +27,7 @@ export PLATFORM_DIR THREADS CTS_ARGS VIEW_HOOK
 
 # Every tool that the flow and its checks call must be installed; CI stops
 # here with the name of the one that is missing.
-REQUIRED_TOOLS := gatesyn laypnr poppy eqcheck signoff openroad verilator klayout python3
+REQUIRED_TOOLS := gatesyn laypnr poppy eqcheck signoff openroad sta verilator klayout python3
 
 .PHONY: tools_present
 tools_present:
