@@ -262,6 +262,42 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,436
+   * - `r35 <r35_drc_logic_band.rst>`_
+     - d379d1d
+     - DRC draws, seeds 15 and 17, the four logic-band windows r28 left; 218 of 300 windows, all of the logic band
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,436
+   * - `r37 <r37_timing_models.rst>`_
+     - 3fdb513
+     - timing models at SS, TT and FF with leakage, validated against the routed block in both modes (make check_models PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,436
+   * - `r38 <r38_trial_top.rst>`_
+     - febe1ec
+     - LEF pin windows and the trial top of two instances: routed, Pad grid, power-grid check, models and flat timing (make check_views PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 9,436
+   * - `r39 <r39_gds_sdc_checks.rst>`_
+     - 268e136
+     - GDS without time stamps, the GDS check and the SDC files by corner re-timed per interface and exception (make check_gds, make check_sdc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,436
 
 The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
 the same way. Overflow is that of the first global routes; the final
@@ -342,6 +378,33 @@ global routes had none.
      - 0
      - 0
      - 12,789
+   * - `r37 <r37_timing_models.rst>`_
+     - 3fdb513
+     - timing models at SS, TT and FF with leakage, validated against the routed block in both modes (make check_models PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,789
+   * - `r38 <r38_trial_top.rst>`_
+     - febe1ec
+     - LEF pin windows and the trial top of two instances: routed, Pad grid, power-grid check, models and flat timing (make check_views PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 12,789
+   * - `r39 <r39_gds_sdc_checks.rst>`_
+     - 268e136
+     - GDS without time stamps, the GDS check and the SDC files by corner re-timed per interface and exception (make check_gds, make check_sdc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,789
 
 The runs of the derivative ``wpe_w128`` (G = 2 on six 256x128 SRAMs,
 680 ps) are listed below in the same way. Its first netlist, synthesized at
@@ -415,6 +478,51 @@ runs take the netlist synthesized at 625 ps (63.31%).
      - 0
      - 0
      - 9,450
+   * - `r35 <r35_drc_logic_band.rst>`_
+     - d379d1d
+     - DRC draws, seeds 14, 22, 36 and 21, the fourteen logic-band windows r34 left; 218 of 300 windows, all of the logic band
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,450
+   * - `r36 <r36_w128_sram_hold_buffers.rst>`_
+     - 74c7149
+     - routed DEF 25463fb8 and wpe's 33b00fa3, hold buffers at the SRAM pins traced by cause (sign-off FF extraction)
+     - n/a
+     - n/a
+     - +20.6 (SRAM pins, FF)
+     - n/a
+     - n/a
+     - 9,450
+   * - `r37 <r37_timing_models.rst>`_
+     - 3fdb513
+     - timing models at SS, TT and FF with leakage, validated against the routed block in both modes (make check_models PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,450
+   * - `r38 <r38_trial_top.rst>`_
+     - febe1ec
+     - LEF pin windows and the trial top of two instances: routed, Pad grid, power-grid check, models and flat timing (make check_views PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (router)
+     - 9,450
+   * - `r39 <r39_gds_sdc_checks.rst>`_
+     - 268e136
+     - GDS without time stamps, the GDS check and the SDC files by corner re-timed per interface and exception (make check_gds, make check_sdc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,450
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
@@ -422,6 +530,8 @@ from the layout, in `r03 <r03_bench_coverage_mutants.rst>`_ (bench,
 coverage and mutants), `r23 <r23_g3_port_and_bench.rst>`_ (the port's
 foreseen pop, the fit budget and the bench at G = 3),
 `r30 <r30_mutant_survivors.rst>`_ (the mutant survivors of the three blocks
-and the port check of the foreseen pop) and `r31 <r31_w128_verification.rst>`_
+and the port check of the foreseen pop), `r31 <r31_w128_verification.rst>`_
 (the netlist checks, the kit-model bench, the timing-dependent checks,
-coverage and mutants of ``wpe_w128``).
+coverage and mutants of ``wpe_w128``) and `r40 <r40_sync_busy_bound.rst>`_
+(the bound on SYNC_BUSY and the bench top's check that catches the
+handshake mutant).
