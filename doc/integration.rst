@@ -8,41 +8,71 @@ Baddeck-WPE interface document, and the budgets in the Baddeck-WPE specification
 1 Hand-off views
 ----------------
 
-The views below are written by ``make handoff`` into ``build/wpe/handoff/`` from the signed-off routed
-database of release 2.0, once a full sign-off run has read that layout. None is committed. One set of
-views serves both grades of the compute clock, and only the SDC differs between them. ``make signoff`` and ``make release`` end by writing them and reading them back (section 8).
+Each block is handed over as one set of views. The views that the requirements allow in the repository
+are committed in ``views/<top>/``: the LEF, the timing models and the SDC files, with a manifest that
+names every view of the set by its SHA-256. The GDS, the netlist, the DEF and the SPEF are not
+committed. ``make TOP=<top> handoff`` builds them, with the committed views, in ``build/<top>/handoff/``,
+and the manifest names them by their hash only, so that a rebuilt file can be matched to the released
+one. The views of ``wpe`` serve both grades of the compute clock, and only the SDC files differ between
+the grades. The table below lists the set of ``wpe``; the derivatives' sets (sections 9 and 10) hold the
+same views under their own names, with the SDC of their one grade.
 
 =========== ======================================= ================================================= ==========
 View        File                                    Content                                           Corners
                                                                                                       or modes
 =========== ======================================= ================================================= ==========
-GDS         ``wpe.gds``                             Routed layout without time stamps, with each
-                                                    SRAM as a cell without layout
-LEF         ``wpe.lef``                             Die outline, 575 signal pins with layer and
+LEF         ``wpe.lef`` (committed)                 Die outline, 575 signal pins with layer and
                                                     place, VDD and VSS pins on the 88 and 89 M9
                                                     straps, M1 to M8 blocked over the whole die
-Liberty     ``wpe_SS.lib``, ``wpe_TT.lib``,         Timing model of the routed block in ``func``:     SS, TT, FF
-            ``wpe_FF.lib``                          clock tree paths, setup and hold arcs on every
+                                                    except a window at each signal pin on its own
+                                                    layer (section 8.1)
+Liberty     ``wpe_SS.lib``, ``wpe_TT.lib``,         Timing model of the routed block (section 11):    SS, TT, FF
+            ``wpe_FF.lib`` (committed)              clock tree paths, setup and hold arcs on every
                                                     synchronous input, clock-to-output arcs on
-                                                    every output
-Netlist     ``wpe.v``                               Routed Verilog netlist with the eight scan
+                                                    every output, the block's leakage
+SDC         ``wpe_func_SS.sdc`` to                  Constraints of the block as the timer writes      ``func``,
+            ``wpe_1g6_shift_FF.sdc``, twelve        them, one file a mode, grade and corner, at       ``shift``;
+            files (committed)                       680 ps and, with ``1g6_``, at 625 ps              SS, TT, FF
+Manifest    ``manifest.txt`` (committed)            SHA-256 of every view of the set
+GDS         ``wpe.gds`` (built)                     Routed layout without time stamps, with each
+                                                    SRAM as a cell without layout
+Netlist     ``wpe.v`` (built)                       Routed Verilog netlist with the eight scan
                                                     chains stitched, without fill and tap cells,
                                                     with the 552 spare cells
-SPEF        ``wpe_SS.spef``, ``wpe_TT.spef``,       The sign-off run's extraction of the routed       SS, TT, FF
-            ``wpe_FF.spef``                         block, one RC set for all corners
-SDC         ``wpe_1g6_func.sdc``,                   Constraints of the block as the timer writes      ``func``,
-            ``wpe_1g6_shift.sdc``,                  them, at 625 ps for the 1.6 GHz grade and at      ``shift``
-            ``wpe_func.sdc``, ``wpe_shift.sdc``     680 ps for the 1.47 GHz grade
-SDC         ``wpe_func_SS.sdc`` and so on, one      The same constraints written at one corner,       ``func``,
-            for each of the files above and         as the sign-off reads them                        ``shift``;
-            each corner                                                                               SS, TT, FF
+DEF         ``wpe.def`` (built)                     Routed layout as the flow writes it
+SPEF        ``wpe_SS.spef``, ``wpe_TT.spef``,       The sign-off's extraction of the routed block,    SS, TT, FF
+            ``wpe_FF.spef`` (built)                 one RC set for all corners
 =========== ======================================= ================================================= ==========
+
+The sizes of the sets are given below in MB (10^6 bytes), as release 4.1 builds them.
+
+=============== ============ ============ ============
+Set             ``wpe``      ``wpe_g3``   ``wpe_w128``
+=============== ============ ============ ============
+Committed       7.9          6.3          6.3
+Built           450.0        625.1        465.6
+=============== ============ ============ ============
+
+A chip team rebuilds the views that are not committed from the release's commit with ``make
+TOP=<top> handoff``, which runs the flow to the routed DEF, the sign-off's extraction of that DEF
+alone (``signoff run signoff/<top>.toml --only parasitics``, in ``build/signoff/<top>-parasitics/``)
+and the views' writers. ``make TOP=<top> views_layout`` compares the rebuilt GDS, netlist and DEF with
+the manifest, and ``python3 scripts/views_manifest.py check views/<top> build/<top>/handoff FILE...``
+any other built view. Every view rebuilds byte for byte. The GDS is written without the writer's time
+stamps, and the extractor's date line in the SPEF is left empty in the hand-off copy. No view names a
+commit or a sign-off run. The build writes its commit to ``build/<top>/handoff/commit``, and the run
+records name the runs. Every committed view begins with a line naming its generator.
+
+The views are built before the whole sign-off run, from the extraction-only run. The whole run then
+compares each committed view with the one just built (its ``rebuilt`` check, ``[[rebuilt]]`` in each
+configuration), and ``make same_spef`` requires the whole run's extraction to equal the hand-off SPEF,
+the date line aside. The layout tool's own extraction is not used: it differs from the sign-off's by up
+to about 12 ps on the same layout (run record r29).
 
 Each timing model is written in a session of its own, because with several corners loaded the fast model
 would take the slow corner's clock-to-output delays and hide hold misses at the top. The models are
 written from the constraints without their driving cells, so that no arc counts the block's assumed
-drivers, and the top times the ports with its own. The SPEF is copied from the sign-off run only when
-that run read the same layout, and ``make handoff`` stops otherwise.
+drivers, and the top times the ports with its own.
 
 The kit has no layout for ``fakeram_256x64``, so the GDS references each of the twelve macros by that
 name without defining it, and the top's GDS merge must fill or accept that cell as the kit's flow does.
@@ -56,10 +86,10 @@ of one DEF give the same file.
 The port budgets in the SDC count from the register whose clock arrival is nearest the mean, and the
 sign-off picks that register in each corner's session of its own. Registers within a fraction of a
 picosecond of the mean share different lengths of clock tree with the port registers, so the slack
-of a port path moves by up to 3.5 ps with the pick. A file for all corners (``wpe_func.sdc``) names
-one register and reproduces the sign-off's port slacks within 0.73 ps. The files by corner name the
-sign-off's own register and reproduce them exactly (section 8), so they are the ones to time the block
-at one corner as the sign-off did.
+of a port path moves by up to 3.5 ps with the pick. A file written for all corners names one register
+and reproduced the sign-off's port slacks only within 0.73 ps (run record r39). The files by corner name
+the sign-off's own register and reproduce them exactly (section 8), so the set holds one file a mode,
+grade and corner, and a file for all corners is not handed over.
 
 2 Clocks and resets
 -------------------
