@@ -439,14 +439,14 @@ the minimum period.
 -----------------------
 
 ``wpe_g3`` is the same design at three lane groups (Baddeck-WPE specification, section 15), a hard macro
-of its own for a chip that needs 23 channels of 2160p60 an instance at 1.47 GHz. Its views are written
-by ``make TOP=wpe_g3 handoff`` into ``build/wpe_g3/handoff/`` under the names of section 1 with
-``wpe_g3`` in place of ``wpe`` (LEF macro, GDS cell and Liberty cell ``wpe_g3``), with SDC files for
-``func`` and ``shift`` at 680 ps only. It differs from ``wpe`` in the items below, and everything else
+of its own for a chip that needs 23 channels of 2160p60 an instance at 1.47 GHz. Its views are committed
+in ``views/wpe_g3/`` and built by ``make TOP=wpe_g3 handoff`` into ``build/wpe_g3/handoff/`` under the
+names of section 1 with ``wpe_g3`` in place of ``wpe`` (LEF macro, GDS cell and Liberty cell
+``wpe_g3``), with SDC files for ``func`` and ``shift`` at 680 ps only, one at each corner. It differs from ``wpe`` in the items below, and everything else
 of these notes holds for it.
 
-- Outline: 291.816 x 135.000 um. The LEF blocks M1 to M8 over the whole die, and VDD and VSS stand on
-  106 M9 straps each.
+- Outline: 291.816 x 135.000 um. The LEF blocks M1 to M8 over the whole die except a window at each
+  signal pin on its own layer (section 8.1), and VDD and VSS stand on 106 M9 straps each.
 - Pins: the same 575 signal pins. The 468 north pins stand at ``wpe``'s distances from the west edge
   (doc/north_pins.rst applies unchanged), and the north edge east of 241.9 um and the east edge have no
   pins. The 107 west pins keep their order over the taller edge, one every 1.22 um.
@@ -488,13 +488,13 @@ G = 2 block in the same slot at lower power. It drops into either instance's pla
 (244.30 x 113.40 um), the 575 signal pins and the M9 supply straps are ``wpe``'s, and ``make
 TOP=wpe_w128 lef_pins`` compares its LEF view with ``wpe``'s (signal pins whole, supplies on M9). Its
 views are written by ``make TOP=wpe_w128 handoff`` into ``build/wpe_w128/handoff/`` under the names of
-section 1 with ``wpe_w128`` in place of ``wpe``, with SDC files for ``func`` and ``shift`` at 680 ps
-only. It differs from ``wpe`` in the items below, and everything else of these notes holds for it.
+section 1 with ``wpe_w128`` in place of ``wpe``, committed in ``views/wpe_w128/``, with SDC files for
+``func`` and ``shift`` at 680 ps only, one at each corner. It differs from ``wpe`` in the items below, and everything else of these notes holds for it.
 
 - Grade: 1.47 GHz (680 ps) only, 15 channels of 2160p60 an instance, as ``wpe`` at that grade.
 - Memory: six 256x128 macros, three at each end of the south edge, in place of the SRAM row. The M8
   straps reach the east and west edges at 8 places in place of 28; the view blocks M1 to M8 over the
-  whole die, so the top uses none of them.
+  whole die but for the pin windows, so the top uses none of them.
 - Latency: the same as ``wpe``'s in every run of the bench, beat for beat and record for record (run
   record r31).
 - Clock insertion in the models: ``clk`` 202.3 to 231.1 ps at SS (middle 216.7 ps) and 125.4 to 146.8

@@ -1295,7 +1295,7 @@ view with ``wpe``'s. The supply pins are compared on M9, where the top joins the
 section 5). The M9 straps are ``wpe``'s and the feed points those of ``signoff/wpe.feed.toml``. The M8
 straps reach the east and west edges at 28 places in ``wpe`` and at 8 in ``wpe_w128``, since the 20 below
 90 um stop at the tall macros. The top uses none of them, because the view blocks M1 to M8 over the
-whole die.
+whole die but for the pin windows.
 
 The rows beside the macros no longer share one x range, so the spare stage lays its grid of 10 x 5 cells
 of 24.00 x 21.82 um over the rows that exist and gives no group to the 16 grid cells over macros and
