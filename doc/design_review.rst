@@ -502,8 +502,10 @@ path.
        views built from it would describe parasitics that the sign-off never judged.
      - High
      - The views are built from a partial run's extraction (``signoff run CONFIG --only parasitics`` with
-       its own ``--out``), and the whole run's SPEF must then equal that copy byte for byte.
-     - The byte comparison in ``make release`` (r41).
+       its own ``--out``), and the whole run's SPEF must then equal that copy byte for byte. The
+       extractor writes its date in the SPEF's header, so the hand-off copy carries an empty date and
+       ``make same_spef`` compares the files with that one line cleared.
+     - ``make same_spef`` after each whole run in ``make release``, and ``rebuilt`` (r41).
      - Open (r41)
    * - H3
      - The abstract blocks every occupied layer over the whole die, and the read-back required a full-die
@@ -513,8 +515,9 @@ path.
      - High
      - The LEF step that opens M9 also cuts a window on each pin's own layer (the pin's depth and a
        routing pitch either side), and the read-back requires the die covered except those windows.
-     - ``make check_views``: the trial top routes every pin to a top port with no violation (r38).
-     - Open (r38)
+     - ``make check_views``: the trial top routes every pin to a top port with no violation and no top
+       wire on an obstruction, and fails on a LEF with one window closed (r38).
+     - Passed (r38)
    * - H4
      - ``wpe``'s worst setup at 625 ps is internal (+11.4 ps), below the pixel inputs' +17.1 ps (r24). A
        hand-off SDC that lost the pixel inputs' reference pin (about 245 ps easier at SS), the
@@ -523,9 +526,11 @@ path.
      - Medium
      - The SDC is re-timed per interface (the read-back's port groups: worst setup, worst hold and
        endpoint count) and per exception, within 0.5 ps at each corner, with the timer's constraint
-       check clean.
+       check reporting on it exactly what it reports on the sign-off's constraints. One file a mode,
+       grade and corner is handed over, since the sign-off takes the budgets' reference register in each
+       corner's session and a file for all corners missed by up to 0.73 ps.
      - ``make check_sdc``, which fails on an SDC with one budget changed (r39).
-     - Open (r39)
+     - Passed (r39)
    * - H5
      - The constraints fix ``scan_en`` by case analysis (0 in ``func``, 1 in ``shift``), so no model of
        either mode gives it an arc. The ``func`` models already carry the scan inputs' and outputs' arcs
@@ -535,5 +540,6 @@ path.
        case analysis. Shift models are kept only where they differ from the ``func`` ones, and the
        integration notes say which model times scan.
      - ``make check_models``, which times every port path on the model and on the flat routed block in
-       both modes (r37).
-     - Open (r37)
+       both modes, and ``make shift_models``, whose shift models equalled the ``func`` ones within
+       0.2 ps, so none is handed over (r37).
+     - Passed (r37)
