@@ -478,25 +478,31 @@ BENCH_wpe_w128   := bench_w128
 # sign-off's extraction alone, the command under each of its configurations
 # (SIGNOFF_BARS adds the release bars), whose rebuilt check compares the
 # views with the committed ones and whose extraction must equal the views',
-# then the own checks and the views' checks. wpe_w128 drops into wpe's place,
-# so its LEF's pins must equal those of wpe's view (make signoff compares
-# them once both blocks are built). The top joins the supplies on the M9
-# straps alone (integration notes, section 5), and wpe_w128's M8 straps end
-# at its tall macros short of the east and west edges, so its supply pins
-# are compared on M9.
+# then the own checks and the views' checks (the trial top, the models
+# against the block, the GDS against the sign-off's and the SDC re-timed).
+# The views and their checks are separate sessions and run side by side.
+# Whole sign-off runs take much of the machine's memory, so the blocks take
+# turns at them (build/signoff/whole_run.lock).
+# wpe_w128 drops into wpe's place, so its LEF's pins must equal those of
+# wpe's view (make signoff compares them once both blocks are built). The
+# top joins the supplies on the M9 straps alone (integration notes, section
+# 5), and wpe_w128's M8 straps end at its tall macros short of the east and
+# west edges, so its supply pins are compared on M9.
 LEF_REFERENCE_wpe_w128 := build/wpe/handoff/wpe.lef
 LEF_PIN_OPTIONS_wpe_w128 := --supply-layers M9
 .PHONY: block_signoff release
 SIGNOFF_BARS ?=
 block_signoff: gds route $(BENCH_$(TOP))
-	$(MAKE) handoff
+	$(MAKE) -j 3 handoff
+	@mkdir -p build/signoff
 	@for config in $(CONFIGS_$(TOP)); do \
 	    echo "signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config"; \
-	    signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config || exit 1; \
+	    flock build/signoff/whole_run.lock \
+	        signoff run signoff/$$config.toml -j 8 $(SIGNOFF_BARS) --out build/signoff/$$config || exit 1; \
 	    $(MAKE) same_spef CONFIG=$$config || exit 1; \
 	done
 	$(MAKE) $(OWN_CHECKS)
-	$(MAKE) check_views
+	$(MAKE) -j 4 check_views check_models check_gds check_sdc
 
 # The whole sign-off of the three blocks. They share no build file, so they
 # run side by side, each block's steps one after another with its log in
@@ -591,7 +597,7 @@ MODES          := $(MODES_$(TOP))
 
 HANDOFF_SPEF  := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef)
 HANDOFF_LIB   := $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib)
-HANDOFF_SDC   := $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc)
+HANDOFF_SDC   := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
 
 # The committed views, and those built views that the manifest names by
 # their hash only
@@ -599,7 +605,7 @@ VIEWS_COMMITTED := $(TOP).lef $(notdir $(HANDOFF_LIB) $(HANDOFF_SDC))
 VIEWS_BUILT     := $(TOP).gds $(TOP).v $(TOP).def $(notdir $(HANDOFF_SPEF))
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/,$(VIEWS_COMMITTED) $(VIEWS_BUILT)) $(HANDOFF)/manifest.txt
 
-.PHONY: handoff views views_verify same_spef check_views
+.PHONY: handoff views views_verify views_layout same_spef check_views
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -676,6 +682,11 @@ views: handoff
 views_verify:
 	python3 scripts/views_manifest.py verify $(VIEWS)
 
+# The route stage's GDS, netlist and DEF against the committed manifest,
+# which needs no sign-off extraction
+views_layout: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).def
+	python3 scripts/views_manifest.py check $(VIEWS) $(HANDOFF) $(TOP).gds $(TOP).v $(TOP).def
+
 $(HANDOFF)/$(TOP).lef: $(VIEW_BUILD)/handoff.inputs
 	@mkdir -p $(@D)
 	$(call run,handoff_abstract,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract $(LAYOUT) flow/handoff.tcl)
@@ -691,14 +702,6 @@ $(HANDOFF_LIB): $(HANDOFF)/$(TOP)_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)
 $(HANDOFF)/$(TOP)_shift_%.lib: $(VIEW_BUILD)/handoff.inputs $(HANDOFF)/$(TOP)_%.spef
 	$(call run,handoff_shift_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
 	    HANDOFF_MODE=shift $(LAYOUT) flow/handoff.tcl)
-	$(call view_header,$@)
-
-# SDC of each grade: 1g6_ names wpe's 1.6 GHz grade (625 ps), the plain
-# name the 1.47 GHz grade (680 ps), wpe_g3's only one.
-$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_BUILD)/handoff.inputs $(HANDOFF_SPEF)
-	$(call run,handoff_$*,BUILD_DIR=$(VIEW_BUILD) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=sdc \
-	    HANDOFF_MODE=$(patsubst 1g6_%,%,$*) HANDOFF_PERIOD=$(if $(filter 1g6_%,$*),625,680) \
-	    HANDOFF_SDC=$@ $(LAYOUT) flow/handoff.tcl)
 	$(call view_header,$@)
 
 # Timing models against the flat routed block, in both modes, at every
@@ -734,17 +737,16 @@ check_views: handoff
 	    $(TRIAL_LAYOUT) scripts/trial_top.tcl > $(BUILD)/check_views/trial_top.log 2>&1; \
 	    status=$$?; grep '^trial_top' $(BUILD)/check_views/trial_top.log; exit $$status
 
-# SDC of each mode at each corner, written in a session of that corner
-# alone, as the sign-off reads its constraints and with the Liberty copies
-# of the extraction run, so that every port budget counts from the
-# register that the sign-off takes at that corner. A file for all corners
+# SDC of each mode and grade at each corner: 1g6_ names wpe's 1.6 GHz
+# grade (625 ps), the plain name the 1.47 GHz grade (680 ps). Each is
+# written in a session of that corner alone, as the sign-off reads its
+# constraints, and with the Liberty copies of the extraction run, so that
+# every port budget counts from the register that the sign-off takes at
+# that corner. A file for all corners
 # names one register and missed the sign-off's port slacks by up to
 # 0.73 ps, and the layout tool's session of one corner takes another
 # register than the sign-off (run record r39), so openroad writes these,
 # from the DEF.
-HANDOFF_CORNER_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
-.PHONY: handoff_corner_sdc
-handoff_corner_sdc: $(HANDOFF_CORNER_SDC)
 
 define corner_sdc
 $(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(VIEW_BUILD)/final.def $(HANDOFF)/$(TOP)_$(2).spef $(SDC) \
@@ -760,7 +762,6 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call corner_sdc,$(m
 # The GDS against the sign-off runs that judged it and the LEF; each SDC
 # re-timed on the routed block against the sign-off's own constraints.
 # VIEWS_DIR holds the committed views, SIGNOFF_DIR the sign-off runs.
-VIEWS_DIR   ?= views/$(TOP)
 SIGNOFF_DIR ?= build/signoff
 .PHONY: check_gds check_sdc
 
@@ -768,7 +769,7 @@ check_gds: $(HANDOFF)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef
 	HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	    SIGNOFF_CONFIGS="$(CONFIGS_$(TOP))" klayout -b -r scripts/check_gds.py
 
-check_sdc: $(MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(HANDOFF_SPEF) $(VIEW_BUILD)/final.def
+check_sdc: $(addprefix $(VIEWS_DIR)/,$(notdir $(HANDOFF_SDC))) $(HANDOFF_SPEF) $(VIEW_BUILD)/final.def
 	HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	    LAYOUT_DEF=$(VIEW_BUILD)/final.def CHECK_DIR=$(BUILD)/check_sdc \
 	    $(OPENROAD) scripts/check_sdc.tcl | $(QUIET); exit $${PIPESTATUS[0]}

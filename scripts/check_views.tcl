@@ -138,8 +138,8 @@ if {[info exists ::env(VIEWS_MODE)]} {
         }
     }
 
-    if {[catch { read_sdc $handoff/${top}_$mode.sdc } message]} {
-        give_up sdc_$mode "${top}_$mode.sdc does not load: $message"
+    if {[catch { read_sdc $handoff/${top}_${mode}_SS.sdc } message]} {
+        give_up sdc_$mode "${top}_${mode}_SS.sdc does not load: $message"
     }
     set ok 1
     set found {}
@@ -154,7 +154,7 @@ if {[info exists ::env(VIEWS_MODE)]} {
         if {abs($read - $period) > 0.01} { set ok 0 }
         lappend found [format "%s %g ps" $clock $read]
     }
-    verdict sdc_$mode $ok "${top}_$mode.sdc loads on the netlist: [join $found {, }]"
+    verdict sdc_$mode $ok "${top}_${mode}_SS.sdc loads on the netlist: [join $found {, }]"
     exit [expr {$failures > 0}]
 }
 
@@ -163,7 +163,9 @@ if {[info exists ::env(VIEWS_MODE)]} {
 # ----------------------------------------------------------------------------
 set views [list $top.lef $top.v $top.gds]
 foreach corner $corners { lappend views ${top}_$corner.lib ${top}_$corner.spef }
-foreach mode $modes { lappend views ${top}_$mode.sdc }
+foreach mode $modes {
+    foreach corner $corners { lappend views ${top}_${mode}_$corner.sdc }
+}
 set missing {}
 foreach view $views {
     if {![file isfile $handoff/$view] || [file size $handoff/$view] == 0} { lappend missing $view }

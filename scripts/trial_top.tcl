@@ -196,7 +196,9 @@ foreach corner $corners {
     lappend committed [file tail [model_file func $corner]]
     if {[model_file shift $corner] ne [model_file func $corner]} { lappend committed [file tail [model_file shift $corner]] }
 }
-foreach {mode name} $sdc_names { lappend committed ${top}_$name.sdc }
+foreach {mode name} $sdc_names {
+    foreach corner $corners { lappend committed ${top}_${name}_$corner.sdc }
+}
 set committed [lsort -unique $committed]
 set built [list $top.v ${top}_SS.spef]
 foreach {folder names} [list $views $committed $handoff $built] {
@@ -699,7 +701,10 @@ proc clock_figure {path clock kind} {
     return $value
 }
 
+# Clocks, uncertainties, case analysis and derates are the same in every
+# corner's file of a mode, so the SS file gives them.
 foreach {mode name} $sdc_names {
+    set name ${name}_SS
     set sdc [read_text $views/${top}_$name.sdc]
     set lines {}
     foreach clock {clk hclk} {
