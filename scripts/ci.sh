@@ -60,7 +60,9 @@ lane_function_w128() {
 
 # ----------------------------------------------------------------------------
 # Flow of each block at full size through detailed routing and GDS, its
-# early sign-off on the placed layout, and the netlist checks
+# early sign-off on the placed layout, the netlist checks, and the committed
+# views against their manifest, whose hashes of the GDS, netlist and DEF
+# the flow must rebuild
 # ----------------------------------------------------------------------------
 lane_wpe() {
     step flow       make gds route
@@ -72,6 +74,7 @@ lane_wpe() {
     step equivalence make equivalence
     step xcheck     make xcheck
     step scansim    make scansim
+    step views      make views_verify views_layout
 }
 
 lane_g3() {
@@ -83,6 +86,7 @@ lane_g3() {
     step equivalence_g3 make TOP=wpe_g3 equivalence
     step xcheck_g3  make TOP=wpe_g3 xcheck
     step scansim_g3 make TOP=wpe_g3 scansim
+    step views_g3   make TOP=wpe_g3 views_verify views_layout
 }
 
 lane_w128() {
@@ -95,6 +99,7 @@ lane_w128() {
     step equivalence_w128 make TOP=wpe_w128 equivalence
     step xcheck_w128 make TOP=wpe_w128 xcheck
     step scansim_w128 make TOP=wpe_w128 scansim
+    step views_w128 make TOP=wpe_w128 views_verify views_layout
 }
 
 # ----------------------------------------------------------------------------
