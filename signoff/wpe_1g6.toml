@@ -29,3 +29,24 @@ vars = { CLK_PERIOD_PS = "625" }
 name = "shift"
 sdc  = ["constraints/wpe.sdc"]
 vars = { CLK_PERIOD_PS = "625" }
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# Each committed view must equal the one that make handoff builds from the
+# committed sources before the run.
+[[rebuilt]]
+committed = "views/wpe/*.lef"
+built     = "build/wpe/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/wpe/*.lib"
+built     = "build/wpe/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/wpe/*.sdc"
+built     = "build/wpe/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/wpe/manifest.txt"
+built     = "build/wpe/handoff/manifest.txt"

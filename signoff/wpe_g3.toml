@@ -29,3 +29,24 @@ vars = { CLK_PERIOD_PS = "680" }
 name = "shift"
 sdc  = ["constraints/wpe.sdc"]
 vars = { CLK_PERIOD_PS = "680" }
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# Each committed view must equal the one that make handoff builds from the
+# committed sources before the run.
+[[rebuilt]]
+committed = "views/wpe_g3/*.lef"
+built     = "build/wpe_g3/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/wpe_g3/*.lib"
+built     = "build/wpe_g3/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/wpe_g3/*.sdc"
+built     = "build/wpe_g3/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/wpe_g3/manifest.txt"
+built     = "build/wpe_g3/handoff/manifest.txt"
