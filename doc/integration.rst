@@ -282,21 +282,23 @@ pins equal release 1.2's, supplies included (``make lef_pins`` with 1.2's LEF as
 - No model is slower than its clock, and every interface keeps a positive margin within its budget at
   SS, TT and FF.
 
-The worst margins that the models of release 2.0 leave at 625 ps are listed below, setup at SS and
-hold at FF, the worse of the two instances (run record r19), with release 1.2's at 680 ps (run record
-r16).
+The worst margins that the models of release 4.1 leave at 625 ps are listed below, setup at SS and
+hold at FF, the worse of the two instances (``make check_views`` on the committed views of 33b3246),
+with release 2.0's on its own layout (run record r19). The layout changed at release 3.0 (run record
+r24), and the models of 4.1 carry the block's 5% derate in their clock tree paths and clock-to-output
+arcs (section 11), which the earlier models left at nominal delay, so the margins moved with both.
 
 =============================== ======= ======== ============ =========== ============ ===========
-Interface                       Clock   Budget   Setup at SS  Hold at FF  1.2 setup    1.2 hold
+Interface                       Clock   Budget   Setup at SS  Hold at FF  2.0 setup    2.0 hold
 =============================== ======= ======== ============ =========== ============ ===========
-Pixel stream inputs             clk     300 ps   +68.0 ps     +26.7 ps    +37.3 ps     +27.0 ps
-``px_ready``                    clk     300 ps   +81.7 ps     +76.9 ps    +172.8 ps    +61.2 ps
-``rec_ready``                   clk     270 ps   +140.4 ps    +39.2 ps    +195.4 ps    +41.3 ps
-``rec_valid``, ``rec_data``     clk     270 ps   +122.5 ps    +35.7 ps    +146.4 ps    +37.6 ps
-AHB inputs                      hclk    1.0 ns   +655.4 ps    +17.5 ps    +571.0 ps    +10.3 ps
-AHB outputs                     hclk    1.0 ns   +654.9 ps    +51.0 ps    +658.0 ps    +50.5 ps
-Scan chains 0 to 6, in and out  clk     300 ps   +87.7 ps     +26.7 ps    +155.6 ps    +38.4 ps
-Scan chain 7, in and out        hclk    1.0 ns   +801.8 ps    +15.2 ps    +797.7 ps    +23.5 ps
+Pixel stream inputs             clk     300 ps   +35.4 ps     +31.6 ps    +68.0 ps     +26.7 ps
+``px_ready``                    clk     300 ps   +71.6 ps     +73.9 ps    +81.7 ps     +76.9 ps
+``rec_ready``                   clk     270 ps   +85.0 ps     +45.2 ps    +140.4 ps    +39.2 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +96.0 ps     +27.6 ps    +122.5 ps    +35.7 ps
+AHB inputs                      hclk    1.0 ns   +652.3 ps    +14.9 ps    +655.4 ps    +17.5 ps
+AHB outputs                     hclk    1.0 ns   +595.2 ps    +45.1 ps    +654.9 ps    +51.0 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +53.2 ps     +39.4 ps    +87.7 ps     +26.7 ps
+Scan chain 7, in and out        hclk    1.0 ns   +789.9 ps    +15.0 ps    +801.8 ps    +15.2 ps
 =============================== ======= ======== ============ =========== ============ ===========
 
 8.1 Pin windows
@@ -453,7 +455,7 @@ of these notes holds for it.
 - Latency: a beat is in the head one cycle after it is taken, as in ``wpe``. An RR's record is loaded
   about 203 steps after its last beat at G = 3, and records follow one every 128 cycles on a stream
   without gaps.
-- Clock insertion in the SS model: ``clk`` 232.0 to 266.1 ps (middle 249.1 ps), ``hclk`` 74.3 to 81.1
+- Clock insertion in the SS model: ``clk`` 220.4 to 279.4 ps (middle 249.9 ps), ``hclk`` 70.6 to 85.2
   ps. The SS model's minimum period is 666.3 ps.
 - Power: 110.1 mW at TT on the workload run at 1.47 GHz with 1.2 mW for each of its eighteen SRAMs,
   against the specification's 133 mW. Its own IR drop is 1.12% under the feed points of
@@ -463,20 +465,20 @@ of these notes holds for it.
   partition's owner covers both blocks.
 
 The views were read back in a top of two ``wpe_g3`` instances (603.63 x 145.00 um) by ``make TOP=wpe_g3
-check_views``, with the checks of section 8. The worst margins that its models leave at 680 ps, setup at
-SS and hold at FF, are listed below.
+check_views``, with the checks of section 8. The worst margins that its models of release 4.1 leave at
+680 ps, setup at SS and hold at FF, are listed below.
 
 =============================== ======= ======== ============ ===========
 Interface                       Clock   Budget   Setup at SS  Hold at FF
 =============================== ======= ======== ============ ===========
-Pixel stream inputs             clk     300 ps   +68.8 ps     +35.3 ps
-``px_ready``                    clk     300 ps   +116.1 ps    +90.8 ps
-``rec_ready``                   clk     270 ps   +161.3 ps    +33.6 ps
-``rec_valid``, ``rec_data``     clk     270 ps   +146.3 ps    +42.2 ps
-AHB inputs                      hclk    1.0 ns   +645.6 ps    +15.7 ps
-AHB outputs                     hclk    1.0 ns   +664.7 ps    +48.4 ps
-Scan chains 0 to 6, in and out  clk     300 ps   +88.4 ps     +35.1 ps
-Scan chain 7, in and out        hclk    1.0 ns   +797.2 ps    +18.7 ps
+Pixel stream inputs             clk     300 ps   +67.9 ps     +36.0 ps
+``px_ready``                    clk     300 ps   +92.3 ps     +77.5 ps
+``rec_ready``                   clk     270 ps   +160.4 ps    +34.3 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +122.5 ps    +31.3 ps
+AHB inputs                      hclk    1.0 ns   +645.5 ps    +15.8 ps
+AHB outputs                     hclk    1.0 ns   +645.2 ps    +43.0 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +87.6 ps     +35.8 ps
+Scan chain 7, in and out        hclk    1.0 ns   +784.3 ps    +18.8 ps
 =============================== ======= ======== ============ ===========
 
 10 The derivative wpe_w128
@@ -497,8 +499,8 @@ section 1 with ``wpe_w128`` in place of ``wpe``, committed in ``views/wpe_w128/`
   whole die but for the pin windows, so the top uses none of them.
 - Latency: the same as ``wpe``'s in every run of the bench, beat for beat and record for record (run
   record r31).
-- Clock insertion in the models: ``clk`` 202.3 to 231.1 ps at SS (middle 216.7 ps) and 125.4 to 146.8
-  ps at FF, ``hclk`` 45.4 to 50.9 ps at SS. The SS model's minimum period is 668.6 ps.
+- Clock insertion in the models: ``clk`` 192.2 to 242.7 ps at SS (middle 217.4 ps) and 119.1 to 154.1
+  ps at FF, ``hclk`` 43.1 to 53.4 ps at SS. The SS model's minimum period is 668.6 ps.
 - Power: 68.4 mW at TT on the workload run at 1.47 GHz with 2.4 mW for each of its six macros, against
   the specification's 72 mW and ``wpe``'s 77.1 mW. Its own IR drop is 1.19% under the feed points of
   ``signoff/wpe.feed.toml``, within the block's 2% share.
@@ -507,20 +509,20 @@ section 1 with ``wpe_w128`` in place of ``wpe``, committed in ``views/wpe_w128/`
   partition's owner covers the three blocks.
 
 The views were read back in a top of two ``wpe_w128`` instances (508.59 x 123.40 um) by ``make
-TOP=wpe_w128 check_views``, with the checks of section 8. The worst margins that its models leave at
-680 ps, setup at SS and hold at FF, are listed below.
+TOP=wpe_w128 check_views``, with the checks of section 8. The worst margins that its models of release
+4.1 leave at 680 ps, setup at SS and hold at FF, are listed below.
 
 =============================== ======= ======== ============ ===========
 Interface                       Clock   Budget   Setup at SS  Hold at FF
 =============================== ======= ======== ============ ===========
-Pixel stream inputs             clk     300 ps   +108.8 ps    +30.6 ps
-``px_ready``                    clk     300 ps   +113.6 ps    +77.0 ps
-``rec_ready``                   clk     270 ps   +196.9 ps    +33.5 ps
-``rec_valid``, ``rec_data``     clk     270 ps   +139.7 ps    +42.6 ps
-AHB inputs                      hclk    1.0 ns   +614.5 ps    +12.9 ps
-AHB outputs                     hclk    1.0 ns   +650.6 ps    +62.0 ps
-Scan chains 0 to 6, in and out  clk     300 ps   +100.1 ps    +37.5 ps
-Scan chain 7, in and out        hclk    1.0 ns   +692.2 ps    +92.7 ps
+Pixel stream inputs             clk     300 ps   +108.1 ps    +31.1 ps
+``px_ready``                    clk     300 ps   +91.1 ps     +65.4 ps
+``rec_ready``                   clk     270 ps   +196.2 ps    +34.0 ps
+``rec_valid``, ``rec_data``     clk     270 ps   +117.0 ps    +32.8 ps
+AHB inputs                      hclk    1.0 ns   +614.4 ps    +13.0 ps
+AHB outputs                     hclk    1.0 ns   +631.9 ps    +56.9 ps
+Scan chains 0 to 6, in and out  clk     300 ps   +77.0 ps     +38.1 ps
+Scan chain 7, in and out        hclk    1.0 ns   +692.0 ps    +92.8 ps
 =============================== ======= ======== ============ ===========
 
 11 Timing models
