@@ -298,6 +298,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - n/a
      - n/a
      - 9,436
+   * - `r41 <r41_release_4_1.rst>`_
+     - 33b3246
+     - make release, sign-off PASS at both grades under the release bars with the committed views rebuilt equal (release 4.1)
+     - +11.4 (625), +66.4 (680)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,436
 
 The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
 the same way. Overflow is that of the first global routes; the final
@@ -404,6 +413,15 @@ global routes had none.
      - n/a
      - n/a
      - n/a
+     - 12,789
+   * - `r41 <r41_release_4_1.rst>`_
+     - 33b3246
+     - make release, sign-off PASS under the release bars with the committed views rebuilt equal (release 4.1)
+     - +13.7
+     - 0
+     - +8.4
+     - 0
+     - 0
      - 12,789
 
 The runs of the derivative ``wpe_w128`` (G = 2 on six 256x128 SRAMs,
@@ -522,6 +540,15 @@ runs take the netlist synthesized at 625 ps (63.31%).
      - n/a
      - n/a
      - n/a
+     - 9,450
+   * - `r41 <r41_release_4_1.rst>`_
+     - 33b3246
+     - make release, sign-off PASS under the release bars with the committed views rebuilt equal (release 4.1)
+     - +11.4
+     - 0
+     - +8.4
+     - 0
+     - 0
      - 9,450
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
