@@ -493,8 +493,9 @@ path.
        committed manifest names no commit or sign-off run (the build's commit file and the run records
        hold them) and hashes only files that rebuild byte for byte. The trial top checks the built
        netlist and SPEF against it before reading them.
-     - Two clean builds giving one GDS hash (r39), and ``rebuilt`` passing at the release (r41).
-     - Open (r39, r41)
+     - Two clean builds giving one GDS hash (r39, r41, and CI's rebuilt GDS against the manifest), and
+       ``rebuilt`` passing at the release (r41).
+     - Passed (r39, r41)
    * - H2
      - The hand-off SPEF was to be copied from the whole sign-off run's parasitics, which that run
        extracts afresh after emptying its folder, so in a clean clone none exists before it. The layout
@@ -506,7 +507,7 @@ path.
        extractor writes its date in the SPEF's header, so the hand-off copy carries an empty date and
        ``make same_spef`` compares the files with that one line cleared.
      - ``make same_spef`` after each whole run in ``make release``, and ``rebuilt`` (r41).
-     - Open (r41)
+     - Passed (r41)
    * - H3
      - The abstract blocks every occupied layer over the whole die, and the read-back required a full-die
        rectangle on M1 to M8, so each M4 west pin and M5 north pin lies inside an obstruction on its own

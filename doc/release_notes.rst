@@ -15,9 +15,91 @@ and why, its figures and the runs that measured them.
 1 Release 4.1
 =============
 
-Release 4.1 is being made. It turns the hand-off views of the three blocks
-into a committed and validated set and leaves the layouts of release 4.0
-(routed DEFs 33b00fa3, cc083e2b and 25463fb8) unchanged.
+Release 4.1 turns the hand-off views of the three blocks into a set that a
+chip team can take as it stands, with the layouts of release 4.0 unchanged
+(routed DEFs 33b00fa3, cc083e2b and 25463fb8, SHA-256). Release 4.1 is
+commit 33b3246 (run record `r41 <../runs/r41_release_4_1.rst>`_).
+
+The hand-off set. Each block's LEF, timing models at SS, TT and FF and SDC
+files (one a mode, grade and corner) are committed in ``views/<top>/``
+with a manifest that names every view by its SHA-256, the GDS, netlist,
+DEF and SPEF by their hash only (integration notes, section 1). The
+committed sets hold 7.9 MB (``wpe``), 6.3 MB (``wpe_g3``) and 6.3 MB
+(``wpe_w128``). Every view rebuilds byte for byte: the GDS is written
+without time stamps, and the SPEF copy leaves the extractor's date empty.
+The views are built from an extraction-only sign-off run before the whole
+runs, whose ``rebuilt`` check compares them with the committed ones and
+whose extraction ``make same_spef`` compares with the hand-off SPEF.
+
+What the views were checked against, and the worst figures, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - Result at release 4.1
+     - Run
+   * - ``rebuilt`` in the whole sign-off runs
+     - every committed view equal to the one built, in all four
+       configurations (17, 17, 11 and 11 views)
+     - r41
+   * - ``make same_spef``
+     - each whole run's extraction equal to the hand-off SPEF, date line
+       aside
+     - r41
+   * - ``make check_models``
+     - every port within max(2 ps, 1% of the path) or listed with its
+       cause; worst difference 2.8, 2.2 and 3.5 ps; fails on models
+       written without parasitics
+     - r37, r41
+   * - ``make check_views``
+     - read-back and trial top of two instances: every pin routed with no
+       router violation and no top wire on an obstruction, V9 on every
+       M9 strap, power-grid check passing, models and flat timing per
+       interface
+     - r38, r41
+   * - ``make check_gds``
+     - GDS equal to the one the sign-off read, top cell, box, cells and
+       labels as the LEF gives them; fails on one label moved
+     - r39, r41
+   * - ``make check_sdc``
+     - each SDC file re-times the routed block to the sign-off's own
+       constraints per interface and exception, exactly; fails on one
+       budget changed
+     - r39, r41
+
+Alongside: the tag patch of release 4.0 is folded into the locked bench,
+and the project's model of ``fakeram_256x128`` is locked as it stands; the
+threshold handshake's surviving mutant at ``wpe_w128`` is caught by a
+stated bound on SYNC_BUSY (interface, section 6.3; r40); every logic-band
+DRC window of the three blocks is drawn (r35); and ``wpe_w128``'s hold
+buffers at the SRAM pins are traced by cause (r36).
+
+Not checked: the trial top's routing against the sign-off's DRC, its IR
+drop, and its wires with the sign-off's extraction; the SDC files' minimum
+pulse width and period; leakage at the workload's signal probabilities.
+
+Each earlier release still builds from its own commit, and beside the lock
+of release 4.1 each fails the lock check alone (``signoff run
+signoff/wpe.toml --only lock`` in clean clones of their tags, r41), as
+the table below shows.
+
+======== ======= ==========================================================
+Release  Commit  Locked files missing or changed
+======== ======= ==========================================================
+1.0      606c96f ``signoff/wpe_1g6.limits.toml``, ``signoff/wpe_g3.limits.toml``,
+                 ``signoff/wpe_w128.limits.toml``,
+                 ``tb/models/fakeram_256x128.v``, ``tb/wpe_tb.sv``
+1.1      306beac the same five
+1.2      538a871 the same five
+2.0      6e11b46 ``signoff/wpe_g3.limits.toml``, ``signoff/wpe_w128.limits.toml``,
+                 ``tb/models/fakeram_256x128.v``, ``tb/wpe_tb.sv``
+3.0      946cff8 the same four
+4.0      a2a14bd ``tb/wpe_tb.sv``, which the lock of 4.1 gives the region-tag
+                 runs of 4.0's patch
+======== ======= ==========================================================
 
 2 Release 4.0
 =============
