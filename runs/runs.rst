@@ -307,6 +307,15 @@ clocks. Hold is at the FF corner once the flow loads it.
      - 0
      - 0
      - 9,436
+   * - `r42 <r42_release_rebuild.rst>`_
+     - 8a423f8
+     - make release on a replaced build machine, sign-off PASS at both grades under the release bars with the committed views rebuilt equal, the same hashes and figures as r41
+     - +11.4 (625), +66.4 (680)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 9,436
 
 The runs of the derivative ``wpe_g3`` (G = 3, 680 ps) are listed below in
 the same way. Overflow is that of the first global routes; the final
@@ -417,6 +426,15 @@ global routes had none.
    * - `r41 <r41_release_4_1.rst>`_
      - 33b3246
      - make release, sign-off PASS under the release bars with the committed views rebuilt equal (release 4.1)
+     - +13.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 12,789
+   * - `r42 <r42_release_rebuild.rst>`_
+     - 8a423f8
+     - make release on a replaced build machine, sign-off PASS under the release bars with the committed views rebuilt equal, the same hashes and figures as r41
      - +13.7
      - 0
      - +8.4
@@ -544,6 +562,15 @@ runs take the netlist synthesized at 625 ps (63.31%).
    * - `r41 <r41_release_4_1.rst>`_
      - 33b3246
      - make release, sign-off PASS under the release bars with the committed views rebuilt equal (release 4.1)
+     - +11.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,450
+   * - `r42 <r42_release_rebuild.rst>`_
+     - 8a423f8
+     - make release on a replaced build machine, sign-off PASS under the release bars with the committed views rebuilt equal, the same hashes and figures as r41
      - +11.4
      - 0
      - +8.4
