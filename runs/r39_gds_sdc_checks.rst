@@ -203,7 +203,7 @@ four spread over 1.9 ps in setup and 1.6 ps in hold). A file a corner,
 written in a session of that corner alone as the sign-off reads its
 constraints, takes the sign-off's own register. The layout tool's session
 of one corner took yet another register (``u_fit.u_merge.merged_ref[73]``
-at SS, ``luma_sums[33]`` at TT), because its helper for the mean arrival
+at SS, ``luma_sums[33]`` at TT), because its procedure for the mean arrival
 counts the sinks otherwise, so ``make handoff_corner_sdc`` writes these
 files in openroad, which cannot read the layout tool's database and reads
 the DEF. Its date line gives way to a writer's stamp, which the view's
