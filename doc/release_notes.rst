@@ -81,10 +81,10 @@ Not checked: the trial top's routing against the sign-off's DRC, its IR
 drop, and its wires with the sign-off's extraction; the SDC files' minimum
 pulse width and period; leakage at the workload's signal probabilities.
 
-Each earlier release still builds from its own commit, and beside the lock
-of release 4.1 each fails the lock check alone (``signoff run
-signoff/wpe.toml --only lock`` in clean clones of their tags, r41), as
-the table below shows.
+Each earlier release is built from its own commit, as its section says;
+those builds were not run again at 4.1. Beside the lock of release 4.1
+each fails the lock check alone (``signoff run signoff/wpe.toml --only
+lock`` in clean clones of their tags, r41), as the table below shows.
 
 ======== ======= ==========================================================
 Release  Commit  Locked files missing or changed
