@@ -346,16 +346,41 @@ module wpe #(
 
     // Fit budget of 256/G steps from an RR's last beat to its slot's release
     // to the candidate pass. It is counted on the fit's clock, which ticks
-    // only on a step, because a count of clk cycles would also count stalls.
-    // A slot still filling but no longer on the beat bus waits for its fit.
-    // A slot refilled after a compute reset is still on the bus, since
-    // ingest takes 384/G steps.
+    // on a step and at every clk edge of a compute reset, because a count of
+    // clk cycles would also count stalls. A slot still filling but no longer
+    // on the beat bus waits for its fit.
+    //
+    // The property reads the beat bus FIT_BUDGET ticks back, so it is judged
+    // only where core_rst was low at every tick of that window: the state
+    // read back was then taken after a reset had cleared the registers, and
+    // never before one, at power-up or in traffic. core_rst is read at this
+    // tick (the disable condition), at every eighth tick back and at the far
+    // end of the window. That sees every reset in it, since a legal compute
+    // reset keeps core_rst high for at least nine ticks (interface, section
+    // 8.1: edges A+3 to B+2, with rst_n low for five clk and two hclk
+    // periods). The 32 reads reach the 256 ticks of G = 1; at G = 2 and 3
+    // the reads beyond the far end fall on it.
     localparam FIT_BUDGET = 256 / G;
     localparam LAST_GROUP = 95 % G;
+
+    function automatic integer tick_back(input integer i);
+        tick_back = (8 * i < FIT_BUDGET) ? 8 * i : FIT_BUDGET;
+    endfunction
 
     fit_within_budget: assert property (
         @(posedge fit_clk) disable iff (core_rst !== 1'b0 || scan_en !== 1'b0)
         $past(beat_load[LAST_GROUP] && beat_plane == 2'd2 && beat_last, FIT_BUDGET)
+        && {$past(core_rst, tick_back(1)), $past(core_rst, tick_back(2)), $past(core_rst, tick_back(3)),
+            $past(core_rst, tick_back(4)), $past(core_rst, tick_back(5)), $past(core_rst, tick_back(6)),
+            $past(core_rst, tick_back(7)), $past(core_rst, tick_back(8)), $past(core_rst, tick_back(9)),
+            $past(core_rst, tick_back(10)), $past(core_rst, tick_back(11)), $past(core_rst, tick_back(12)),
+            $past(core_rst, tick_back(13)), $past(core_rst, tick_back(14)), $past(core_rst, tick_back(15)),
+            $past(core_rst, tick_back(16)), $past(core_rst, tick_back(17)), $past(core_rst, tick_back(18)),
+            $past(core_rst, tick_back(19)), $past(core_rst, tick_back(20)), $past(core_rst, tick_back(21)),
+            $past(core_rst, tick_back(22)), $past(core_rst, tick_back(23)), $past(core_rst, tick_back(24)),
+            $past(core_rst, tick_back(25)), $past(core_rst, tick_back(26)), $past(core_rst, tick_back(27)),
+            $past(core_rst, tick_back(28)), $past(core_rst, tick_back(29)), $past(core_rst, tick_back(30)),
+            $past(core_rst, tick_back(31)), $past(core_rst, tick_back(32))} === 32'd0
             |-> !(slot_filling[$past(beat_slot, FIT_BUDGET)] && beat_slot != $past(beat_slot, FIT_BUDGET))
     );
 
