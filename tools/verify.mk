@@ -15,7 +15,7 @@ SRAM_MODEL     := tb/models/$(SRAM_MACRO).v
 # The newest layout netlist: the final one, else one written from placement
 NETLIST        ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(BUILD)/place.v)
 
-.PHONY: equivalence xcheck scansim
+.PHONY: equivalence xcheck scansim powerup
 
 # ----------------------------------------------------------------------------
 # Netlist of the placed design
@@ -172,3 +172,36 @@ scansim:
 	    echo "scansim: FAIL  $$failed of $(NETLIST), lengths $${lengths:-unknown }($$seconds s)"; \
 	    exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# powerup: the RTL from random power-on states
+# ----------------------------------------------------------------------------
+# tests/powerup_tb.sv on the RTL, with the block's flops and memories drawn
+# by poppy from a seed, judged by tools/powerup.py: no assertion may fail
+# once the reset has acted. POWERUP_SEEDS_<top> are seeds whose drawn state
+# made fit_within_budget fail while it read the beat bus from before the
+# reset (run record r43). A copy of the RTL with the fit budget cut to 40
+# steps runs three RRs and must fail by that property after the reset.
+POWERUP_DIR            := $(VERIFY)/powerup
+POWERUP_SWEEP          ?= 500
+POWERUP_PERIODS        ?= $(or $(CLK_PERIOD_PS),625 680)
+POWERUP_SEEDS_wpe      := 924 1091
+POWERUP_SEEDS_wpe_g3   := 308 1056
+POWERUP_SEEDS_wpe_w128 := 1385 1407
+
+powerup:
+	@rm -rf $(POWERUP_DIR)
+	@mkdir -p $(POWERUP_DIR)/cut
+	@cp $(VERIFY_RTL) $(POWERUP_DIR)/cut/
+	@sed -i 's#^    localparam FIT_BUDGET = 256 / G;$$#    localparam FIT_BUDGET = 40;#' $(POWERUP_DIR)/cut/wpe.v
+	@grep -q '^    localparam FIT_BUDGET = 40;$$' $(POWERUP_DIR)/cut/wpe.v \
+	    || { echo "powerup: FAIL  the fit budget line of rtl/wpe.v was not found"; exit 1; }
+	@printf '%s\n' tests/powerup_tb.sv $(VERIFY_RTL) tb/models/ICGx2_ASAP7_75t_R.v \
+	    $(SRAM_MODEL) > $(POWERUP_DIR)/rtl.f
+	@printf '%s\n' tests/powerup_tb.sv $(addprefix $(POWERUP_DIR)/cut/,$(notdir $(VERIFY_RTL))) \
+	    tb/models/ICGx2_ASAP7_75t_R.v $(SRAM_MODEL) > $(POWERUP_DIR)/cut.f
+	@start=$$(date +%s); \
+	python3 tools/powerup.py --top $(DESIGN_TOP) --files $(POWERUP_DIR)/rtl.f \
+	    --cut-files $(POWERUP_DIR)/cut.f --dir $(POWERUP_DIR)/runs --periods $(POWERUP_PERIODS) \
+	    --seeds $(POWERUP_SEEDS_$(DESIGN_TOP)) --sweep $(POWERUP_SWEEP) --jobs $(VERIFY_THREADS); \
+	status=$$?; echo "powerup: $$(( $$(date +%s) - start )) s"; exit $$status
