@@ -453,11 +453,11 @@ $(BENCH_WPE)/wpe_tb.sv $(BENCH_G3)/wpe_tb.sv $(BENCH_W128)/wpe_tb.sv: tb/wpe_tb.
 # the kit's SRAM model runs once for each macro: with wpe's bench for the
 # 256x64, and with wpe_w128's for the 256x128.
 OWN_CHECKS_wpe      := targets feed_points north_pins check_floorplan check_route \
-                       equivalence xcheck scansim kit_model_bench throughput
+                       equivalence xcheck scansim powerup kit_model_bench throughput
 OWN_CHECKS_wpe_g3   := targets feed_points north_pins check_floorplan check_route \
-                       equivalence xcheck scansim throughput
+                       equivalence xcheck scansim powerup throughput
 OWN_CHECKS_wpe_w128 := targets feed_points north_pins check_floorplan check_route \
-                       equivalence xcheck scansim kit_model_bench throughput
+                       equivalence xcheck scansim powerup kit_model_bench throughput
 OWN_CHECKS        := $(OWN_CHECKS_$(TOP))
 
 # The own checks of an ECO's layout, and the pins of its views against the

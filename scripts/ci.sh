@@ -32,7 +32,8 @@ run_lane() {
 
 # ----------------------------------------------------------------------------
 # Function: model, bench of both grades and of each derivative, with
-# coverage, and mutants where they fit the time
+# coverage, and mutants where they fit the time, and the RTL of each block
+# from random power-on states
 # ----------------------------------------------------------------------------
 lane_function() {
     step bench_wpe  make bench_wpe
@@ -41,6 +42,7 @@ lane_function() {
     step throughput make throughput THROUGHPUT_LOG=build/signoff/ci-function/bench/run.test=workload.log
     step bench680   signoff run signoff/wpe.toml --only lock,design,bench -j 4 --out build/signoff/ci-bench680
     step kitmodel   make kit_model_bench
+    step powerup    make powerup
 }
 
 lane_function_g3() {
@@ -48,6 +50,7 @@ lane_function_g3() {
     step function_g3 signoff run signoff/wpe_g3.toml --only lock,design,bench,coverage,mutants -j 4 \
                         --out build/signoff/ci-function-g3
     step throughput_g3 make TOP=wpe_g3 throughput THROUGHPUT_LOG=build/signoff/ci-function-g3/bench/run.test=workload.log
+    step powerup_g3 make TOP=wpe_g3 powerup
 }
 
 lane_function_w128() {
@@ -56,6 +59,7 @@ lane_function_w128() {
                         --out build/signoff/ci-function-w128
     step throughput_w128 make TOP=wpe_w128 throughput THROUGHPUT_LOG=build/signoff/ci-function-w128/bench/run.test=workload.log
     step kitmodel_w128 make TOP=wpe_w128 kit_model_bench
+    step powerup_w128 make TOP=wpe_w128 powerup
 }
 
 # ----------------------------------------------------------------------------
