@@ -128,7 +128,7 @@ Bits            Field
 17              Flat, luma
 18              Flat, Cb
 19              Flat, Cr
-20              SATD saturation, any of the nine SATD fields limited to 2047
+20              SATD saturation, any of the nine SATD means above 2047 before the limit
 28:21           W, luma
 36:29           W, Cb
 44:37           W, Cr
@@ -238,7 +238,9 @@ G = 2 with two rows to a memory word (``wpe_w128``). The fields behave as follow
 
 - T_FADE and T_FLASH are the unsigned thresholds of the classification (Baddeck-WPE specification,
   section 4.3). A write marks both values for sending to the compute side, and the fit samples the
-  compute side's copy once per RR, when that RR's classification starts.
+  compute side's copy once per RR, when that RR's classification starts: at the 14th to 17th step
+  (G = 2) or the 14th to 16th step (G = 3) after the edge at which the RR's last luma beat, position
+  63, is taken at the port, the last of these in a stream without gaps.
 - SYNC_BUSY is 1 from the end of a threshold write, or from a reset, until the compute side holds the
   register file's values and the handshake is back at rest, with the request and the acknowledge low on
   both sides. Once SYNC_BUSY reads 0 after a write, every RR whose classification starts later uses the
@@ -262,18 +264,26 @@ the acknowledge passes two ``hclk`` flops, so the request falls no sooner than t
 Its fall returns the same way, and the handshake is back at rest no sooner than the fifth edge after the
 transfer started, whatever the ``clk`` period. The next transfer can start one edge later.
 
-The table below gives the last edge up to which SYNC_BUSY must read 1. After a single write made at
-rest, SYNC_BUSY reads 0 from edge e + 6 when three ``clk`` periods are shorter than one ``hclk`` period
-(625 ps), and from e + 6 to e + 8 at 680 ps, where either direction can take one edge more.
+The table below gives the last edge up to which SYNC_BUSY must read 1, and the edge from which it
+reads 0 at the latest where no other write or reset follows; where several rows apply, the later edge
+holds. After a single write made at rest, SYNC_BUSY reads 0 from edge e + 6 when three ``clk`` periods
+are shorter than one ``hclk`` period (625 ps), and from e + 6 to e + 8 at 680 ps, where either
+direction can take one edge more. The last column also counts a late resolution in each of the four
+synchronisers, where an input changes in the aperture of its first stage, so that a transfer started
+at edge s is back at rest by edge s + 9 at either period.
 
-=============================================== ==========================
-Writes before the read                          SYNC_BUSY reads 1 up to
-=============================================== ==========================
-Any write, ending at edge e                     e + 5
-After a read of 0 and no reset since, a write   e1 + 11
-ending at e1 and another ending at e1 + 1 or
-later
-=============================================== ==========================
+=============================================== ============= ======================================
+Writes or reset before the read                 Reads 1 up to Reads 0 from, at the latest
+=============================================== ============= ======================================
+Any write, ending at edge e                     e + 5         e + 10 after a read of 0 and no write
+                                                              or reset since, else e + 19
+After a read of 0 and no reset since, a write   e1 + 11       e1 + 20, or e2 + 10 where that is
+ending at e1 and another ending at e2 = e1 + 1                later
+or later
+A compute reset, edge b of section 8.1          b + 6         b + 14
+A fabric reset, whose last edge with            f + 5         f + 18
+``hresetn`` low is f
+=============================================== ============= ======================================
 
 The second row holds because the first write finds the handshake at rest and starts its transfer at
 e1 + 1, which does not carry the later write, and the later write's transfer starts only after the first
@@ -401,10 +411,12 @@ first beat. That RR is therefore classified with the register file's values.
 
 - T_FADE and T_FLASH return to 0x080 and 0x200, STATUS.ERROR clears and the values are marked for
   sending.
-- The held error flag of section 8.1 is cleared, and it takes no record until about 2 ns after the
-  release. Around a fabric reset ERROR is therefore set only through ERRORS, as the last item but one says, and
-  an error record sent less than about three ``hclk`` periods before ``hresetn`` rises may set it after
-  the release.
+- The held error flag of section 8.1 is cleared, and it takes no record sent before the second ``clk``
+  edge after the first ``hclk`` edge with ``hresetn`` high, or before the third where the acknowledge's
+  synchroniser resolves late: at 680 ps up to about 3.4 ns after the last edge with ``hresetn`` low, or
+  4.0 ns. Around a fabric reset ERROR is therefore set only through ERRORS, as the last item but one
+  says, and an error record sent less than about three ``hclk`` periods before ``hresetn`` rises may set
+  it after the release.
 - A transfer whose address phase or data phase ends at such an edge is dropped, so a write in that data
   phase is lost. ``hreadyout`` stays 1 and ``hresp`` stays 0.
 - A threshold transfer in flight completes with the values it carries, and a transfer of the defaults

@@ -178,8 +178,10 @@ word read feeds all three candidate rows. Row 0 applies identity, row 1 offset-o
 fit. Each row transforms the differences of one block over four cycles and sums the halved SATD per
 plane. When all groups have finished, the record unit adds the groups' sums, forms the nine SATD fields,
 reads the slot's descriptor entry and loads the record register. Records leave in RR order, one every
-384/G cycles in sustained traffic. Without stalls a record is loaded at most 640/G cycles after its RR's
-last beat (the fit, then the pass), plus the depth of the candidate pipeline.
+384/G cycles in sustained traffic. A record is loaded at most 449, 254 and 204 steps after the edge at
+which its RR's last beat is taken at the port, at G = 1, 2 and 3, and exactly so in a stream without
+gaps (the fit, the pass, and 14 steps from the pass's last read to the record register). Without stalls
+a step is a cycle.
 
 4 Arithmetic
 ------------
@@ -216,8 +218,8 @@ block's SATD is (sum of abs(T) + 1) >> 1.
 
 Each candidate row sums the block SATDs of a plane into S, over 64 blocks for luma and 16 for each
 chroma plane. The record carries the mean per block, min(2047, (S + 32) >> 6) for luma and
-min(2047, (S + 8) >> 4) for each chroma plane. The SATD saturation flag is set if any of the nine fields
-was limited to 2047.
+min(2047, (S + 8) >> 4) for each chroma plane. The SATD saturation flag is set if any of the nine means
+exceeds 2047 before the limit, so a mean of exactly 2047 leaves it clear.
 
 4.3 Histograms and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
