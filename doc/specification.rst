@@ -162,7 +162,8 @@ of the fit. These count from the captures, not from the last beat. At G = 3 the 
 36 cycles before the last beat, and the same fit completes 60 steps after the last beat, within the
 limit of 85, so the schedule is the same at every G. The limit is counted in steps, since the fit
 advances only on a step, and an RTL assertion (``fit_within_budget`` in ``wpe``) fails when an RR's slot
-is not handed to its candidate pass within 256/G steps of its last beat.
+is not handed to its candidate pass within 256/G steps of its last beat, where no compute reset comes
+between.
 
 Three RRs are live at once, one in ingest, one in the fit and one in its candidate pass. Their values
 are kept in a descriptor table of three entries indexed by slot (section 6). An entry holds the tag, the
