@@ -577,6 +577,15 @@ runs take the netlist synthesized at 625 ps (63.31%).
      - 0
      - 0
      - 9,450
+   * - `r43 <r43_powerup_property.rst>`_
+     - 15c32ec
+     - make release, sign-off PASS under the release bars with the committed views rebuilt equal, the same hashes and figures as r41 (release 4.2)
+     - +11.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,450
 
 The flow's WNS and hold come from its own extraction; the sign-off rows
 give the sign-off command's figures. Functional runs are recorded apart
@@ -586,6 +595,9 @@ foreseen pop, the fit budget and the bench at G = 3),
 `r30 <r30_mutant_survivors.rst>`_ (the mutant survivors of the three blocks
 and the port check of the foreseen pop), `r31 <r31_w128_verification.rst>`_
 (the netlist checks, the kit-model bench, the timing-dependent checks,
-coverage and mutants of ``wpe_w128``) and `r40 <r40_sync_busy_bound.rst>`_
+coverage and mutants of ``wpe_w128``), `r40 <r40_sync_busy_bound.rst>`_
 (the bound on SYNC_BUSY and the bench top's check that catches the
-handshake mutant).
+handshake mutant), `r43 <r43_powerup_property.rst>`_ (``fit_within_budget``
+after a power-up and the runs from random power-on states) and
+`r44 <r44_documented_values.rst>`_ (five values of the specification and
+interface read from the RTL).
