@@ -12,7 +12,62 @@ routed layouts and signs them off under the release bars. Each section
 below gives one release, the newest first, with its commit, what changed
 and why, its figures and the runs that measured them.
 
-1 Release 4.1
+1 Release 4.2
+=============
+
+Release 4.2 mends one simulation property of the RTL, adds a check of the
+RTL from random power-on states and states five values of the
+specification and interface as the RTL has them. Synthesis does not read
+the property, so the synthesized netlists, the layouts and the hand-off
+views of release 4.1 are unchanged. Release 4.2 is commit 15c32ec (run
+record `r43 <../runs/r43_powerup_property.rst>`_).
+
+The property ``fit_within_budget`` read the beat bus 256/G steps back, also
+across a compute reset, and after a legal power-up from some power-on
+states it failed with no traffic at all: at 6, 8 and 3 of 2,000 drawn
+states at ``wpe``, ``wpe_g3`` and ``wpe_w128``. It is now judged only where
+``core_rst`` stayed low over that window, so it reads only state taken
+after a reset. ``make powerup`` runs each block's RTL from drawn states,
+idle and streaming, and fails on any assertion from ``clk`` edge A+3 on and
+on any wrong record; it failed on the RTL of release 4.1 at every block and
+passes on 4.2, and with the fit budget cut the property still fails. CI
+runs it for each block, and so do ``make signoff`` and ``make release``
+among the own checks.
+
+The five values (run record `r44 <../runs/r44_documented_values.rst>`_):
+the SATD saturation flag is set where a mean exceeds 2047 before the
+limit; a record is loaded at most 449, 254 and 204 steps after its RR's
+last beat is taken at the port, at G = 1, 2 and 3; an RR's classification
+samples the thresholds at the 14th to 17th step (G = 2) or 14th to 16th
+(G = 3) after its last luma beat is taken; SYNC_BUSY reads 0 by a stated
+edge after a write or either reset; and after a fabric reset the held
+error flag takes no record sent before the second ``clk`` edge after the
+first ``hclk`` edge with ``hresetn`` high (the third where its
+synchroniser resolves late).
+
+``make release`` in a clean clone of 15c32ec beside the specification's
+lock, with an empty HOME and build link, ended with exit 0 after 6,281 s.
+It rebuilt the synthesized netlists and the routed DEFs of release 4.1
+byte for byte (DEFs 33b00fa3, cc083e2b and 25463fb8, GDS 51167e49,
+412409ca and fbd190aa), proved each routed netlist equal to the new RTL,
+and signed the blocks off with SIGNOFF PASS under the release bars in all
+four configurations (30 checks each, every committed view rebuilt equal),
+with the figures of release 4.1: setup +11.4, +66.4, +13.7 and +11.4 ps,
+hold +8.5, +8.5, +8.4 and +8.4 ps, power 82.30, 77.08, 110.07 and
+68.36 mW (``wpe_1g6``, ``wpe``, ``wpe_g3``, ``wpe_w128``). Every own
+check, ``make powerup`` among them, and every check of the views passed
+(r43).
+
+Open at 4.2, besides what 4.1 left open: from a drawn power-on state,
+four other assertions can fail before edge A+3, while no reset has yet
+acted, because their disable condition reads ``core_rst``, which powers up
+at 0 or 1 (r43). The interface asks them to hold once the reset has acted,
+and ``make powerup`` lists such runs without failing them.
+
+The lock is that of release 4.1, so section 2's table of the earlier
+releases' lock misses still holds.
+
+2 Release 4.1
 =============
 
 Release 4.1 turns the hand-off views of the three blocks into a set that a
@@ -101,7 +156,7 @@ Release  Commit  Locked files missing or changed
                  runs of 4.0's patch
 ======== ======= ==========================================================
 
-2 Release 4.0
+3 Release 4.0
 =============
 
 Release 4.0 adds the derivative ``wpe_w128``: the G = 2 block with each
@@ -295,7 +350,7 @@ Open at release 4.0:
   clock tree paths rather than the mean register arrival. The GDS view is
   checked for presence only. G = 1 is not built.
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 adds the derivative ``wpe_g3``: the same RTL at three lane
@@ -415,7 +470,7 @@ Release 4.0 rebuilds both layouts byte for byte.
    :width: 800
    :alt: Routed wpe_g3 block of release 3.0 with its cells coloured by unit, SRAM row and two SRAM columns at the east edge
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the block's next full-layer revision: the compute clock goes
@@ -627,7 +682,7 @@ head take the pop, so the first set has five more endpoints.
    weight broadcast, group registers to rows    worst slack   261.4 ps   endpoints    56   failing 0
    weight copies into the multipliers           worst slack    44.7 ps   endpoints   352   failing 0
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 makes the block ready for changes in metal alone and closes
@@ -728,7 +783,7 @@ lock check, on the two files that the lock gained or changed since,
 commits, ``runs/signoff/r20_old_releases_lock.txt``). Each builds as
 was built and signed off beside the lock of its own time.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 brings the power of each instance down in release 1.0's slot,
@@ -798,7 +853,7 @@ stage to GDS, runs the sign-off under the release bars (which compare the
 figures with those that run record r12 wrote to ``runs/signoff.csv``),
 every own check, and the hand-off views with their read-back.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is built from commit 606c96f (run record r11), where
