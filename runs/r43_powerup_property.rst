@@ -119,6 +119,8 @@ CI's rehearsal of 9bc2a4c (``.ci/run`` in a clean clone, with an empty
 environment apart from ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
 ``PYTHON_EXE``, an empty HOME and an empty build link) ended with 45
 steps passed and 0 failed in 639 s, the three ``powerup`` steps among them.
+The same rehearsal of 246d292, after release 4.2's documents and records,
+ended with 45 passed and 0 failed in 644 s.
 
 5 Release 4.2
 =============
