@@ -86,7 +86,7 @@ def run(args, name, files, seed, plusargs):
         text, status = text + f"\ntimed out after {args.timeout} s\n", -1
     with open(log, "w") as f:
         f.write(" ".join(cmd) + "\n" + text)
-    return (name, seed, plusargs) + judge(text, status)
+    return (name,) + judge(text, status)
 
 
 def short(scope):
@@ -125,7 +125,7 @@ def main():
 
     failed = []
     early_runs = []
-    for name, seed, plusargs, acted, early, late, problems in results:
+    for name, acted, early, late, problems in results:
         if late or problems:
             failed.append((name, late, problems))
         if early:
@@ -150,12 +150,11 @@ def main():
 
     cut_text = ""
     if cut:
-        name, seed, plusargs, acted, early, late, problems = cut
+        name, acted, early, late, problems = cut
         budget_fails = [t for t, s in late if s.endswith("fit_within_budget")]
-        others = [p for p in problems if not p.startswith("exit 1")]
-        if not budget_fails or others:
+        if not budget_fails or problems:
             print(f"powerup: {args.top} cut budget: fit_within_budget did not fail after the reset "
-                  f"({len(budget_fails)} failures; {'; '.join(others) or 'no other problem'})")
+                  f"({len(budget_fails)} failures; {'; '.join(problems) or 'no other problem'})")
             status = 1
         cut_text = f"; with the fit budget cut, fit_within_budget failed {len(budget_fails)} times after the reset"
 

@@ -191,15 +191,15 @@ POWERUP_SEEDS_wpe_w128 := 1385 1407
 
 powerup:
 	@rm -rf $(POWERUP_DIR)
-	@mkdir -p $(POWERUP_DIR)/cut
-	@cp $(VERIFY_RTL) $(POWERUP_DIR)/cut/
-	@sed -i 's#^    localparam FIT_BUDGET = 256 / G;$$#    localparam FIT_BUDGET = 40;#' $(POWERUP_DIR)/cut/wpe.v
-	@grep -q '^    localparam FIT_BUDGET = 40;$$' $(POWERUP_DIR)/cut/wpe.v \
+	@mkdir -p $(POWERUP_DIR)
+	@sed 's#^    localparam FIT_BUDGET = 256 / G;$$#    localparam FIT_BUDGET = 40;#' rtl/wpe.v > $(POWERUP_DIR)/wpe_cut.v
+	@grep -q '^    localparam FIT_BUDGET = 40;$$' $(POWERUP_DIR)/wpe_cut.v \
 	    || { echo "powerup: FAIL  the fit budget line of rtl/wpe.v was not found"; exit 1; }
 	@printf '%s\n' tests/powerup_tb.sv $(VERIFY_RTL) tb/models/ICGx2_ASAP7_75t_R.v \
 	    $(SRAM_MODEL) > $(POWERUP_DIR)/rtl.f
-	@printf '%s\n' tests/powerup_tb.sv $(addprefix $(POWERUP_DIR)/cut/,$(notdir $(VERIFY_RTL))) \
-	    tb/models/ICGx2_ASAP7_75t_R.v $(SRAM_MODEL) > $(POWERUP_DIR)/cut.f
+	@sed 's#^rtl/wpe\.v$$#$(POWERUP_DIR)/wpe_cut.v#' $(POWERUP_DIR)/rtl.f > $(POWERUP_DIR)/cut.f
+	@grep -q '^$(POWERUP_DIR)/wpe_cut.v$$' $(POWERUP_DIR)/cut.f \
+	    || { echo "powerup: FAIL  rtl/wpe.v is not in the file list"; exit 1; }
 	@start=$$(date +%s); \
 	python3 tools/powerup.py --top $(DESIGN_TOP) --files $(POWERUP_DIR)/rtl.f \
 	    --cut-files $(POWERUP_DIR)/cut.f --dir $(POWERUP_DIR)/runs --periods $(POWERUP_PERIODS) \
