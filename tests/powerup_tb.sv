@@ -118,7 +118,8 @@ module powerup_tb;
   endfunction
 
   // ===========================================================================
-  // Clocks: both start low, so that rst_n is low before their first edges
+  // Clocks: both start low, so that a reset set at time 0 is seen at their
+  // first edges
   // ===========================================================================
 
   initial begin
