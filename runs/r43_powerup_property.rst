@@ -120,7 +120,12 @@ environment apart from ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
 ``PYTHON_EXE``, an empty HOME and an empty build link) ended with 45
 steps passed and 0 failed in 639 s, the three ``powerup`` steps among them.
 The same rehearsal of 246d292, after release 4.2's documents and records,
-ended with 45 passed and 0 failed in 644 s.
+ended with 45 passed and 0 failed in 644 s, and of 3d390a3, after the
+power-up check's scripts were made simpler (53f2a26: the cut-budget run
+copies only ``rtl/wpe.v``), with 45 passed and 0 failed in 593 s. Run by
+hand on 53f2a26, ``make powerup`` gave the verdicts of section 3: the RTL
+of e9b0cf9 failed 10 of 1,208 runs at ``wpe``, HEAD passed 1,208, 704 and
+704 runs with 285, 179 and 129 early-only runs.
 
 5 Release 4.2
 =============
