@@ -453,8 +453,8 @@ of these notes holds for it.
   (doc/north_pins.rst applies unchanged), and the north edge east of 241.9 um and the east edge have no
   pins. The 107 west pins keep their order over the taller edge, one every 1.22 um.
 - Latency: a beat is in the head one cycle after it is taken, as in ``wpe``. An RR's record is loaded
-  at most 204 steps after its last beat is taken (specification, section 3), and records follow one
-  every 128 cycles on a stream without gaps.
+  within the steps that the specification, section 3, gives for G = 3, counted from the edge at which
+  its last beat is taken, and records follow one every 128 cycles on a stream without gaps.
 - Clock insertion in the SS model: ``clk`` 220.4 to 279.4 ps (middle 249.9 ps), ``hclk`` 70.6 to 85.2
   ps. The SS model's minimum period is 666.3 ps.
 - Power: 110.1 mW at TT on the workload run at 1.47 GHz with 1.2 mW for each of its eighteen SRAMs,

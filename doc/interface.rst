@@ -240,7 +240,11 @@ G = 2 with two rows to a memory word (``wpe_w128``). The fields behave as follow
   section 4.3). A write marks both values for sending to the compute side, and the fit samples the
   compute side's copy once per RR, when that RR's classification starts: at the 14th to 17th step
   (G = 2) or the 14th to 16th step (G = 3) after the edge at which the RR's last luma beat, position
-  63, is taken at the port, the last of these in a stream without gaps.
+  63, is taken at the port, the last of these in a stream without gaps. For an RR ended early at a
+  position k of 63 or less, whose position 63 is a zero beat (section 5), count from (64 - k)*4/G
+  steps, rounded up, after the edge at which its last beat is taken, plus every step after that edge
+  in which ingest still feeds the zero fill of an earlier RR. Counted so, such an RR can take the
+  thresholds a step or two before the 17th (G = 2) or 16th (G = 3) step even in a stream without gaps.
 - SYNC_BUSY is 1 from the end of a threshold write, or from a reset, until the compute side holds the
   register file's values and the handshake is back at rest, with the request and the acknowledge low on
   both sides. Once SYNC_BUSY reads 0 after a write, every RR whose classification starts later uses the

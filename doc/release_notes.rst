@@ -36,11 +36,11 @@ among the own checks.
 
 The five values (run record `r44 <../runs/r44_documented_values.rst>`_):
 the SATD saturation flag is set where a mean exceeds 2047 before the
-limit; a record is loaded at most 449, 254 and 204 steps after its RR's
-last beat is taken at the port, at G = 1, 2 and 3; an RR's classification
-samples the thresholds at the 14th to 17th step (G = 2) or 14th to 16th
-(G = 3) after its last luma beat is taken; SYNC_BUSY reads 0 by a stated
-edge after a write or either reset; and after a fabric reset the held
+limit; the step at which a record is loaded (specification, section 3)
+and the step at which an RR's classification samples the thresholds
+(interface, section 6.2) are stated, counted from the edge at which a beat
+is taken at the port; SYNC_BUSY reads 0 by a stated edge after a write or
+either reset; and after a fabric reset the held
 error flag takes no record sent before the second ``clk`` edge after the
 first ``hclk`` edge with ``hresetn`` high (the third where its
 synchroniser resolves late).

@@ -180,9 +180,11 @@ fit. Each row transforms the differences of one block over four cycles and sums 
 plane. When all groups have finished, the record unit adds the groups' sums, forms the nine SATD fields,
 reads the slot's descriptor entry and loads the record register. Records leave in RR order, one every
 384/G cycles in sustained traffic. A record is loaded at most 449, 254 and 204 steps after the edge at
-which its RR's last beat is taken at the port, at G = 1, 2 and 3, and exactly so in a stream without
-gaps (the fit, the pass, and 14 steps from the pass's last read to the record register). Without stalls
-a step is a cycle.
+which its RR's last beat is taken at the port, at G = 1, 2 and 3, and exactly so for an RR of 96 beats
+in a stream without gaps (the fit, the pass, and 14 steps from the pass's last read to the record
+register). For an RR ended early at position k (section 5), add (96 - k)*4/G steps, rounded up, for its
+zero fill, and every step after that edge in which ingest still feeds the zero fill of an earlier RR
+while the RR's beats wait in the queue. Without stalls a step is a cycle.
 
 4 Arithmetic
 ------------
