@@ -600,4 +600,5 @@ coverage and mutants of ``wpe_w128``), `r40 <r40_sync_busy_bound.rst>`_
 handshake mutant), `r43 <r43_powerup_property.rst>`_ (``fit_within_budget``
 after a power-up and the runs from random power-on states) and
 `r44 <r44_documented_values.rst>`_ (five values of the specification and
-interface read from the RTL).
+interface read from the RTL) and `r45 <r45_early_rr_counts.rst>`_ (the
+record latency and classification start of RRs that end early).
