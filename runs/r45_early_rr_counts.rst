@@ -130,3 +130,9 @@ The specification's sentences on the fit's budget (section 3) count 256/G
 steps from the RR's last beat into the lane groups, position 95, which is
 a zero beat for an RR ended early and is what ``fit_within_budget`` reads
 on the beat bus; they were read and left as they are.
+
+5 CI
+====
+
+``.ci/run`` in a clean clone of 9e5c58d, with ``env -i`` and an empty
+HOME: 45 steps passed, 0 failed, in 581 s.
