@@ -40,10 +40,9 @@ limit; the step at which a record is loaded (specification, section 3)
 and the step at which an RR's classification samples the thresholds
 (interface, section 6.2) are stated, counted from the edge at which a beat
 is taken at the port; SYNC_BUSY reads 0 by a stated edge after a write or
-either reset; and after a fabric reset the held
-error flag takes no record sent before the second ``clk`` edge after the
-first ``hclk`` edge with ``hresetn`` high (the third where its
-synchroniser resolves late).
+either reset; and after a fabric reset the held error flag takes no record
+sent before the second ``clk`` edge after the first ``hclk`` edge with
+``hresetn`` high (the third where its synchroniser resolves late).
 
 ``make release`` in a clean clone of 15c32ec beside the specification's
 lock, with an empty HOME and build link, ended with exit 0 after 6,281 s.

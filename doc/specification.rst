@@ -183,8 +183,8 @@ reads the slot's descriptor entry and loads the record register. Records leave i
 which its RR's last beat is taken at the port, at G = 1, 2 and 3, and exactly so for an RR of 96 beats
 in a stream without gaps (the fit, the pass, and 14 steps from the pass's last read to the record
 register). For an RR ended early at position k (section 5), add (96 - k)*4/G steps, rounded up, for its
-zero fill, and every step after that edge in which ingest still feeds the zero fill of an earlier RR
-while the RR's beats wait in the queue. Without stalls a step is a cycle.
+zero fill, and every step after its last beat is taken in which ingest still feeds the zero fill of an
+earlier RR. Without stalls a step is a cycle.
 
 4 Arithmetic
 ------------

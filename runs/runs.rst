@@ -598,7 +598,7 @@ and the port check of the foreseen pop), `r31 <r31_w128_verification.rst>`_
 coverage and mutants of ``wpe_w128``), `r40 <r40_sync_busy_bound.rst>`_
 (the bound on SYNC_BUSY and the bench top's check that catches the
 handshake mutant), `r43 <r43_powerup_property.rst>`_ (``fit_within_budget``
-after a power-up and the runs from random power-on states) and
+after a power-up and the runs from random power-on states),
 `r44 <r44_documented_values.rst>`_ (five values of the specification and
 interface read from the RTL) and `r45 <r45_early_rr_counts.rst>`_ (the
 record latency and classification start of RRs that end early).
