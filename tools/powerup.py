@@ -30,7 +30,7 @@ NOTE = "poppy: note: --two-state is a trial in this release"
 
 
 def judge(log_text, status):
-    """Return (verdict, acted_ps, early, late, problems) for one run."""
+    """Return (acted_ps, early, late, problems) for one run."""
     lines = log_text.splitlines()
     acted = None
     passed = False
